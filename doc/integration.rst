@@ -1,0 +1,193 @@
+.. =============================================================================
+.. integration.rst    Integration notes for the duc block
+.. =============================================================================
+
+================================
+Litchfield-DUC Integration Notes
+================================
+
+1. Design in the Controller
+===========================
+
+The timing controller carries four instances of ``duc``, one for each
+960-column quarter of the 3840-column panel. Quarter ``q`` (0 to 3, from the
+left) owns panel columns ``960q`` to ``960q + 959``. Its front stream carries
+exactly those columns, and its rear stream carries ``960q - 8`` to
+``960q + 967``, so each rear line holds 8 overlap pixels of each neighbour
+(Litchfield-DUC Block Specification, section 2.1). Each instance has its own
+video streams and coefficient stream and its own node on the register ring.
+``clk_pix`` and ``ring_clk`` can be shared by the four.
+
+The port list, the stream and packet formats and the register map are given in
+the Litchfield-DUC Interface. Section numbers below refer to the specification.
+
+1.1 Seams
+---------
+
+Each quarter blurs its own coarse grid, and the quarters meet at columns 960,
+1920 and 2880. At three blur taps the overlap carries every coarse column that
+the edge needs, so the quarters agree there. At five taps the outer blurred
+columns repeat the edge coarse column where the neighbour uses real pixels, and
+the two quarters can differ across a level step by the bound of section 5.2.
+With the reset coefficients (``blur_k2`` = 256) that is 6.25% of the step, plus
+one LSB.
+
+At the panel's outer edges, left of quarter 0 and right of quarter 3, there is
+no neighbour. The layer-split stage must still send 8 pixels there, because
+every rear line is 976 pixels long, and their values enter the blurred level
+near the panel edge. The specification does not say what they should be, so the
+choice (repeating the edge pixel, for example) rests with the chip team and the
+panel calibration.
+
+1.2 Configuring four instances
+------------------------------
+
+The ring has no broadcast, so the four instances are written and committed one
+after another. Each takes its new set at its own next rear frame start. Commits
+to all four made early in a frame take effect in the same frame, but a rear
+frame start that falls between two of them gives one frame in which the
+quarters use different sets, which can show at the seams.
+
+2. Source Obligations
+=====================
+
+The layer-split stage and the frame-buffer controller must keep the source
+timing of section 2.3. The block has no clock-domain crossing on its video or
+coefficient ports, so both sources must run on the instance's ``clk_pix``.
+
+The layer-split stage must:
+
+* send 976-pixel rear lines and 960-pixel front lines, with ``*_sof`` and
+  ``*_sol`` as section 2.2 gives,
+* keep the rear stream exactly 16 lines ahead of the front, with equal line
+  periods and the line alignment, idle cycles and frame blanking of section 2.3,
+* send frames of exactly FRAME_LINES lines, a multiple of 4 from 16 to 2160.
+
+Video ports have no backpressure, and a pixel that the block cannot take is
+lost. A stream that breaks the line or frame structure is handled as section 9
+gives, with REAR_FORMAT or FRONT_FORMAT set.
+
+The frame-buffer controller must:
+
+* send one packet a line period, in the order of the Litchfield-DUC
+  Interface, section 4.2, with headers that agree with FRAME_LINES,
+* hold each word until it is transferred, as AXI4-Stream requires,
+* complete each packet the lead of section 2.3 ahead of the first line that it
+  names.
+
+The controller must sustain the word rate that the ping-pong banks leave. At
+worst a packet has P - 143 cycles between the release of its bank and its
+deadline (P is the line period), which is 849 cycles at the shortest period,
+and its 733 words take 86% of them (section 11.5). The commit follows the last
+word by the writer's own latency, which the specification does not yet give, so
+a controller should not rely on the bare minimum lead.
+
+3. Resets and Bring-up
+======================
+
+3.1 Power-up
+------------
+
+Both resets assert asynchronously and release through synchronizers, so each
+clock must run while its reset is released. The minimum low times are given in
+section 10. The two resets may be released in either order. Software then
+brings each instance up as follows:
+
+1. Read ID (address 0x00) through the ring with the instance's hop count and
+   check for 0xDC01.
+2. Write FRAME_LINES, REAR_MIN, REAR_MAX and BLUR_K0 to BLUR_K2.
+3. Write CONTROL with COMMIT and CLEAR_STATUS set (0x0003).
+4. Read STATUS until BUSY (bit 8) is 0, then check that CFG_LOADED (bit 6)
+   is set. If it is not, a pixel-domain reset intervened, and step 3 is
+   repeated.
+5. Start the video and coefficient streams, if they are not already running.
+   The new set is used from the next rear frame start and by the front frame
+   that follows it.
+6. After the first complete frame, write CONTROL with CLEAR_STATUS (0x0002)
+   and wait for BUSY to return to 0. Start-up always sets COEF_MISSING, and a
+   frame cut by the reset can set REAR_FORMAT or FRONT_FORMAT.
+
+A later change of configuration repeats steps 2 to 4, and it takes effect at
+the next rear frame start.
+
+3.2 Reset of one domain
+-----------------------
+
+After a pixel-domain reset alone, the ring registers keep their values but the
+configuration in use returns to the reset values, and CFG_LOADED reads 0.
+Software writes CONTROL with COMMIT again, and the registers need not be
+rewritten. The rear stream is taken again from its next frame start and the
+front from the frame start that follows. The coefficient writer drops the words
+up to and including the next ``coef_tlast``, so the packet in progress (or
+the next one, if the reset fell between packets) is lost and its lines run at
+unity gain.
+
+After a ring reset alone, the ring registers return to their reset values while
+the pixel path runs on with the configuration it had. Software must write every
+register again before its next COMMIT, or the reset values will be loaded. A
+commit in flight during the reset may be lost and must then be repeated. A
+request on its way through the node is lost with no response, so software
+needs a time-out on ring reads, and the next node downstream can set
+RING_FRAMING.
+
+4. Hand-off Views
+=================
+
+Both revisions are delivered. The base is signed off at the 2.9 ns port
+budgets, and the late change at its raised budgets. The table below lists
+the views of each.
+
+==========  ==============================================================
+View        Content
+==========  ==============================================================
+GDS         the block's layout
+LEF         abstract with the outline, signal pins, TopMetal1 supply pins
+            and obstructions on Metal1 to Metal5 and TopMetal1
+Liberty     timing model of the ports, one for each corner (slow 1.08 V
+            125 C, fast 1.32 V -40 C), functional mode
+netlist     routed gate-level Verilog
+SPEF        extracted parasitics, one for each corner
+SDC         constraints for each mode (func, shift, capture)
+==========  ==============================================================
+
+The late change also comes with its count of disturbed instances and a
+comparison showing its clock tree identical to the base. The ``make handoff``
+target, which is yet to be provided, will write the base views to
+``build/handoff/base/`` and those of the late change to ``build/handoff/eco/``.
+If the block does not reach sign-off, the views are made from the best routed
+database, and the README says that they are not signed off.
+
+5. Physical Notes
+=================
+
+The block's supply pins, VDD and VSS, are its TopMetal1 straps, which run north
+and south over its full height. TopMetal2 holds no shape over the block and is
+left to the chip's grid, which connects down to the TopMetal1 straps. The block
+keeps its static drop within 3% from those pins (section 13). The drop of the
+chip's own grid to them adds to that, so the chip must hold it within its own
+share of the limit.
+
+``clk_pix`` enters on the north edge in the video window and ``ring_clk`` on
+the west edge. The insertion delay of each tree is at most 3.0 ns and will be
+carried by the Liberty model once measured. Video inputs enter on the north
+edge and video outputs leave on the south edge, both within the window, and the
+ring, test and base coefficient pins are on the west edge. Pin coordinates are
+given in the LEF and follow the outline of the first synthesis.
+
+For production test the block has eight scan chains, seven on ``clk_pix`` and
+one on ``ring_clk``, shifted at 20 MHz with ``test_mode`` and ``scan_en`` high
+(section 15). Scan does not reach the SRAM arrays, and their BIST port is tied
+off, so a memory test must come from elsewhere in the chip.
+
+6. Late Change
+==============
+
+The late change moves the 35 coefficient pins (``coef_tdata``,
+``coef_tvalid``, ``coef_tlast``, ``coef_tready``) from the west edge to the
+north edge, into the free east span beyond the last SRAM (3196.80 to 3530.40 um
+from the core's west edge at the estimated outline). Every other pin, the outline, the SRAMs and the supply
+pins stay where they are. The coefficient ports' budgets rise to 4.0 ns and the
+video ports' to 3.6 ns, so the chip may take that much of the period on its
+side of those ports. The LEF of the late revision differs from the base in the
+35 coefficient pins, and its Liberty model in the timing of the coefficient and
+video ports.

@@ -1,0 +1,489 @@
+.. =============================================================================
+.. interface.rst    Ports, streams and registers of duc
+.. =============================================================================
+
+========================
+Litchfield-DUC Interface
+========================
+
+1. Design
+=========
+
+``duc`` has two clock domains. ``clk_pix`` (137.5 MHz) carries the rear and
+front video streams and the coefficient stream. ``ring_clk`` (25 MHz,
+asynchronous to clk_pix) carries the register ring. A scan interface serves
+both domains. Every functional port is registered, with no logic between the
+pin and its register, so each input is sampled and each output changes on the
+rising edge of its own clock.
+
+This document gives what is seen at the ports and registers. The function
+behind them is defined in the Litchfield-DUC Block Specification, and section
+numbers below refer to it.
+
+2. Ports
+========
+
+2.1 Port list
+-------------
+
+The table below lists every port by interface and edge. Budgets are the input
+or output delay in the functional mode, in ns. The late-change column gives the
+budget after the late change of specification section 16 where it differs.
+
+==========================  =====  ===  ========  ================  ======  ======
+Port                        Width  Dir  Clock     Edge              Budget  Late
+==========================  =====  ===  ========  ================  ======  ======
+Pixel clock and reset
+----------------------------------------------------------------------------------
+``clk_pix``                 1      in             north window
+``pix_rst_n``               1      in   async     north window
+Rear video in
+----------------------------------------------------------------------------------
+``rear_in_valid``           1      in   clk_pix   north window      2.9     3.6
+``rear_in_sof``             1      in   clk_pix   north window      2.9     3.6
+``rear_in_sol``             1      in   clk_pix   north window      2.9     3.6
+``rear_in_data``            12     in   clk_pix   north window      2.9     3.6
+Front video in
+----------------------------------------------------------------------------------
+``front_in_valid``          1      in   clk_pix   north window      2.9     3.6
+``front_in_sof``            1      in   clk_pix   north window      2.9     3.6
+``front_in_sol``            1      in   clk_pix   north window      2.9     3.6
+``front_in_data``           36     in   clk_pix   north window      2.9     3.6
+Rear video out
+----------------------------------------------------------------------------------
+``rear_out_valid``          1      out  clk_pix   south window      2.9     3.6
+``rear_out_sof``            1      out  clk_pix   south window      2.9     3.6
+``rear_out_sol``            1      out  clk_pix   south window      2.9     3.6
+``rear_out_data``           12     out  clk_pix   south window      2.9     3.6
+Front video out
+----------------------------------------------------------------------------------
+``front_out_valid``         1      out  clk_pix   south window      2.9     3.6
+``front_out_sof``           1      out  clk_pix   south window      2.9     3.6
+``front_out_sol``           1      out  clk_pix   south window      2.9     3.6
+``front_out_data``          36     out  clk_pix   south window      2.9     3.6
+Coefficient stream
+----------------------------------------------------------------------------------
+``coef_tdata``              32     in   clk_pix   west              2.9     4.0
+``coef_tvalid``             1      in   clk_pix   west              2.9     4.0
+``coef_tlast``              1      in   clk_pix   west              2.9     4.0
+``coef_tready``             1      out  clk_pix   west              2.9     4.0
+Register ring
+----------------------------------------------------------------------------------
+``ring_clk``                1      in             west
+``ring_rst_n``              1      in   async     west
+``ring_in_data``            8      in   ring_clk  west              16
+``ring_in_valid``           1      in   ring_clk  west              16
+``ring_out_data``           8      out  ring_clk  west              16
+``ring_out_valid``          1      out  ring_clk  west              16
+Test
+----------------------------------------------------------------------------------
+``test_mode``               1      in   static    west
+``scan_en``                 1      in   static    west
+``scan_in``                 8      in   both      west
+``scan_out``                8      out  both      west
+==========================  =====  ===  ========  ================  ======  ======
+
+``front_in_data`` and ``front_out_data`` carry R in bits 11:0, G in bits 23:12
+and B in bits 35:24. Scan chains 0 to 6 (``scan_in[6:0]``, ``scan_out[6:0]``)
+run on clk_pix and chain 7 on ring_clk. ``test_mode`` and ``scan_en`` are held
+low in the functional mode. After the late change the 35 coefficient pins are
+on the north edge, in the free east span (specification section 12), and every
+other pin stays where it is.
+
+2.2 Port timing
+---------------
+
+A budget is counted from the mean arrival of the clock at the port registers.
+An input budget is the time the source may take after that clock edge, and an
+output budget is the time the receiver needs before the next one. In the shift
+and capture modes every port has 20 ns of the 50 ns test period. Minimum input
+and output delays are 0 ns, so a source must hold its data until the clock edge
+has passed the port registers. Inputs are analysed as driven by
+``sg13g2_buf_4`` and outputs as loaded with 20 fF.
+
+Both resets are asynchronous. Each is bounded to one period of its own clock
+from the pin to every register it clears, and has no port budget.
+
+In the base layout every port register sits at its pin, except those of the
+coefficient stream, which sit in the east group of the floorplan. After the
+late change they are near their pins again.
+
+3. Video Streams
+================
+
+3.1 Inputs
+----------
+
+A pixel is transferred at each rising edge of clk_pix at which ``*_in_valid``
+is high. Video inputs have no backpressure. ``*_in_sof`` and ``*_in_sol`` are
+read only with valid, as specification section 2.2 states, and the line
+content and the 16-line lead of the rear stream are given in section 2.1. Pixels
+are counted from each line start, so gaps in valid within a line do not change
+a pixel's number.
+
+A rear pixel is accepted when it is valid, when a rear frame start has been
+accepted since the last pixel-domain reset, and when it lies within the
+expected line and frame length (specification section 9). A front pixel is
+accepted under the same rules, where the front frame start must follow an
+accepted rear frame start (section 10).
+
+3.2 Outputs
+-----------
+
+Each accepted rear pixel of the own range (input pixels 8 to 967) leaves on
+``rear_out_*`` exactly 5 cycles after it was on the input pins, and each
+accepted front pixel leaves on ``front_out_*`` exactly 16 cycles after. The
+valid pattern of the input is therefore kept at the output. The overlap pixels
+(rear input pixels 0 to 7 and 968 to 975) give cycles with ``rear_out_valid``
+low. ``rear_out_sol`` is set on the output of input pixel 8 of every line and
+``rear_out_sof`` on that of line 0. ``front_out_sof`` and ``front_out_sol``
+leave with the pixel that carried them. Pixels that are dropped or ignored give
+no output. Output data is defined only while the output's valid is high.
+
+The output values are defined in specification sections 3 to 6 and are
+bit-exact. They hold as long as the sources keep the timing of section 2.3
+(valid patterns, idle cycles between lines, equal line periods, the alignment
+of front and rear lines, the blanking after a front frame, the range of
+``frame_lines``, and the lead of a coefficient packet over its line). A stream
+that breaks the line or frame structure sets REAR_FORMAT or FRONT_FORMAT
+(section 9). Output for that frame is not defined, and correction is exact
+again from the next rear frame start.
+
+4. Coefficient Stream
+=====================
+
+4.1 Transfers
+-------------
+
+The coefficient port is an AXI4-Stream sink with ``tdata`` (32 bits),
+``tvalid``, ``tlast`` and ``tready`` only. It has no ``tkeep``, ``tstrb``,
+``tuser``, ``tid`` or ``tdest``, so every transfer carries one whole word. A
+word is transferred at a rising edge of clk_pix at which ``coef_tvalid`` and
+``coef_tready`` are both high at the pins, and every transferred word is taken.
+``coef_tready`` is driven from a register.
+
+4.2 Packets
+-----------
+
+A packet is 733 words long. The header comes first, then records 0 to 121 of
+six words each, with ``coef_tlast`` on the last word. The header fields and the
+record layout are given in specification section 7.2, and the DPCM groups in
+section 7.1.
+
+One packet serves one line period. A frame therefore takes ``frame_lines + 16``
+packets, in this order:
+
+* rear lines 0 to 15, with ``front_present`` low,
+* rear line ``n`` together with front line ``n - 16``, for rear lines 16 to
+  ``frame_lines - 1``,
+* front lines ``frame_lines - 16`` to ``frame_lines - 1``, with
+  ``rear_present`` low.
+
+The packets for the first lines of a frame can be sent during the vertical
+blanking before it.
+
+4.3 Banks and flow control
+--------------------------
+
+The block holds at most two committed packets, one in each bank. The table
+below gives the outcome of a packet as seen from the stream. The rules are those
+of specification section 7.3.
+
++----------------------------------------------+------------------------------------------+--------------+
+| Packet                                       | Outcome                                  | Status bit   |
++==============================================+==========================================+==============+
+| 733 words, ``coef_tlast`` on word 733,       | committed and held                       | none         |
+| consistent header, a named line not passed   |                                          |              |
++----------------------------------------------+------------------------------------------+--------------+
+| as above, every named line already passed    | discarded at commit                      | COEF_STALE   |
++----------------------------------------------+------------------------------------------+--------------+
+| ``coef_tlast`` before word 733               | discarded, and the next word starts a    | PACKET_ERROR |
+|                                              | new packet                               |              |
++----------------------------------------------+------------------------------------------+--------------+
+| no ``coef_tlast`` on word 733                | discarded, with words dropped up to and  | PACKET_ERROR |
+|                                              | including ``coef_tlast``                 |              |
++----------------------------------------------+------------------------------------------+--------------+
+| inconsistent header                          | discarded                                | PACKET_ERROR |
++----------------------------------------------+------------------------------------------+--------------+
+| words after a pixel-domain reset             | dropped up to and including the first    | none         |
+|                                              | ``coef_tlast``                           |              |
++----------------------------------------------+------------------------------------------+--------------+
+
+A committed packet has a side for each line that its header names. A side is
+released when its line ends, or when its stream starts a later line within half
+a frame, and at commit the sides of lines that have already passed are released
+at once (section 7.3 defines "passed"). The bank is free again when every side
+are released.
+
+``coef_tready`` is high while a bank is free or being written, or while words
+are being dropped. It is low while both banks hold committed packets, and from
+the assertion of ``pix_rst_n`` until the pixel domain has left reset. The header
+check and the "passed" test use ``frame_lines`` of the working configuration.
+
+4.4 Use by lines
+----------------
+
+A rear line takes its gains and offsets from the rear fields of the committed
+packet that names it, and a front line its gains from the front fields of the
+packet that names it. The packet must have been committed at least 32 cycles
+before the line's first pixel was on the pins. If the commit falls within those
+32 cycles, the order of the commit and the line start is free, and the line is
+corrected with either the packet or unity gains. A line without coefficients is
+corrected with unity gains (512) and zero offset from its first pixel to its
+last, and sets COEF_MISSING (section 7.4).
+
+5. Register Ring
+================
+
+5.1 Ring packets
+----------------
+
+A ring packet is four bytes on four consecutive rising edges of ring_clk with
+``ring_in_valid`` high, followed by at least one cycle with it low. The byte
+layout, the hop count and the response rules are given in specification
+section 8.1. A packet cut short by a low ``ring_in_valid`` is dropped and sets
+RING_FRAMING.
+
+Every packet leaves on ``ring_out_*`` in the order it arrived, as four
+consecutive bytes with ``ring_out_valid`` high, a fixed number of ring_clk
+cycles (at most 8) after its last byte arrived. A request with a hop count of 0
+is executed by this node and leaves as its response. A request with any other
+hop count leaves with the count decreased by one, and a response from another
+node leaves unchanged. A request sent with hop count ``k`` into a chain is
+executed by the node ``k`` places downstream of the first. ``ring_out_data``
+is not defined while ``ring_out_valid`` is low.
+
+5.2 Registers
+-------------
+
+Registers are 16 bits wide. The table below gives the register map. Addresses
+0x09 to 0xFF read 0 and ignore writes. The response to a request carries the
+register's value after the access, so a write to a read-only register returns
+its current value and any access to CONTROL returns 0.
+
+=======  ===========  ======  ======  ====  =============================================
+Address  Name         Access  Reset   Bits  Content
+=======  ===========  ======  ======  ====  =============================================
+0x00     ID           R       0xDC01  15:0  block identifier
+0x01     CONTROL      W       0x0000  1:0   bit 0 COMMIT, bit 1 CLEAR_STATUS, reads 0
+0x02     STATUS       R       0x0000  8:0   status bits (section 5.3 below)
+0x03     FRAME_LINES  RW      0x0870  11:0  active lines a frame, 2160 after reset
+0x04     REAR_MIN     RW      0x0000  11:0  lowest achieved rear level
+0x05     REAR_MAX     RW      0x0FFF  11:0  highest achieved rear level
+0x06     BLUR_K0      RW      0x0600  11:0  centre tap, 1536 after reset
+0x07     BLUR_K1      RW      0x0400  11:0  first side tap, 1024 after reset
+0x08     BLUR_K2      RW      0x0100  11:0  second side tap, 256 after reset, unused at
+                                            three taps
+=======  ===========  ======  ======  ====  =============================================
+
+The reset values of BLUR_K0 to BLUR_K2 give unit gain (1536 + 2 x 1024 +
+2 x 256 = 4096). FRAME_LINES must be a multiple of 4 from 16 to 2160
+(specification section 2.3). The registers FRAME_LINES to BLUR_K2 act on the
+pixel path only through a commit (section 5.4 below).
+
+5.3 Status
+----------
+
+The status bits are set by the events listed in specification section 8.2. The
+table below gives where each is kept and what clears it.
+
+===  ============  ======  ========  ===================================================
+Bit  Name          Kind    Domain    Cleared by
+===  ============  ======  ========  ===================================================
+0    PACKET_ERROR  sticky  clk_pix   CLEAR_STATUS, pixel-domain reset
+1    COEF_MISSING  sticky  clk_pix   CLEAR_STATUS, pixel-domain reset
+2    COEF_STALE    sticky  clk_pix   CLEAR_STATUS, pixel-domain reset
+3    REAR_FORMAT   sticky  clk_pix   CLEAR_STATUS, pixel-domain reset
+4    FRONT_FORMAT  sticky  clk_pix   CLEAR_STATUS, pixel-domain reset
+5    BLUR_OVERRUN  sticky  clk_pix   CLEAR_STATUS, pixel-domain reset
+6    CFG_LOADED    level   clk_pix   pixel-domain reset (set when a commit is taken)
+7    RING_FRAMING  sticky  ring_clk  CLEAR_STATUS, ring reset
+8    BUSY          level   ring_clk  end of the transfer of section 5.4 below
+===  ============  ======  ========  ===================================================
+
+Bits 0 to 6 reach STATUS through a synchronizer each, so an event shows in
+STATUS within three ring_clk cycles. Each bit has its own synchronizer, so two
+events in the same clk_pix cycle can first show in different reads. Note that
+COEF_MISSING is
+set after every pixel-domain reset, because lines run at unity gain until the
+first packets are committed.
+
+5.4 Commit and clear
+--------------------
+
+Writing CONTROL with COMMIT or CLEAR_STATUS set copies FRAME_LINES to BLUR_K2
+and both bits into a holding copy, sets BUSY, and one ring_clk cycle later
+raises a request to the clk_pix domain. On COMMIT the clk_pix domain loads its
+staging registers from the holding copy and sets CFG_LOADED. On CLEAR_STATUS it
+clears its sticky bits. It then acknowledges, and BUSY returns to 0 once the
+handshake has ended. A write with both bits set does both in one transfer. A
+write with neither bit set has no effect.
+
+The working registers, which every unit uses, are loaded from staging in the
+cycle in which an accepted rear pixel with ``rear_in_sof`` is in the input
+register. The first rear frame that starts after the staging load, and the
+front frame that follows it, use the new set from their first pixel. Every
+frame uses one complete set. The front frame that belongs to a rear frame
+always runs on the same set, because it ends before the next rear frame starts
+(specification section 2.3).
+
+A register write during BUSY changes only the ring-side register. A CONTROL
+write during BUSY is remembered and carried out when the transfer in progress
+has ended, with the register values of that moment. A read of STATUS after
+BUSY has returned to 0 shows the effect of a CLEAR_STATUS.
+
+6. Resets
+=========
+
+Each reset asserts asynchronously and is released through a two-flop
+synchronizer in its own domain. The domain leaves reset on the second or third
+rising edge of its clock after the reset pin rises, depending on where the rise
+falls against the clock. The first transfer taken is the one on the pins at the
+next rising edge after that. With ``test_mode`` high the synchronizers are
+bypassed and the reset pins act on the registers directly. The minimum low
+times are given in specification section 10.
+
+The table below gives what a pixel-domain reset does at each port.
+
+===================  ==================================  ==========================================
+Ports                While ``pix_rst_n`` is low          After release
+===================  ==================================  ==========================================
+Video inputs         ignored                             rear ignored up to the next
+                                                         ``rear_in_sof``, front up to the first
+                                                         ``front_in_sof`` after that frame start
+Video outputs        valid low from the assertion        first pixels from the first accepted
+                                                         frames, 5 and 16 cycles after input
+Coefficient stream   ``coef_tready`` low, both banks     words dropped up to and including the
+                     free                                first ``coef_tlast``, unity gains until
+                                                         packets are committed
+Register ring        runs on, registers kept             runs on
+STATUS               bits 0 to 6 read 0 within three     a commit must be made again (CFG_LOADED
+                     ring_clk cycles                     reads 0)
+===================  ==================================  ==========================================
+
+The table below gives what a ring reset does.
+
+===================  ==================================  ==========================================
+Ports                While ``ring_rst_n`` is low         After release
+===================  ==================================  ==========================================
+``ring_in_*``        ignored, packet in progress         a packet whose first byte arrives in the
+                     dropped                             first cycle is executed, the tail of a
+                                                         packet under way is dropped and sets
+                                                         RING_FRAMING
+``ring_out_*``       valid low from the assertion,       packets that arrive after release leave
+                     packets in the node are lost        as usual
+Registers            reset values, RING_FRAMING clear,   software must write the registers again
+                     holding copy kept                   before its next COMMIT
+Pixel domain         runs on with its staging and        unchanged
+                     working configuration
+===================  ==================================  ==========================================
+
+A packet that was leaving on ``ring_out_*`` when the reset asserted is cut
+short, so the next node drops it and sets its own RING_FRAMING.
+
+7. Concurrent Requests
+======================
+
+The table below gives the outcome wherever two requests can meet on one address
+or resource.
+
++------------------------------------+--------------------------------------------------------------+
+| Requests                           | Outcome                                                      |
++====================================+==============================================================+
+| Coefficient write against a read   | They never meet. A bank is written only while it is free and |
+| of the same bank                   | read only while it holds a committed packet, and it becomes  |
+|                                    | free only after every line that it serves has ended.         |
++------------------------------------+--------------------------------------------------------------+
+| Line start against a packet for    | The line runs at unity gain and sets COEF_MISSING. At commit |
+| that line that is still arriving   | the line has passed, so its side is released, and a packet   |
+|                                    | whose lines have all passed is discarded with COEF_STALE.    |
++------------------------------------+--------------------------------------------------------------+
+| Line start against the commit of   | The order is free. The line uses the packet, or it runs at   |
+| its packet within the 32 cycles    | unity gain with COEF_MISSING and the side is released when   |
+| before the line's first pixel      | the line ends.                                               |
++------------------------------------+--------------------------------------------------------------+
+| Ring write to a configuration      | The write changes only the ring-side register. The commit    |
+| register against a commit in       | carries the holding copy taken at its CONTROL write.         |
+| progress                           |                                                              |
++------------------------------------+--------------------------------------------------------------+
+| CONTROL write against a commit in  | The write is remembered and carried out with the registers   |
+| progress                           | as they are when the transfer has ended.                     |
++------------------------------------+--------------------------------------------------------------+
+| Ring write against a STATUS read   | They never meet, because ring packets are executed one at a  |
+|                                    | time in arrival order. A STATUS read shows a CLEAR_STATUS    |
+|                                    | once BUSY has returned to 0.                                 |
++------------------------------------+--------------------------------------------------------------+
+| CLEAR_STATUS against a status      | The event wins and the bit stays set.                        |
+| event in the same cycle            |                                                              |
++------------------------------------+--------------------------------------------------------------+
+| Staging load against the working   | The order is free. The frame uses the old or the new set,    |
+| load at a rear frame start in the  | and always a complete one.                                   |
+| same cycle                         |                                                              |
++------------------------------------+--------------------------------------------------------------+
+| Pixel-domain reset against a       | A word on the pins when the reset asserts can be lost. Its   |
+| coefficient word                   | packet is never committed, because after release the words   |
+|                                    | up to the next ``coef_tlast`` are dropped.                   |
++------------------------------------+--------------------------------------------------------------+
+| Pixel-domain reset against a video | Pixels in the pipeline are lost and the outputs drop valid   |
+| pixel                              | at once, so an output line or frame can end short.           |
++------------------------------------+--------------------------------------------------------------+
+| Ring reset against a ring byte     | The packet in progress is dropped, with no response.         |
++------------------------------------+--------------------------------------------------------------+
+| Pixel-domain reset against a       | The commit is taken once the pixel domain has left reset     |
+| commit handshake                   | (see section 8, item 6).                                     |
++------------------------------------+--------------------------------------------------------------+
+| Ring reset against a commit        | The commit is taken with the holding copy if the clk_pix     |
+| handshake                          | domain had already taken the request, and is lost otherwise. |
+|                                    | Software must then write the registers and COMMIT again.     |
++------------------------------------+--------------------------------------------------------------+
+| Both resets together               | Both domains return to reset values, and a commit in flight  |
+|                                    | is lost.                                                     |
++------------------------------------+--------------------------------------------------------------+
+
+8. Open Points
+==============
+
+The following behaviour is not yet fixed by the specification. A testbench must
+not check it until it is, and the list shrinks as the specification is
+completed.
+
+1. Coefficient lead. Specification section 2.3 asks the source for its last
+   word at least 32 cycles before the line, while section 7.4 counts the 32
+   cycles from the commit, which follows the last word by the writer's own
+   latency. A source at the minimum lead can therefore see its line run at
+   unity gain.
+2. ``coef_tready`` timing. The number of cycles between a change of bank state
+   and ``coef_tready`` is not given. Because the output is registered,
+   ``coef_tready`` cannot follow the bank state in the same cycle, so words
+   transferred in that interval must be held until a bank is free.
+3. Two committed packets that name the same line. Which one a line uses is not
+   given.
+4. CONTROL writes during BUSY. How many are remembered, and whether the bits of
+   two writes are combined, is not given.
+5. RING_FRAMING and CLEAR_STATUS. The bit is kept in the ring domain, and the
+   point at which CLEAR_STATUS clears it (at the CONTROL write or at the end of
+   the transfer) is not given. That a status event wins over a clear in the
+   same cycle is stated here and not yet in the specification.
+6. Pixel-domain reset after the acknowledge. Section 10 says that a commit in
+   progress is taken once the pixel domain has left reset. If the reset falls
+   after the clk_pix domain has loaded staging and the ring side has seen its
+   acknowledge, the staging copy is cleared and the handshake ends, so the
+   commit is lost. CFG_LOADED then reads 0, which software can check.
+7. BUSY after a ring reset. Whether BUSY stays set until an acknowledge that
+   was high during the reset has fallen is not given.
+8. Hop count of a response. Section 8.1 does not say what hop count a response
+   carries.
+9. More than four consecutive bytes with ``ring_in_valid`` high. The outcome is
+   not given.
+10. Unused register bits. The read value of bits 15:12 of FRAME_LINES to
+    BLUR_K2 and of bits 15:9 of STATUS is not given.
+11. Illegal FRAME_LINES. The behaviour for a value that is not a multiple of 4,
+    or lies outside 16 to 2160, is not given.
+12. Short frames. Section 9 lists long lines, short lines and long frames, and
+    does not say whether a frame start before ``frame_lines`` lines sets
+    REAR_FORMAT or FRONT_FORMAT.
+13. Late rear frame start. A rear frame start that comes before the last two
+    blurred rows of the previous frame are computed breaks section 2.3, and no
+    status bit reports it.
+14. CFG_LOADED. Whether the bit is set at the staging load or at the next
+    working load is not given. This document assumes the staging load.

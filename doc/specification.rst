@@ -1,0 +1,991 @@
+.. =============================================================================
+.. specification.rst    Litchfield-DUC block specification
+.. =============================================================================
+
+==================================
+Litchfield-DUC Block Specification
+==================================
+
+1. Design
+=========
+
+Litchfield-DUC is the dual-layer uniformity corrector of a mastering-monitor
+timing controller. The controller carries four instances, and each corrects one
+960-column quarter of a 3840x2160, 60 Hz reduced-blanking dual-layer panel. The
+rear layer is a 12-bit mono modulator behind a diffuser, and the front layer is
+a 3x12-bit RGB panel.
+
+Each clock the block can take one rear and one front pixel. The rear pixel is
+scaled by a per-pixel gain, offset and clamped. The requested level (gain and
+offset applied, up to twice full scale) and the achieved level (clamped to what
+the rear layer can show) are summed into 4x4 coarse cells, blurred by a
+separable symmetric kernel that models the diffuser, and interpolated back to
+pixel rate. The front pixel is then scaled by its own per-channel gain and by
+the ratio of blurred requested to blurred achieved level, so that light which
+the rear layer could not deliver is made up by the front layer.
+
+The block is one flat level, ``duc``, in IHP SG13G2. It runs from ``clk_pix``
+at 137.5 MHz (7.27 ns) and takes its configuration over an 8-bit daisy-chained
+register ring clocked by ``ring_clk`` at 25 MHz. Per-pixel gains arrive on a
+32-bit AXI4-Stream in clk_pix.
+
+2. Streams and Rates
+====================
+
+2.1 Line structure
+------------------
+
+The quarter runs 980 pixel times per line at 130.65 MHz, which is 7.50 us or
+1031 cycles of clk_pix. The table below gives each stream's line.
+
+============  =============  ============================================
+Stream        Pixels a line  Content, in order
+============  =============  ============================================
+Rear in       976            8 overlap pixels of the left neighbour, the 960
+                             own pixels, 8 overlap pixels of the right
+                             neighbour
+Rear out      960            the own pixels (rear input pixels 8 to 967)
+Front in      960            own pixels
+Front out     960            own pixels
+============  =============  ============================================
+
+Rear pixel ``p`` (0 to 975) and front pixel ``x`` (0 to 959) of the same column
+are related by ``p = x + 8``. A frame has ``frame_lines`` active lines (2160 in
+the product, register ``FRAME_LINES``). Line numbers run from 0 at the top. The
+rear stream leads the front by exactly 16 lines: front line ``n`` is sent while
+rear line ``n + 16`` is.
+
+2.2 Stream signalling
+---------------------
+
+A pixel is transferred in each cycle in which ``*_valid`` is high. ``*_sof``
+and ``*_sol`` are read only in such cycles. ``*_sol`` marks the first pixel of
+every line and ``*_sof`` the first pixel of the first line of a frame. A pixel
+with ``*_sof`` starts a line whether or not ``*_sol`` is set. Video ports have
+no backpressure.
+
+2.3 Source timing
+-----------------
+
+The block relies on the following from its sources. Each holds in the product,
+where the streams come from the layer-split stage at 130.65 Mpixel/s.
+
+========================================================  =============
+Requirement                                               Value
+========================================================  =============
+Valid pixels within a line                                any pattern
+Cycles with valid low between the last pixel of a line    at least 16
+and the first pixel of the next, on each stream
+Line period, equal on both streams                        at least 992
+                                                          cycles
+Start of front line n against start of rear line n + 16   within 64
+                                                          cycles, either
+                                                          way
+Rear frame start after the end of the previous front      at least 4
+frame                                                     line periods
+``frame_lines``                                           multiple of 4,
+                                                          16 to 2160
+Coefficient packet for a line: last word transferred      at least 32
+before the first pixel of the earliest line it names      cycles
+========================================================  =============
+
+With a line period of 1031 cycles and 62 lines of vertical blanking, the
+product meets each with margin. A stream that breaks the line or frame
+structure is handled as in section 9.
+
+3. Rear Path
+============
+
+3.1 Arithmetic
+--------------
+
+Gains are 10-bit unsigned with value g/512. The rear offset is 10-bit two's
+complement in rear LSBs. For rear input ``in`` (12 bit), the block computes
+
+.. code-block:: text
+
+   requested = clamp(((in * gain + 256) >> 9) + offset, 0, 8191)
+   achieved  = min(max(requested, rear_min), rear_max)
+
+``achieved`` is the rear output. ``rear_max`` wins when ``rear_min`` exceeds
+it. Requested is kept to 13 bits, up to twice full scale, so that a gain above
+1 at peak white is compensated by the front layer.
+
+3.2 Pipeline and latency
+------------------------
+
+Latency is counted in clock cycles from the cycle in which a pixel is on the
+input pins to the cycle in which it is on the output pins. It equals the number
+of registers on the pixel's path, port registers included. The rear path has
+five.
+
+=====  ==============================  ======
+Stage  Work                            Cycles
+=====  ==============================  ======
+1      input register                  1
+2-3    in x gain, two stages           2
+4      round, add offset, both clamps  1
+5      output register                 1
+=====  ==============================  ======
+
+Every rear input pixel, overlap pixels included, contributes to the coarse sums.
+Only the own pixels leave on ``rear_out_*``. ``rear_out_sol`` is set on each
+line's first output pixel (input pixel 8) and ``rear_out_sof`` also on that of
+line 0.
+
+4. Coarse Sums
+==============
+
+The rear line's 976 pixels form 244 coarse columns of four, column ``c``
+holding rear pixels ``4c`` to ``4c+3``. Lines ``4R`` to ``4R+3`` form coarse
+row ``R``, so a frame has ``last + 1 = frame_lines / 4`` coarse rows. For each
+line and column, the four requested and the four achieved levels are summed,
+and each sum is halved, dropping its LSB. The coarse value is the sum of the
+four halved line sums.
+
+.. code-block:: text
+
+   coarse(R, c) = sum over l = 4R .. 4R+3 of (sum over i = 0..3 of level(l, 4c+i)) >> 1
+
+Both levels are treated alike. The largest requested value is 4 x 16382 =
+65528, which fits 16 bits. The accumulator SRAM holds the partial sums of the
+row in progress. It is read and written once for each column and line, which is
+two accesses in every four pixels.
+
+5. Blur
+=======
+
+5.1 Kernel
+----------
+
+The diffuser is modelled by a separable symmetric kernel of ``BLUR_TAPS`` taps
+(5 in this design) with 12-bit unsigned coefficients ``blur_k0`` (centre),
+``blur_k1`` and ``blur_k2``. Unit gain needs k0 + 2 k1 + 2 k2 = 4096. At three
+taps ``blur_k2`` is not used. The vertical pass runs first, and each pass
+rounds and saturates.
+
+.. code-block:: text
+
+   C(r, c) = coarse(clamp(r, 0, last), c)
+   v(R, c) = min(65535, (k0*C(R,c) + k1*(C(R-1,c) + C(R+1,c))
+                         + k2*(C(R-2,c) + C(R+2,c)) + 2048) >> 12)
+   V(R, c) = v(R, clamp(c, 0, 243))
+   b(R, c) = min(65535, (k0*V(R,c) + k1*(V(R,c-1) + V(R,c+1))
+                         + k2*(V(R,c-2) + V(R,c+2)) + 2048) >> 12)
+
+Rows and columns beyond the frame repeat the nearest existing one. The blurred
+value ``b`` is kept for columns 1 to 242 only, which is all that the front path
+reads.
+
+5.2 Quarter seam
+----------------
+
+At five taps, blurred columns 1 and 242 need coarse columns -1 and 244, which
+the 8-pixel overlap does not carry. They repeat columns 0 and 243, while the
+neighbouring quarter computes the same place from real pixels. For a step in
+level between two coarse columns at the seam, the two quarters' blurred values
+there differ by at most k2/4096 of the step, plus one LSB of rounding. Three
+taps need no repeated column and have no such error.
+
+5.3 Row schedule
+----------------
+
+The table below gives when coarse and blurred rows are written, for five taps.
+
+===================  ======================================  ====================
+Row                  Written                                 Memory
+===================  ======================================  ====================
+coarse row R         during rear line 4R+3                   coarse-line SRAM
+                                                             R mod 4
+blurred row R,       during rear line 4R+11, as coarse row   blurred-row SRAM
+R up to last-2       R+2 is completed (a live row)           R mod 3
+blurred rows last-1  after rear line frame_lines-1 has       blurred-row SRAM
+and last             ended and the SRAM has been released,   R mod 3
+                     in that order (deferred rows)
+===================  ======================================  ====================
+
+During rear line 4R+11 the vertical pass takes rows R-2 to R+1 from the four
+coarse-line SRAMs and row R+2 from the accumulator as it completes, and row R+2
+then replaces row R-2 in its SRAM. The horizontal pass follows on the stream of
+vertical results. The two rows of the frame bottom need no new coarse row, so
+they are computed from the coarse-line SRAMs alone, at one column every four
+cycles, once their SRAMs are free.
+
+At three taps, coarse rows use two SRAMs (R mod 2), blurred row R is written
+during rear line 4R+7 from rows R-1, R and the completed row R+1, only row
+``last`` is computed after the frame, and blurred rows use four SRAMs (R mod 4).
+
+5.4 Blurred-row ownership
+-------------------------
+
+Front line y reads two blurred rows (section 6.1). A blurred row R is held by
+the front path from the moment it is written until front line 4R+5 has ended,
+or until the front frame's last line has ended if that comes first. A
+blurred-row SRAM is written only when the row it holds has been released. If a
+live row (section 5.3) would overwrite a held row, its write is suppressed and
+status bit BLUR_OVERRUN is set. With the source timing of section 2.3 this never
+happens: blurred row R is ready two line periods before front line 4R-2 first
+reads it, and its SRAM is released one line period before it is rewritten.
+
+6. Front Path
+=============
+
+6.1 Interpolation
+-----------------
+
+Coarse centres lie at 4c + 1.5 in rear pixel coordinates and at 4R + 1.5 in
+lines, so each front pixel takes two blurred columns and two blurred rows with
+weights in eighths. For front pixel ``x`` on front line ``y``:
+
+.. code-block:: text
+
+   p = x + 8,  cc = p >> 2,  o = p & 3
+   o = 0: columns (cc-1, cc), weights (3, 5)
+   o = 1: columns (cc-1, cc), weights (1, 7)
+   o = 2: columns (cc, cc+1), weights (7, 1)
+   o = 3: columns (cc, cc+1), weights (5, 3)
+
+   rr = y >> 2,  q = y & 3
+   q = 0: rows (rr-1, rr), weights (3, 5)
+   q = 1: rows (rr-1, rr), weights (1, 7)
+   q = 2: rows (rr, rr+1), weights (7, 1)
+   q = 3: rows (rr, rr+1), weights (5, 3)
+
+Rows are clamped to 0 to ``last``. Front pixels 0 and 959 take columns 1, 2
+and 241, 242. For each level, with ``b`` of section 5.1,
+
+.. code-block:: text
+
+   Vc    = wA * b(rowA, c) + wB * b(rowB, c)            (19 bit)
+   H     = wL * V(colL) + wR * V(colR)                  (22 bit)
+   level = (H + 32) >> 6                                (16 bit)
+
+which gives the interpolated requested level ``Lq`` and achieved level ``La``.
+
+6.2 Ratio
+---------
+
+The ratio Lq / La is unsigned 2.14 (16 bits, 16384 is 1.0), computed through a
+normalised reciprocal. A black area, where both blurred levels are 0, has
+nothing to make up and gets a ratio of exactly 1.0.
+
+.. code-block:: text
+
+   if La == 0:  ratio = 16384 if Lq == 0 else 65535
+   else:
+     s     = count of leading zeros of La in 16 bits          (0..15)
+     m     = (La << s) mod 65536                              (bit 15 set)
+     i     = (m >> 9) & 63,  t = m & 511
+     T[j]  = (2^23 + 64 + j) div (2 * (64 + j)),  j = 0..64   (2^22/(64+j), rounded)
+     r     = T[i] - (((T[i] - T[i+1]) * t) >> 9)
+     ratio = min(65535, (Lq * r) >> (17 - s))
+
+6.3 Front output
+----------------
+
+Each channel ``ch`` of the front pixel (R in bits 11:0, G in 23:12, B in 35:24)
+is scaled by its gain (g/512) and the ratio:
+
+.. code-block:: text
+
+   out_ch = min(4095, (in_ch * gain_ch * ratio + 2^22) >> 23)
+
+6.4 Pipeline and latency
+------------------------
+
+The front path has 16 registers, of the 18 allowed. The blurred columns for a
+pixel are read ahead, one coarse column before they are needed, so the two
+SRAM stages carry no address decision. ``in x gain`` is computed beside the
+divider.
+
+=====  ========================================================  ======
+Stage  Work                                                      Cycles
+=====  ========================================================  ======
+1      input register, column count                              1
+2-3    blurred-row SRAM read (address issued ahead)               2
+4      vertical interpolation, both levels                       1
+5      horizontal interpolation                                  1
+6      leading-zero count, normalise achieved                    1
+7-9    reciprocal table and interpolating multiply               3
+10-11  ratio = requested x reciprocal                            2
+12     saturate ratio                                            1
+13-14  (in x gain) x ratio                                       2
+15     round, clamp                                              1
+16     output register                                           1
+=====  ========================================================  ======
+
+Between lines the divider reads columns 1 to 3 of the next line's two rows
+repeatedly, so that the first pixels of a line find them in place. Every
+blurred-row SRAM serves at most one read every four cycles in a line.
+
+7. Coefficients
+===============
+
+7.1 Planes and DPCM
+-------------------
+
+Five per-pixel planes are sent: rear gain, rear offset, and front gain for R,
+G and B. Each plane is cut into groups of 8 pixels, and a group is a 10-bit
+anchor followed by seven 4-bit two's-complement deltas (38 bits):
+
+.. code-block:: text
+
+   bits [9:0]    anchor
+   bits [13:10]  delta 1
+   ...
+   bits [37:34]  delta 7
+   value(k) = (anchor + delta 1 + ... + delta k) mod 1024,  k = 0..7
+
+Rear group ``j`` covers rear pixels 8j to 8j+7 (j = 0 to 121), front group
+``g`` covers front pixels 8g to 8g+7 (g = 0 to 119).
+
+7.2 Packet
+----------
+
+One AXI4-Stream packet, ended by ``coef_tlast``, serves one line period. It is
+733 words: a header, then 122 records of six words. Record ``j`` holds rear
+group ``j`` and, for records 1 to 120, front group ``j-1``. The front fields of
+records 0 and 121 are ignored.
+
+The header word names the lines that the packet serves, as the table shows.
+Other bits are ignored.
+
+=======  ================  =================================================
+Bits     Field             Meaning
+=======  ================  =================================================
+11:0     rear_line         rear line number
+12       rear_present      the packet serves rear line rear_line
+27:16    front_line        front line number
+28       front_present     the packet serves front line front_line
+=======  ================  =================================================
+
+A record is 192 bits, word 0 holding bits 31:0. Its fields are given below.
+
+=========  ===================
+Bits       Group
+=========  ===================
+37:0       rear gain
+75:38      rear offset
+113:76     front gain R
+151:114    front gain G
+189:152    front gain B
+191:190    zero
+=========  ===================
+
+7.3 Banks
+---------
+
+Two banks (A and B) of three SRAMs each hold one packet each. Packet word ``w``
+(0 to 732) is stored in SRAM ``w mod 3`` of its bank at address ``w div 3``, so
+a record's six words lie two in each SRAM.
+
+A bank is free, being written, or full. The writer takes words only into a free
+bank, A before B. A packet is committed, and its bank becomes full, only if
+``coef_tlast`` falls on its 733th word and its header is consistent: at least
+one line present, each present line below ``frame_lines``, and front_line =
+rear_line - 16 when both are present. Otherwise the bank stays free and
+PACKET_ERROR is set. A packet longer than 733 words is dropped up to and
+including its ``coef_tlast``. A shorter one ends at its ``coef_tlast``, and the
+next word starts a new packet.
+
+A full bank has a side for each line it names. A side is released when that
+line ends, or when the stream starts any later line within half a frame. A
+line ``n`` has passed when its stream is within a frame and
+``(current - n) mod frame_lines < frame_lines / 2``, where ``current`` is the
+stream's most recently started line. At commit, the sides of lines that have
+passed are released at once, and a packet whose lines have all passed is
+discarded with COEF_STALE. The bank is free again when every side is released.
+This keeps a late source from holding a bank for a whole frame, and still
+accepts the packet for line 0 sent during vertical blanking.
+
+``coef_tready`` is high when a word can be taken: while a bank is free or being
+written, or while words are being dropped. It is low during a pixel-domain
+reset and when both banks are full. Every word transferred (``coef_tvalid`` and
+``coef_tready`` high at the pins) is taken.
+
+7.4 Lines without coefficients
+------------------------------
+
+A line takes its coefficients from the full bank that names it if the
+packet's last word was transferred at least 32 cycles before the line's first
+pixel reached the pins. The commit and the read ahead of the line's first
+record fit in those cycles. For a packet that ends later the outcome is free
+until the line has started, and from then on the packet is stale. A line that
+finds no packet is corrected with unity gains (512) and zero offset throughout,
+and COEF_MISSING is set. If both banks name the same line, the bank committed
+first serves it, and both sides are released when the line ends.
+
+8. Configuration
+================
+
+8.1 Register ring
+-----------------
+
+The register ring carries packets of four bytes on four consecutive cycles of
+``ring_clk`` with ``ring_in_valid`` high, followed by at least one idle cycle.
+A packet cut short by an idle cycle is dropped and sets RING_FRAMING.
+
+=====  =============  =======================================================
+Byte   Bits           Content
+=====  =============  =======================================================
+0      7              1 read, 0 write
+0      6              1 response, 0 request
+0      5:0            hop count
+1      7:0            register address
+2      7:0            data bits 7:0
+3      7:0            data bits 15:8
+=====  =============  =======================================================
+
+A request with a hop count of 0 is executed by this node, which sends a
+response in its place: the same read bit and address, the response bit set, and
+the register's value after the access as data. A request with a non-zero hop
+count is passed on with the count decreased by one, and a response is passed on
+unchanged. Packets leave in the order they arrived, each on four consecutive
+cycles of ``ring_out_valid`` with at least one idle cycle between packets, a
+fixed number of cycles (at most 8) after their last byte arrived.
+
+8.2 Registers
+-------------
+
+The registers are 16 bits wide. Unlisted addresses and unused bits read 0,
+and writes to them are ignored. A FRAME_LINES value outside section 2.3's range
+gives unspecified correction.
+
+=======  ===========  ======  =======  ============================================
+Address  Name         Access  Reset    Content
+=======  ===========  ======  =======  ============================================
+0x00     ID           R       0xDC01   block identifier
+0x01     CONTROL      W       0        bit 0 COMMIT, bit 1 CLEAR_STATUS; reads 0
+0x02     STATUS       R       0        status bits, table below
+0x03     FRAME_LINES  RW      2160     bits 11:0
+0x04     REAR_MIN     RW      0        bits 11:0
+0x05     REAR_MAX     RW      4095     bits 11:0
+0x06     BLUR_K0      RW      1536     bits 11:0
+0x07     BLUR_K1      RW      1024     bits 11:0
+0x08     BLUR_K2      RW      256      bits 11:0
+=======  ===========  ======  =======  ============================================
+
+The status bits are listed below. Sticky bits are cleared by CLEAR_STATUS.
+
+====  ============  ======  ===========================================================
+Bit   Name          Kind    Set when
+====  ============  ======  ===========================================================
+0     PACKET_ERROR  sticky  a packet was short, long or had an inconsistent header
+1     COEF_MISSING  sticky  a line was corrected with unity gains
+2     COEF_STALE    sticky  a packet was discarded because all its lines had passed
+3     REAR_FORMAT   sticky  a rear line or frame had the wrong length
+4     FRONT_FORMAT  sticky  a front line or frame had the wrong length
+5     BLUR_OVERRUN  sticky  a blurred-row write was suppressed (section 5.4)
+6     CFG_LOADED    level   a commit has been taken since the pixel-domain reset
+7     RING_FRAMING  sticky  a ring packet was cut short
+8     BUSY          level   a commit or clear is in progress or waiting
+====  ============  ======  ===========================================================
+
+Bits 0 to 6 are kept in the clk_pix domain and read through synchronizers, so
+an event shows in STATUS within three ring_clk cycles. A response keeps hop
+count 0. Valid bytes beyond the fourth of a packet, before an idle cycle, are
+dropped and set RING_FRAMING.
+
+8.3 Commit
+----------
+
+The configuration registers FRAME_LINES to BLUR_K2 are written one at a time
+but take effect together. Writing CONTROL with COMMIT or CLEAR_STATUS set copies
+the registers and both bits into ring-side holding registers, which
+``ring_rst_n`` does not clear, and one ring_clk cycle later raises a request to
+the clk_pix domain. The holding copy stays unchanged until the request has been
+acknowledged and the acknowledge has fallen again. The clk_pix domain takes the
+copy into its staging registers when it sees the request (COMMIT), clears its
+sticky bits (CLEAR_STATUS), and then acknowledges.
+
+The working registers, which every unit uses, are loaded from staging in the
+cycle in which an accepted rear pixel with ``rear_in_sof`` is in the input
+register. Every frame therefore uses one complete set, and the first pixel of
+the first frame that starts after the copy uses the new one. Where staging takes
+a copy in that same cycle, the frame uses either the old or the new set.
+
+A CONTROL write that arrives while BUSY is set is remembered and carried out
+once the current transfer has ended, with the registers as they are then. Only
+one is remembered, and the COMMIT and CLEAR_STATUS bits of several such writes
+are combined. Register writes during a transfer change only the ring-side
+registers. A read of STATUS after BUSY has returned to 0 reflects a
+CLEAR_STATUS. CLEAR_STATUS clears RING_FRAMING at once, in the ring domain.
+Where a status event and the clear meet in one cycle, the event wins and its bit
+stays set. CFG_LOADED is set when staging takes a commit.
+
+9. Errors
+=========
+
+A rear line is expected to carry 976 pixels and a front line 960. Pixels beyond
+that count are dropped, and a line start before it ends the line early. A frame
+is expected to carry ``frame_lines`` lines, and lines beyond that are dropped
+until the next frame start. A frame start before ``frame_lines`` lines have
+been seen starts the new frame. Each of these sets REAR_FORMAT or FRONT_FORMAT.
+Output for a malformed frame is not specified, and correction is exact again
+from the next rear frame start.
+
+10. Resets
+==========
+
+Both resets assert asynchronously and release through a two-flop synchronizer in
+their own domain. ``test_mode`` bypasses the synchronizers. The table gives
+each reset's minimum length and effect.
+
+==============  ================  ==========================================================
+Reset           Minimum low time  Effect
+==============  ================  ==========================================================
+``pix_rst_n``   4 clk_pix cycles  clears every clk_pix register: pipelines, counters, both
+                                  banks free, staging and working configuration at reset
+                                  values, sticky bits and CFG_LOADED cleared
+``ring_rst_n``  4 ring_clk        clears the ring registers to their reset values, the
+                cycles            packet in progress and RING_FRAMING
+==============  ================  ==========================================================
+
+No port accepts a transfer while the logic behind it is in reset. During a
+pixel-domain reset and until its synchronizer has released, ``coef_tready`` is
+low, video inputs are ignored and every video output valid is low. During a
+ring reset ``ring_in_*`` is ignored and ``ring_out_valid`` is low.
+
+After the pixel-domain reset, rear video is ignored until the next pixel with
+``rear_in_sof``, and front video until the first ``front_in_sof`` that follows
+that accepted rear frame start, so that no front frame is corrected from
+blurred rows that were never computed. The coefficient writer drops words up to
+and including the first ``coef_tlast``, and lines run at unity gain until
+packets are committed.
+
+A reset of one domain alone affects the other as follows.
+
+* A ring reset leaves the clk_pix domain running with its staging and working
+  configuration. A commit whose request the clk_pix domain has already taken
+  completes with the holding copy, which the reset does not clear. Otherwise the
+  commit is lost and must be repeated.
+* A pixel-domain reset leaves the ring registers as they are. The
+  configuration in use returns to the reset values, and CFG_LOADED reads 0 until
+  software commits again. A commit whose request is still raised during the
+  reset is taken once the clk_pix synchronizer has released. A commit that had
+  already been acknowledged is lost with the rest of the configuration.
+* After a ring reset the ring side raises no new request until the acknowledge
+  of an earlier one has fallen, and BUSY reads 1 until then. A remembered
+  CONTROL write is lost.
+
+11. Clocks and Modes
+====================
+
+11.1 Modes
+----------
+
+The block is timed in three modes, which the table below gives. SDC clock names
+equal their ports.
+
+=======  ========  ===================  ===========  =========  ============================
+Mode     clk_pix   ring_clk             test_mode    scan_en    Use
+=======  ========  ===================  ===========  =========  ============================
+func     7.27 ns   40 ns, asynchronous  0            0          operation
+shift    50 ns     50 ns                1            1          scan load and unload, 20 MHz
+capture  50 ns     50 ns                1            0          one functional clock in test
+=======  ========  ===================  ===========  =========  ============================
+
+The two clocks stay asynchronous in the test modes, because no scan chain
+crosses between them (section 15).
+
+Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns on every clock in
+every mode. Cell and net delays are derated by 5% each way for on-chip
+variation. Setup and hold are checked in every mode at the slow corner
+(1.08 V, 125 C) and at the fast corner (1.32 V, -40 C), with extracted
+parasitics once the block is routed.
+
+11.2 Port budgets
+-----------------
+
+Port budgets are input and output delays counted from the mean arrival of the
+clock at the port registers, so the insertion delay of the tree is not charged
+to them. The table below gives each budget and what it leaves inside the block
+for the path between the pin and its register, after the setup uncertainty.
+
+==============================  =======  ========  ===============================
+Ports                           Period   Budget    Left inside
+==============================  =======  ========  ===============================
+clk_pix ports, base             7.27 ns  2.9 ns    7.27 - 2.9 - 0.22 = 4.15 ns
+video ports, late change        7.27 ns  3.6 ns    7.27 - 3.6 - 0.22 = 3.45 ns
+coefficient ports, late change  7.27 ns  4.0 ns    7.27 - 4.0 - 0.22 = 3.05 ns
+ring ports                      40 ns    16 ns     40 - 16 - 0.22 = 23.78 ns
+every port, shift and capture   50 ns    20 ns     50 - 20 - 0.22 = 29.78 ns
+==============================  =======  ========  ===============================
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF. Every port is
+registered with no logic between the pin and the register, so 4.15 ns covers
+only wire and buffering. The coefficient registers are the one exception to a
+register at its pin (section 12.4), and their base paths cross the band through
+3 to 7 repeaters a net, estimated at about 2 ns against the 4.15 ns.
+
+Both reset pins are bounded to one period of their own clock from the pin to
+every register that they clear, and hold is not checked from them, because the
+pin has no clock to hold against. Their release is timed through the reset
+synchronizers.
+
+11.3 Clock-domain crossings
+---------------------------
+
+Every crossing between clk_pix and ring_clk goes through a wrapper, as the table
+below gives.
+
++--------------------------------+---------------+----------------------------------------------+
+| Signal                         | Direction     | Crossing                                     |
++================================+===============+==============================================+
+| commit request                 | ring to pixel | two-flop synchronizer (``sync_2ff``)         |
++--------------------------------+---------------+----------------------------------------------+
+| holding copy (six registers,   | ring to pixel | held unchanged from one ring_clk cycle       |
+| COMMIT, CLEAR_STATUS)          |               | before the request until the acknowledge has |
+|                                |               | fallen, and sampled once the synchronized    |
+|                                |               | request is seen                              |
++--------------------------------+---------------+----------------------------------------------+
+| acknowledge                    | pixel to ring | two-flop synchronizer                        |
++--------------------------------+---------------+----------------------------------------------+
+| status bits 0 to 6             | pixel to ring | one two-flop synchronizer a bit              |
++--------------------------------+---------------+----------------------------------------------+
+| ``pix_rst_n``, ``ring_rst_n``  | pin to domain | reset synchronizer (``reset_sync``)          |
++--------------------------------+---------------+----------------------------------------------+
+
+Paths between the two clocks are bounded to one clk_pix period of datapath
+delay, with clock latency ignored, in both directions, and are not checked for
+hold. Each such path ends on a synchronizer or on a register that samples data
+held for at least two of its own cycles, so only the spread between the bits of
+a word matters. One clk_pix period keeps the holding copy's bits together ahead
+of the request, which spends at least two clk_pix cycles in its synchronizer.
+The status bits are independent, so their spread is allowed. The constraints
+have no multicycle path and no false path within one clock.
+
+11.4 Clock gating
+-----------------
+
+Register groups that load together on one enable and are idle most of the time
+(pipeline stages enabled by a valid, record buffers, configuration registers)
+are clocked through ``clock_gate``, which holds the latch-based gate
+``sg13g2_slgcp_1``. Its test enable is ``scan_en``, so every gated register
+clocks while the chains shift. The gates are part of the clock tree and are
+counted in its insertion delay.
+
+11.5 Cycle budgets
+------------------
+
+The rear path has 5 registers of the 6 cycles allowed and the front path 16 of
+the 18 (sections 3.2 and 6.4). The front path holds a blurred-row SRAM read
+(2 cycles), two interpolations (2), the normalisation (1), the reciprocal (3),
+the ratio multiply (2), its saturation (1), the output multiply (2), the round
+and clamp (1) and the two port registers (2), which is 16. The two spare cycles
+are kept in reserve for timing.
+
+The SRAM read path has no room for logic. The SRAM's clock-to-output is about
+5.19 ns at the slow corner (5.13 to 5.26 ns across the load range of its
+Liberty model), and its read data goes straight into a register. That leaves
+7.27 - 5.19 = 2.08 ns, less 0.22 ns of uncertainty and 0.26 ns of derating
+(5% of 5.19 ns), which is 1.60 ns. Taking the full 0.6 ns skew limit against
+the capture register leaves 1.0 ns for the wire and the register's setup time
+(0.1 to 0.4 ns at the slow corner, by input slew). These figures rest on the
+Liberty models and are estimates until the routed run.
+
+A coefficient packet is 733 words in a line period, which is 733 / 1031 = 71%
+of the cycles in the product and 733 / 992 = 74% at the shortest line period
+that section 2.3 allows. The ping-pong banks narrow the window further. A bank
+is free only when both lines that it serves have ended, which with 16 idle
+cycles before the next line and the front up to 64 cycles behind the rear is at
+worst P + 47 cycles after its rear line started (P is the line period). The
+packet that takes the bank next serves lines two periods later, one of which may
+start 64 cycles early, and must be complete 32 cycles before it, so at worst by
+2P - 96. That leaves P - 143 cycles, 849 at P = 992 and 888 at P = 1031, of
+which the 733 words take 86% and 83%.
+
+Every SRAM is kept at or under half of its cycles, as the table below gives.
+The peak share is counted over the cycles of a line with a pixel in every
+cycle.
+
++--------------------+----------------------------------------------------------------+------------+
+| SRAM               | Accesses                                                       | Peak share |
++====================+================================================================+============+
+| accumulator        | One read and one write for each coarse column and line, which  | 50%        |
+|                    | is two accesses in four cycles.                                |            |
++--------------------+----------------------------------------------------------------+------------+
+| coarse line        | During the line that completes a coarse row, one read a column | 50%        |
+|                    | from each of the four, and in the one that takes the new row   |            |
+|                    | also its write. After the frame, one read a column.            |            |
++--------------------+----------------------------------------------------------------+------------+
+| blurred row        | One write a column while a row is computed, and at most one    | 25%        |
+|                    | read a column in a front line (section 6.4). The SRAM being    |            |
+|                    | written holds a released row and is not read.                  |            |
++--------------------+----------------------------------------------------------------+------------+
+| coefficient bank   | Writes at one word a cycle, in turn over the bank's three      | 37.5%      |
+|                    | SRAMs (one in three). Word ``k`` of record ``j`` is packet     |            |
+|                    | word ``6j + k + 1`` in SRAM ``(k + 1) mod 3``. In eight cycles |            |
+|                    | the rear client reads words 0 to 2 and the front client words  |            |
+|                    | 2 to 5, so SRAM 0 serves word 2 twice and word 5 (3 in 8) and  |            |
+|                    | the others 2 in 8. A bank is never written and read at once.   |            |
++--------------------+----------------------------------------------------------------+------------+
+
+12. Floorplan
+=============
+
+12.1 Outline
+------------
+
+The outline is a 5:1 strip with its long edges north and south. Before the
+first synthesis the standard cells are estimated at 600,000 um2 after scan
+insertion (about 32,000 cells). Each SRAM is 416.64 x 118.78 um, and fourteen
+take 14 x 49,488.5 = 692,839 um2. At the starting utilization of 52%, counted
+over cells and SRAMs together, the core needs
+
+.. code-block:: text
+
+   (600,000 + 692,839) / 0.52 = 2,486,229 um2
+   width  = sqrt(5 x 2,486,229) = 3525.8 um
+   height = width / 5           =  705.2 um
+
+The core is rounded up to 3530.40 x 706.86 um, which is 7355 sites of 0.48 um
+by 187 rows of 3.78 um, and its utilization is then 1,292,839 / 2,495,499 =
+51.8%. The die adds 10.08 um (21 sites) east and west and 11.34 um (3 rows)
+north and south, so that the rows and tracks line up with the die's origin.
+Coordinates below are counted from the core's south-west corner. The SRAMs leave
+1,802,660 um2, so the cells fill about 33% of the room between them. That room
+serves the routing of the band and the late change.
+
+The outline is derived again from the cell area of the first synthesis and the
+SRAM count of the tap decision, by the same arithmetic. The cell area, the
+outline and its utilization are recorded in the runs table and in the record of
+the first placement run in runs/, and the outline then joins the sign-off
+limits. Until then every coordinate in this section rests on the estimate.
+
+12.2 SRAM rows
+--------------
+
+Two rows of seven SRAMs lie along the north and south edges of the core. The
+SRAM's signal pins, its clock included, lie along its south edge on Metal2, and
+every row turns that edge to the central band, so the north row is placed R0
+and the south row MX. SRAMs in a row stand 10 um apart, because the SRAM
+layout's Metal1 and Metal3 shapes come within 0.06 um of its outline, so two
+cannot abut. On the site grid the gap is 10.08 um (21 sites).
+
+A row of seven with six gaps would be 7 x 416.64 + 6 x 10.08 = 2976.96 um.
+Each row is split by the video window into a west group of three SRAMs
+(3 x 416.64 + 2 x 10.08 = 1270.08 um) and an east group of four
+(4 x 416.64 + 3 x 10.08 = 1696.80 um). The west group ends at the window's
+west side (1299.84 um) and the east group starts at its east side (1500 um).
+The table below gives the positions, west to east.
+
+=====  ====================  ====================  ========================
+Group  x (um)                North row, y 588.08   South row, y 0
+                             to 706.86, R0         to 118.78, MX
+=====  ====================  ====================  ========================
+west   29.76 to 446.40       CL0                   CL2
+west   456.48 to 873.12      CL1                   CL3
+west   883.20 to 1299.84     BR0                   accumulator
+east   1500 to 1916.64       BR1                   BR2
+east   1926.72 to 2343.36    bank A, SRAM 0        bank B, SRAM 0
+east   2353.44 to 2770.08    bank A, SRAM 1        bank B, SRAM 1
+east   2780.16 to 3196.80    bank A, SRAM 2        bank B, SRAM 2
+=====  ====================  ====================  ========================
+
+CL0 to CL3 are the coarse-line SRAMs ``u_coarse_line_0`` to ``_3``, BR0 to BR2
+the blurred-row SRAMs ``u_blurred_row_0`` to ``_2``, the accumulator is
+``u_accumulator``, and banks A and B are ``u_coef_bank_a_0`` to ``_2`` and
+``u_coef_bank_b_0`` to ``_2``. Each blurred-row SRAM and the accumulator stand
+next to the window, where the units that use them most are placed.
+
+At three taps CL1 and CL3 are removed and a fourth blurred-row SRAM is added,
+so 13 SRAMs give (600,000 + 13 x 49,488.5) / 0.52 = 2,391,059 um2, or about
+3458 x 692 um. Where the fourth blurred-row SRAM stands is decided with the
+tap decision.
+
+12.3 Band and windows
+---------------------
+
+The band between the rows runs from y = 118.78 to 588.08 um, which is
+706.86 - 2 x 118.78 = 469.30 um, or 124 cell rows. The SRAMs block Metal1 to
+Metal4 and Metal5 runs east and west, so a signal can cross an SRAM row only in
+a window, in the free east span, or on the few Metal2 and Metal4 tracks of a
+10 um gap.
+
+A video window of 200 um (1299.84 to 1500 um) is left in both rows at the same
+x. The north window takes ``clk_pix``, ``pix_rst_n`` and the 54 video inputs
+(56 pins), and the south window the 54 video outputs. At a pitch of 2.88 um
+(six Metal2 tracks) the 56 pins span 55 x 2.88 = 158.4 um, centred on
+x = 1400 um.
+
+12.4 Groups
+-----------
+
+The units follow the data flow from west to east, as the table below gives.
+Units not named are placed freely.
+
+====================  ===================  ====================================  ===================
+x (um)                North row            Band                                  South row
+====================  ===================  ====================================  ===================
+0 to 1299.84          CL0, CL1, BR0        ring node, accumulator, blur engine   CL2, CL3,
+                                                                                 accumulator
+1299.84 to 1500       video window         rear corrector, divider, front        video window
+                                           corrector
+1500 to 3196.80       BR1, bank A          coefficient writer and decoder        BR2, bank B
+3196.80 to 3530.40    free                 coefficient port registers            free
+====================  ===================  ====================================  ===================
+
+The coefficient group is at the east end because the late change moves its
+stream to the east third of the north edge. The coefficient port registers are
+held in the east group by a placement region, so in the base their paths run
+along the band from the west pins, and after the change they are a few hundred
+microns from their pins.
+
+The free east span, 3530.40 - 3196.80 = 333.60 um wide, holds no SRAM in either
+row, so the block is open from its north to its south edge there. It takes the
+late change's pins on the north edge and gives 2 x 333.60 x 118.78 = 79,250 um2
+of placement room beside the band's own.
+
+12.5 Pins
+---------
+
+The table below gives the pin edges. Pins on the north and south edges are on
+Metal2 and pins on the west edge on Metal3.
+
+========  ========================  ===============================================  =====
+Edge      Span (um)                 Ports                                            Pins
+========  ========================  ===============================================  =====
+north     x 1299.84 to 1500         ``clk_pix``, ``pix_rst_n``, ``rear_in_*``,       56
+                                    ``front_in_*``
+south     x 1299.84 to 1500         ``rear_out_*``, ``front_out_*``                  54
+west      y 118.78 to 588.08        ``coef_*`` (base), ``ring_*``, ``test_mode``,    73
+                                    ``scan_en``, ``scan_in``, ``scan_out``
+north     x 3196.80 to 3530.40      ``coef_*`` after the late change                 35
+========  ========================  ===============================================  =====
+
+The west pins stand 4.20 um apart (ten Metal3 tracks), so the 73 span
+72 x 4.20 = 302.4 um, centred on the band. They are kept within the band's
+height because the west SRAMs block Metal1 to Metal4 at both corners. The east
+edge has no pins.
+
+13. Power Grid
+==============
+
+The block has one supply, VDD and VSS. Each SRAM's ``VDD!`` and ``VDDARRAY!``
+connect to VDD and its ``VSS!`` to VSS.
+
+Metal1 rails run along every cell row, and TopMetal1 straps run north and
+south over the full height of the core and connect to the rails through via
+stacks. Over each SRAM, Metal5 straps run east and west across its vertical
+Metal4 supply pins, connect to them, and connect up to the TopMetal1 straps.
+``VDD!`` covers the 38.8 um of the SRAM next to its pin edge and ``VDDARRAY!``
+the part from 45.5 um on, so each SRAM needs VDD straps over both parts. Metal5
+in the band carries signals only. Strap widths and pitches are set in the grid
+script.
+
+The block's supply pins are its TopMetal1 straps. TopMetal2 holds no shape and
+is left to the chip.
+
+Static IR drop is at most 3% of the supply per rail. It is analysed with the
+activity of the bench's workload run and ideal sources at the TopMetal1 pins.
+In a hierarchy the drops of the levels add, so the limit is shared between
+them, and the chip's grid must keep its own drop to these pins within its
+share.
+The drop is to be measured on the first routed run.
+
+14. Clock Tree
+==============
+
+``clk_pix`` enters in the north window and drives a trunk along the band's
+centre line (y = 353 um) to the east and west. The SRAM clock pins, on each
+SRAM's band-facing edge 202.5 um from its west side, are on the same tree as the
+flops, so an SRAM and the registers at its pins see only local skew. Clock
+gates lie within the tree.
+
+Insertion delay must not exceed 3.0 ns and skew 0.6 ns. The farthest sinks are
+the coefficient port registers at the east end, about (3530 - 1400) + 353 =
+2483 um, or 2.5 mm, from the root. That puts the insertion delay at an estimated
+2.6 to 2.9 ns, 0.1 to 0.4 ns inside the limit. The first tree is therefore
+built and measured on the first placement, and its insertion delay and skew are
+recorded in runs/, because the tree is frozen for the late change and cannot be
+reworked then. These figures are not yet measured.
+
+``ring_clk`` has its own small tree from its pin on the west edge. Its sinks are
+the ring node and the ring side of the configuration crossing, all in the west
+group. The same limits apply.
+
+15. Test
+========
+
+Every flop is a scan flop in one of eight chains, which the table below gives.
+Chains are stitched by location after the first global placement, and the
+clk_pix chains are balanced in length. Chain lengths are recorded with the
+first placement run.
+
+=======  ========  ==================  ===================
+Chain    Clock     In                  Out
+=======  ========  ==================  ===================
+0 to 6   clk_pix   ``scan_in[6:0]``    ``scan_out[6:0]``
+7        ring_clk  ``scan_in[7]``      ``scan_out[7]``
+=======  ========  ==================  ===================
+
+The chains keep these rules:
+
+* No chain crosses a clock domain, so no lockup latch is needed.
+* No chain ends on the first stage of a synchronizer.
+* The SRAMs are disabled while ``scan_en`` is high (the wrapper gates the
+  memory enable), so shifting neither reads nor writes them.
+* Clock gates are enabled by ``scan_en``, so every flop shifts.
+* ``test_mode`` bypasses both reset synchronizers, so the resets come straight
+  from their pins in shift and capture.
+
+Shift runs at 20 MHz (50 ns) with 20 ns port budgets. The flow's own timing
+mode leaves ``scan_en`` and ``test_mode`` free, so shift paths get hold repair
+with the functional ones. A scan shift simulation through every chain checks
+the stitching, and a check in CI holds the chain count and clocks. Neither has
+run yet.
+
+Scan does not cover the SRAM arrays. Their BIST port is tied off in the wrapper,
+so the block has no memory test of its own.
+
+16. Late Change
+===============
+
+16.1 Changes
+------------
+
+A revision of the chip floorplan moves the frame-buffer controller after the
+design is frozen, and both revisions are delivered. The late change makes three
+changes:
+
+* The coefficient stream (``coef_tdata``, ``coef_tvalid``, ``coef_tlast``,
+  ``coef_tready``, 35 pins) moves from the west edge to the free east span of
+  the north edge (section 12.5).
+* The coefficient ports' input and output budgets rise to 4.0 ns (55%).
+* The video ports' input and output budgets rise to 3.6 ns (50%).
+
+16.2 Limits
+-----------
+
+The clock tree is frozen. No clock buffer is added, moved or resized, and skew
+and insertion delay keep their base figures. Clock sinks keep their places too,
+so that no clock net changes. At most 3% of standard-cell instances may be
+added, removed, resized or moved, which is about 960 at the estimated 32,000
+cells. The SRAMs and every other pin stay where they are, and the RTL does not
+change.
+
+The change is a script on the signed-off routed base database. Its netlist is
+proven equivalent to the frozen RTL, and it has its own sign-off configuration
+with the base limits, a frozen table and its own budgets. It is delivered with
+its count of disturbed instances and a comparison showing its clock tree
+identical to the base.
+
+16.3 Provisions in the base
+---------------------------
+
+The base layout is prepared for the change:
+
+* The north-east span from 3196.80 to 3530.40 um holds no SRAM, so the new pins
+  reach the band directly.
+* Spare placement room and Metal3 to Metal5 tracks are left along the
+  coefficient group.
+* The coefficient port registers are kept in the east group, so the move
+  shortens their paths from a run along the band to a few hundred microns.
+
+The base paths of the coefficient ports cross the band through 3 to 7
+repeaters a net. The change removes them, and the removed repeaters count as
+disturbed. That is 35 x 3 = 105 to 35 x 7 = 245 instances, 11% to 26% of the
+allowance. The video port registers sit at their pins, so the video change
+leaves 3.45 ns for paths of wire and buffering only. The disturbed count is to
+be measured on the late change's routed run.
