@@ -159,61 +159,65 @@ two accesses in every four pixels.
 ----------
 
 The diffuser is modelled by a separable symmetric kernel of ``BLUR_TAPS`` taps
-(5 in this design) with 12-bit unsigned coefficients ``blur_k0`` (centre),
-``blur_k1`` and ``blur_k2``. Unit gain needs k0 + 2 k1 + 2 k2 = 4096. At three
-taps ``blur_k2`` is not used. The vertical pass runs first, and each pass
-rounds and saturates.
+with 12-bit unsigned coefficients ``blur_k0`` (centre), ``blur_k1`` and
+``blur_k2``. The design is built with three taps, where unit gain needs
+k0 + 2 k1 = 4096 and ``blur_k2`` is not used. The RTL also builds with five
+taps (k0 + 2 k1 + 2 k2 = 4096). The tap count was set at the first synthesis,
+whose cell count at three taps lay nearer the planned 32,000 cells. The vertical
+pass runs first, and each pass rounds and saturates.
 
 .. code-block:: text
 
    C(r, c) = coarse(clamp(r, 0, last), c)
-   v(R, c) = min(65535, (k0*C(R,c) + k1*(C(R-1,c) + C(R+1,c))
-                         + k2*(C(R-2,c) + C(R+2,c)) + 2048) >> 12)
+   v(R, c) = min(65535, (k0*C(R,c) + k1*(C(R-1,c) + C(R+1,c)) + 2048) >> 12)
    V(R, c) = v(R, clamp(c, 0, 243))
-   b(R, c) = min(65535, (k0*V(R,c) + k1*(V(R,c-1) + V(R,c+1))
-                         + k2*(V(R,c-2) + V(R,c+2)) + 2048) >> 12)
+   b(R, c) = min(65535, (k0*V(R,c) + k1*(V(R,c-1) + V(R,c+1)) + 2048) >> 12)
 
-Rows and columns beyond the frame repeat the nearest existing one. The blurred
-value ``b`` is kept for columns 1 to 242 only, which is all that the front path
-reads.
+At five taps each pass adds ``k2 * (X(-2) + X(+2))`` to its sum, with the same
+clamping of rows and columns. Rows and columns beyond the frame repeat the
+nearest existing one. The blurred value ``b`` is kept for columns 1 to 242 only,
+which is all that the front path reads. The reset values of the kernel
+registers (2048, 1024, 0) have unit gain at either tap count.
 
 5.2 Quarter seam
 ----------------
 
-At five taps, blurred columns 1 and 242 need coarse columns -1 and 244, which
-the 8-pixel overlap does not carry. They repeat columns 0 and 243, while the
-neighbouring quarter computes the same place from real pixels. For a step in
-level between two coarse columns at the seam, the two quarters' blurred values
-there differ by at most k2/4096 of the step, plus one LSB of rounding. Three
-taps need no repeated column and have no such error.
+At three taps, blurred columns 1 and 242 need coarse columns 0 to 243 only,
+which the 8-pixel overlap carries, so the two quarters compute the same values
+at the seam. At five taps they would need coarse columns -1 and 244, which
+repeat columns 0 and 243 while the neighbouring quarter uses real pixels. For a
+step in level between two coarse columns at the seam, the quarters' blurred
+values there would then differ by at most k2/4096 of the step, plus one LSB of
+rounding.
 
 5.3 Row schedule
 ----------------
 
-The table below gives when coarse and blurred rows are written, for five taps.
+The table below gives when coarse and blurred rows are written, at three taps.
 
 ===================  ======================================  ====================
 Row                  Written                                 Memory
 ===================  ======================================  ====================
 coarse row R         during rear line 4R+3                   coarse-line SRAM
-                                                             R mod 4
-blurred row R,       during rear line 4R+11, as coarse row   blurred-row SRAM
-R up to last-2       R+2 is completed (a live row)           R mod 3
-blurred rows last-1  after rear line frame_lines-1 has       blurred-row SRAM
-and last             ended and the SRAM has been released,   R mod 3
-                     in that order (deferred rows)
+                                                             R mod 2
+blurred row R,       during rear line 4R+7, as coarse row    blurred-row SRAM
+R up to last-1       R+1 is completed (a live row)           R mod 4
+blurred row last     after rear line frame_lines-1 has       blurred-row SRAM
+                     ended and the SRAM has been released    last mod 4
+                     (the deferred row)
 ===================  ======================================  ====================
 
-During rear line 4R+11 the vertical pass takes rows R-2 to R+1 from the four
-coarse-line SRAMs and row R+2 from the accumulator as it completes, and row R+2
-then replaces row R-2 in its SRAM. The horizontal pass follows on the stream of
-vertical results. The two rows of the frame bottom need no new coarse row, so
-they are computed from the coarse-line SRAMs alone, at one column every four
-cycles, once their SRAMs are free.
+During rear line 4R+7 the vertical pass takes rows R-1 and R from the two
+coarse-line SRAMs and row R+1 from the accumulator as it completes, and row R+1
+then replaces row R-1 in its SRAM. The horizontal pass follows on the stream of
+vertical results. The row at the frame bottom needs no new coarse row, so it is
+computed from the coarse-line SRAMs alone, at one column every four cycles, once
+its SRAM is free.
 
-At three taps, coarse rows use two SRAMs (R mod 2), blurred row R is written
-during rear line 4R+7 from rows R-1, R and the completed row R+1, only row
-``last`` is computed after the frame, and blurred rows use four SRAMs (R mod 4).
+At five taps, coarse rows use four SRAMs (R mod 4), blurred row R is written
+during rear line 4R+11 from rows R-2 to R+1 and the completed row R+2, rows
+``last-1`` and ``last`` are deferred, in that order, and blurred rows use three
+SRAMs (R mod 3).
 
 5.4 Blurred-row ownership
 -------------------------
@@ -224,8 +228,10 @@ or until the front frame's last line has ended if that comes first. A
 blurred-row SRAM is written only when the row it holds has been released. If a
 live row (section 5.3) would overwrite a held row, its write is suppressed and
 status bit BLUR_OVERRUN is set. With the source timing of section 2.3 this never
-happens: blurred row R is ready two line periods before front line 4R-2 first
-reads it, and its SRAM is released one line period before it is rewritten.
+happens. At three taps, blurred row R is ready six line periods before front
+line 4R-2 first reads it, and its SRAM, which held row R-4 until front line
+4R-11 ended, is released one line period before it is rewritten. At five taps
+the margins are two and one line periods.
 
 6. Front Path
 =============
@@ -412,8 +418,8 @@ pixel reached the pins. The commit and the read ahead of the line's first
 record fit in those cycles. For a packet that ends later the outcome is free
 until the line has started, and from then on the packet is stale. A line that
 finds no packet is corrected with unity gains (512) and zero offset throughout,
-and COEF_MISSING is set. If both banks name the same line, the bank committed
-first serves it, and both sides are released when the line ends.
+and COEF_MISSING is set. If both banks name the same line, bank A serves it, and
+both sides are released when the line ends.
 
 8. Configuration
 ================
@@ -460,9 +466,9 @@ Address  Name         Access  Reset    Content
 0x03     FRAME_LINES  RW      2160     bits 11:0
 0x04     REAR_MIN     RW      0        bits 11:0
 0x05     REAR_MAX     RW      4095     bits 11:0
-0x06     BLUR_K0      RW      1536     bits 11:0
+0x06     BLUR_K0      RW      2048     bits 11:0
 0x07     BLUR_K1      RW      1024     bits 11:0
-0x08     BLUR_K2      RW      256      bits 11:0
+0x08     BLUR_K2      RW      0        bits 11:0
 =======  ===========  ======  =======  ============================================
 
 The status bits are listed below. Sticky bits are cleared by CLEAR_STATUS.
