@@ -17,6 +17,8 @@ below was checked against the plan and the kit's data, and the plan was
 corrected before design work began. Findings R1 to R9 come from that review. S1
 to S4 were found on the specification before the RTL was written, and each was
 fixed by the rule that the Litchfield-DUC Block Specification now states.
+Changes made to the architecture after the plan were reviewed the same way, and
+section 4 lists them as C1 to C4.
 
 Each finding is covered by a testbench run (named by its test) or by a layout
 run. Layout runs are the placement and routed runs recorded in runs/ and the
@@ -37,11 +39,12 @@ The table below lists every finding with its fix and the run that covers it.
 |    | areas with gain above 1 were never made  |          | sections 3.1, 4 and 6.2).                |                  |
 |    | up.                                      |          |                                          |                  |
 +----+------------------------------------------+----------+------------------------------------------+------------------+
-| R2 | At three taps, two coarse-line SRAMs and | high at  | Three taps use two coarse-line and four  | every bench run  |
-|    | three blurred-row SRAMs leave four live  | three    | blurred-row SRAMs, 13 in all. The tap    | (assertion),     |
-|    | rows for three SRAMs, and row R          | taps     | decision and the outline use that count  | placement run    |
-|    | overwrites row R-3 three lines before    |          | (sections 5.3 and 12.2).                 | (tap decision)   |
-|    | the front path has finished with it.     |          |                                          |                  |
+| R2 | At three taps, two coarse-line SRAMs and | high at  | Three taps were chosen at the first      | every bench run  |
+|    | three blurred-row SRAMs leave four live  | three    | synthesis and use two coarse-line and    | (BLUR_OVERRUN    |
+|    | rows for three SRAMs, and row R          | taps     | four blurred-row SRAMs, 13 in all. The   | stays clear), CI |
+|    | overwrites row R-3 three lines before    |          | outline is derived for that count        | floorplan check  |
+|    | the front path has finished with it.     |          | (sections 5.3 and 12, change C1).        | (13 SRAMs), tap  |
+|    |                                          |          |                                          | decision record  |
 +----+------------------------------------------+----------+------------------------------------------+------------------+
 | R3 | The blur coefficients are written one at | high     | COMMIT copies the whole register set to  | commit           |
 |    | a time. A frame that starts after only   |          | a clk_pix staging copy, and the rear     |                  |
@@ -54,8 +57,9 @@ The table below lists every finding with its fix and the run that covers it.
 | R4 | At five taps, blurred columns 1 and 242  | medium   | None in the interface, because the 244   | frame_edges      |
 |    | need coarse columns -1 and 244, which    |          | coarse columns and the 8-pixel overlap   |                  |
 |    | the 8-pixel overlap does not carry, so   |          | are the requirements'. The edge rule and |                  |
-|    | at a level step the two quarters differ  |          | the bound are stated (section 5.2), and  |                  |
-|    | by up to k2/4096 of the step.            |          | three taps have no seam error.           |                  |
+|    | at a level step the two quarters differ  |          | the bound are stated (section 5.2). The  |                  |
+|    | by up to k2/4096 of the step.            |          | design is built with three taps, which   |                  |
+|    |                                          |          | remove the seam error.                   |                  |
 +----+------------------------------------------+----------+------------------------------------------+------------------+
 | R5 | A pixel-domain reset at word 300 of a    | medium   | After a pixel-domain reset the writer    | reset_pixel,     |
 |    | packet makes the writer take a record    |          | drops words up to and including the      | coef_packets     |
@@ -84,12 +88,13 @@ The table below lists every finding with its fix and the run that covers it.
 |    | records shifted by one.                  |          |                                          |                  |
 +----+------------------------------------------+----------+------------------------------------------+------------------+
 | R9 | Four SRAMs (1666.6 um) in a 1670 um east | medium   | The rows are derived with 10 um gaps     | CI floorplan     |
-|    | span left 3.4 um for gaps, and the SRAM  |          | (10.08 um on the site grid). The west    | check, placement |
-|    | layout comes within 0.06 um of its edge  |          | group runs from 29.76 to 1299.84 um, the | run (early       |
-|    | on Metal1 and Metal3, so they cannot     |          | window to 1500 um, the east group to     | sign-off)        |
-|    | abut.                                    |          | 3196.80 um and the free span to 3530.40  |                  |
-|    |                                          |          | um. They are derived again from the      |                  |
-|    |                                          |          | first synthesis (section 12.2).          |                  |
+|    | span left 3.4 um for gaps, and the SRAM  |          | (10.08 um on the site grid). They were   | check, placement |
+|    | layout comes within 0.06 um of its edge  |          | derived again from the first synthesis   | run (early       |
+|    | on Metal1 and Metal3, so they cannot     |          | at three taps, and the west group now    | sign-off)        |
+|    | abut.                                    |          | runs from 0 to 1270.08 um, the window to |                  |
+|    |                                          |          | 1470.24 um, the east group to 3167.04 um |                  |
+|    |                                          |          | and the free span to 3423.36 um (section |                  |
+|    |                                          |          | 12.2, change C2).                        |                  |
 +----+------------------------------------------+----------+------------------------------------------+------------------+
 | S1 | A black rear area, with both blurred     | medium   | The ratio is exactly 1.0 when both       | peak_white       |
 |    | levels 0, got the maximum ratio and      |          | blurred levels are 0 (section 6.2).      |                  |
@@ -128,3 +133,86 @@ The following budgets were recomputed and found sound: the outline from the
 cell estimate, the pins in the windows, the SRAM read path, the coefficient
 stream's share of cycles, the SRAM access rates, the late change's paths of
 3.05 and 3.45 ns, and the static drop (specification sections 11 to 13).
+
+4. Changes After the Plan
+=========================
+
+The architecture has changed in four ways since the plan was reviewed. Each
+change was reviewed the same way as the plan, by working concrete cases through
+it and recomputing its budgets, and a finding is entered only where a failing
+case can be shown. Where none was found, the arithmetic that was checked is
+given instead. The table below lists the changes.
+
++----+------------------------------------------+----------+------------------------------------------+------------------+
+| ID | Failing case                             | Severity | Fix or reason for none                   | Test or run      |
++====+==========================================+==========+==========================================+==================+
+| C1 | None found. At three taps blurred row R  | none     | None needed. BLUR_TAPS is 3 (sections    | every bench run  |
+|    | is written during rear line 4R+7, beside |          | 5.3, 5.4 and 12.2).                      | (BLUR_OVERRUN    |
+|    | front line 4R-9, and is first read by    |          |                                          | stays clear,     |
+|    | front line 4R-2, six line periods later. |          |                                          | front data       |
+|    | It is last read by front line 4R+5 and   |          |                                          | against the      |
+|    | released after it. Its SRAM, R mod 4,    |          |                                          | model), CI       |
+|    | held row R-4, which was released after   |          |                                          | floorplan check  |
+|    | front line 4R-11, beside rear line 4R+5, |          |                                          | (13 SRAMs)       |
+|    | so the SRAM is free one line period      |          |                                          |                  |
+|    | before the write. While row R is         |          |                                          |                  |
+|    | written, rows R-3 to R-1 are held, so    |          |                                          |                  |
+|    | four SRAMs carry the four live rows. The |          |                                          |                  |
+|    | bottom row is computed in 976 cycles     |          |                                          |                  |
+|    | once its SRAM is released after front    |          |                                          |                  |
+|    | line frame_lines-15, and is first read   |          |                                          |                  |
+|    | by front line frame_lines-6. The         |          |                                          |                  |
+|    | 64-cycle skew between the streams        |          |                                          |                  |
+|    | (section 2.3) takes less than a line     |          |                                          |                  |
+|    | period from each margin. Two             |          |                                          |                  |
+|    | coarse-line, four blurred-row, one       |          |                                          |                  |
+|    | accumulator and six coefficient SRAMs    |          |                                          |                  |
+|    | make 13.                                 |          |                                          |                  |
++----+------------------------------------------+----------+------------------------------------------+------------------+
+| C2 | None found. The east group ends at       | none     | None needed. The floorplan is derived    | CI floorplan     |
+|    | 3167.04 um, which leaves 3423.36 -       |          | again from the first synthesis (sections | check (east span |
+|    | 3167.04 = 256.32 um free in both rows,   |          | 12.1 to 12.5).                           | of 200 um or     |
+|    | against 333.60 um in the plan. At the    |          |                                          | more, windows,   |
+|    | flow's 2.88 um pitch the 35 late-change  |          |                                          | pins),           |
+|    | pins span 34 x 2.88 = 97.92 um, which    |          |                                          | late-change      |
+|    | leaves 158.40 um. The region of the      |          |                                          | routed run       |
+|    | coefficient port registers runs from     |          |                                          |                  |
+|    | 3177.12 to 3423.36 um in x and from      |          |                                          |                  |
+|    | 122.56 to 561.62 um in y, inside the     |          |                                          |                  |
+|    | span and one row clear of both SRAM      |          |                                          |                  |
+|    | rows. The span starts 3177.12 um from    |          |                                          |                  |
+|    | the die's west edge, inside the east     |          |                                          |                  |
+|    | third of the north edge, which starts at |          |                                          |                  |
+|    | 2 x 3443.52 / 3 = 2295.68 um. The 56     |          |                                          |                  |
+|    | north pins take 158.40 um of the 200.16  |          |                                          |                  |
+|    | um window.                               |          |                                          |                  |
++----+------------------------------------------+----------+------------------------------------------+------------------+
+| C3 | None found. The reset values of BLUR_K0  | none     | None needed (section 8.2).               | bench runs       |
+|    | to BLUR_K2 are 2048, 1024 and 0, whose   |          |                                          | (register reads  |
+|    | kernel sum is 2048 + 2 x 1024 = 4096 at  |          |                                          | after reset      |
+|    | three taps and 2048 + 2 x 1024 + 2 x 0 = |          |                                          | checked against  |
+|    | 4096 at five, so each pass has unit gain |          |                                          | the model)       |
+|    | at either tap count, and a full-scale    |          |                                          |                  |
+|    | coarse value of 65,528 passes without    |          |                                          |                  |
+|    | saturating. The earlier values 1536,     |          |                                          |                  |
+|    | 1024 and 256 summed to 3584 at three     |          |                                          |                  |
+|    | taps, where BLUR_K2 is unused. The       |          |                                          |                  |
+|    | register file, the staging and working   |          |                                          |                  |
+|    | copies and the bench's model hold the    |          |                                          |                  |
+|    | same values.                             |          |                                          |                  |
++----+------------------------------------------+----------+------------------------------------------+------------------+
+| C4 | None shown, because no drop can be       | medium   | None until a drop is measured. The grid  | routed run,      |
+|    | computed without the workload's          | until    | is given as built (section 13).          | static IR drop   |
+|    | activity. The band's Metal1 rails (0.44  | measured |                                          | per rail (not    |
+|    | um) are fed only by stacked vias where a |          |                                          | yet measured)    |
+|    | TopMetal1 strap of their net crosses     |          |                                          |                  |
+|    | them, every 75.60 um, so a cell sits up  |          |                                          |                  |
+|    | to 37.80 um along its rail from its      |          |                                          |                  |
+|    | feed, and no Metal5 strap spreads the    |          |                                          |                  |
+|    | current in the band. Over the SRAMs,     |          |                                          |                  |
+|    | Metal5 straps at a 15.12 um pitch meet   |          |                                          |                  |
+|    | each ``VDD!`` pin (38.8 um) and          |          |                                          |                  |
+|    | ``VDDARRAY!`` pin (73.3 um) at least     |          |                                          |                  |
+|    | twice. The risk is a static drop in the  |          |                                          |                  |
+|    | band beyond the specification's 3%.      |          |                                          |                  |
++----+------------------------------------------+----------+------------------------------------------+------------------+

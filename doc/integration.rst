@@ -25,12 +25,12 @@ the Litchfield-DUC Interface. Section numbers below refer to the specification.
 ---------
 
 Each quarter blurs its own coarse grid, and the quarters meet at columns 960,
-1920 and 2880. At three blur taps the overlap carries every coarse column that
-the edge needs, so the quarters agree there. At five taps the outer blurred
-columns repeat the edge coarse column where the neighbour uses real pixels, and
-the two quarters can differ across a level step by the bound of section 5.2.
-With the reset coefficients (``blur_k2`` = 256) that is 6.25% of the step, plus
-one LSB.
+1920 and 2880. The block is built with three blur taps, where the overlap
+carries every coarse column that the edge needs, so neighbouring quarters
+compute the same blurred values at a seam and no seam error arises. A five-tap
+build would repeat the edge coarse column where the neighbour uses real pixels,
+and two quarters could then differ across a level step by the bound of section
+5.2, k2/4096 of the step plus one LSB.
 
 At the panel's outer edges, left of quarter 0 and right of quarter 3, there is
 no neighbour. The layer-split stage must still send 8 pixels there, because
@@ -78,9 +78,8 @@ The frame-buffer controller must:
 The controller must sustain the word rate that the ping-pong banks leave. At
 worst a packet has P - 143 cycles between the release of its bank and its
 deadline (P is the line period), which is 849 cycles at the shortest period,
-and its 733 words take 86% of them (section 11.5). The commit follows the last
-word by the writer's own latency, which the specification does not yet give, so
-a controller should not rely on the bare minimum lead.
+and its 733 words take 86% of them (section 11.5). The lead of 32 cycles is
+counted from the transfer of the packet's last word (section 7.4).
 
 3. Resets and Bring-up
 ======================
@@ -160,19 +159,23 @@ database, and the README says that they are not signed off.
 5. Physical Notes
 =================
 
+The block is 3443.52 x 706.86 um around a 5:1 core, with its long edges north
+and south, and contains 13 SRAMs in two rows along those edges (section 12).
+
 The block's supply pins, VDD and VSS, are its TopMetal1 straps, which run north
-and south over its full height. TopMetal2 holds no shape over the block and is
-left to the chip's grid, which connects down to the TopMetal1 straps. The block
-keeps its static drop within 3% from those pins (section 13). The drop of the
-chip's own grid to them adds to that, so the chip must hold it within its own
-share of the limit.
+and south over its full height, 4.00 um wide in VDD and VSS pairs every
+75.60 um. TopMetal2 holds no shape over the block and is left to the chip's
+grid, which connects down to the TopMetal1 straps. The block must keep its
+static drop from those pins within 3% (section 13), and that drop has not been
+measured yet. The drop of the chip's own grid to the pins adds to the block's,
+so the chip must hold it within its own share of the limit.
 
 ``clk_pix`` enters on the north edge in the video window and ``ring_clk`` on
 the west edge. The insertion delay of each tree is at most 3.0 ns and will be
 carried by the Liberty model once measured. Video inputs enter on the north
 edge and video outputs leave on the south edge, both within the window, and the
 ring, test and base coefficient pins are on the west edge. Pin coordinates are
-given in the LEF and follow the outline of the first synthesis.
+given in the LEF, and the span of each edge's pins in section 12.5.
 
 For production test the block has eight scan chains, seven on ``clk_pix`` and
 one on ``ring_clk``, shifted at 20 MHz with ``test_mode`` and ``scan_en`` high
@@ -184,10 +187,10 @@ off, so a memory test must come from elsewhere in the chip.
 
 The late change moves the 35 coefficient pins (``coef_tdata``,
 ``coef_tvalid``, ``coef_tlast``, ``coef_tready``) from the west edge to the
-north edge, into the free east span beyond the last SRAM (3196.80 to 3530.40 um
-from the core's west edge at the estimated outline). Every other pin, the outline, the SRAMs and the supply
-pins stay where they are. The coefficient ports' budgets rise to 4.0 ns and the
-video ports' to 3.6 ns, so the chip may take that much of the period on its
-side of those ports. The LEF of the late revision differs from the base in the
+north edge, into the free east span beyond the last SRAM (3167.04 to 3423.36 um
+from the core's west edge, 3177.12 to 3433.44 um from the die's). Every other
+pin, the outline, the SRAMs and the supply pins stay where they are. The
+coefficient ports' budgets rise to 4.0 ns and the video ports' to 3.6 ns, so
+the chip may take that much of the period on its side of those ports. The LEF of the late revision differs from the base in the
 35 coefficient pins, and its Liberty model in the timing of the coefficient and
 video ports.

@@ -87,8 +87,8 @@ Test
 and B in bits 35:24. Scan chains 0 to 6 (``scan_in[6:0]``, ``scan_out[6:0]``)
 run on clk_pix and chain 7 on ring_clk. ``test_mode`` and ``scan_en`` are held
 low in the functional mode. After the late change the 35 coefficient pins are
-on the north edge, in the free east span (specification section 12), and every
-other pin stays where it is.
+on the north edge, in the free east span (specification section 12.5), and
+every other pin stays where it is.
 
 2.2 Port timing
 ---------------
@@ -213,24 +213,27 @@ A committed packet has a side for each line that its header names. A side is
 released when its line ends, or when its stream starts a later line within half
 a frame, and at commit the sides of lines that have already passed are released
 at once (section 7.3 defines "passed"). The bank is free again when every side
-are released.
+is released.
 
 ``coef_tready`` is high while a bank is free or being written, or while words
 are being dropped. It is low while both banks hold committed packets, and from
-the assertion of ``pix_rst_n`` until the pixel domain has left reset. The header
-check and the "passed" test use ``frame_lines`` of the working configuration.
+the assertion of ``pix_rst_n`` until the pixel domain has left reset. Every word
+transferred is taken, and the cycles by which ``coef_tready`` follows the bank
+state are an open point (section 8). The header check and the "passed" test use
+``frame_lines`` of the working configuration.
 
 4.4 Use by lines
 ----------------
 
 A rear line takes its gains and offsets from the rear fields of the committed
 packet that names it, and a front line its gains from the front fields of the
-packet that names it. The packet must have been committed at least 32 cycles
-before the line's first pixel was on the pins. If the commit falls within those
-32 cycles, the order of the commit and the line start is free, and the line is
-corrected with either the packet or unity gains. A line without coefficients is
-corrected with unity gains (512) and zero offset from its first pixel to its
-last, and sets COEF_MISSING (section 7.4).
+packet that names it. The packet's last word must have been transferred at
+least 32 cycles before the line's first pixel is on the pins. For a packet that
+ends later, the line is corrected with either the packet or unity gains, and
+once the line has started the packet is stale for that line. If both banks name
+the same line, bank A serves it, and both sides are released when the line
+ends. A line without coefficients is corrected with unity gains (512) and zero
+offset from its first pixel to its last, and sets COEF_MISSING (section 7.4).
 
 5. Register Ring
 ================
@@ -242,24 +245,27 @@ A ring packet is four bytes on four consecutive rising edges of ring_clk with
 ``ring_in_valid`` high, followed by at least one cycle with it low. The byte
 layout, the hop count and the response rules are given in specification
 section 8.1. A packet cut short by a low ``ring_in_valid`` is dropped and sets
-RING_FRAMING.
+RING_FRAMING. Valid bytes that follow the fourth byte of a packet with no idle
+cycle between are dropped up to the next idle cycle and set RING_FRAMING, while
+the four-byte packet before them is handled as usual.
 
 Every packet leaves on ``ring_out_*`` in the order it arrived, as four
 consecutive bytes with ``ring_out_valid`` high, a fixed number of ring_clk
 cycles (at most 8) after its last byte arrived. A request with a hop count of 0
-is executed by this node and leaves as its response. A request with any other
-hop count leaves with the count decreased by one, and a response from another
-node leaves unchanged. A request sent with hop count ``k`` into a chain is
-executed by the node ``k`` places downstream of the first. ``ring_out_data``
-is not defined while ``ring_out_valid`` is low.
+is executed by this node and leaves as its response, which carries hop count 0.
+A request with any other hop count leaves with the count decreased by one, and a
+response from another node leaves unchanged. A request sent with hop count ``k``
+into a chain is executed by the node ``k`` places downstream of the first.
+``ring_out_data`` is not defined while ``ring_out_valid`` is low.
 
 5.2 Registers
 -------------
 
 Registers are 16 bits wide. The table below gives the register map. Addresses
-0x09 to 0xFF read 0 and ignore writes. The response to a request carries the
-register's value after the access, so a write to a read-only register returns
-its current value and any access to CONTROL returns 0.
+0x09 to 0xFF read 0 and ignore writes, and so do the bits of a register that the
+table does not list. The response to a request carries the register's value
+after the access, so a write to a read-only register returns its current value
+and any access to CONTROL returns 0.
 
 =======  ===========  ======  ======  ====  =============================================
 Address  Name         Access  Reset   Bits  Content
@@ -270,15 +276,16 @@ Address  Name         Access  Reset   Bits  Content
 0x03     FRAME_LINES  RW      0x0870  11:0  active lines a frame, 2160 after reset
 0x04     REAR_MIN     RW      0x0000  11:0  lowest achieved rear level
 0x05     REAR_MAX     RW      0x0FFF  11:0  highest achieved rear level
-0x06     BLUR_K0      RW      0x0600  11:0  centre tap, 1536 after reset
+0x06     BLUR_K0      RW      0x0800  11:0  centre tap, 2048 after reset
 0x07     BLUR_K1      RW      0x0400  11:0  first side tap, 1024 after reset
-0x08     BLUR_K2      RW      0x0100  11:0  second side tap, 256 after reset, unused at
+0x08     BLUR_K2      RW      0x0000  11:0  second side tap, 0 after reset, unused at
                                             three taps
 =======  ===========  ======  ======  ====  =============================================
 
-The reset values of BLUR_K0 to BLUR_K2 give unit gain (1536 + 2 x 1024 +
-2 x 256 = 4096). FRAME_LINES must be a multiple of 4 from 16 to 2160
-(specification section 2.3). The registers FRAME_LINES to BLUR_K2 act on the
+The reset values of BLUR_K0 to BLUR_K2 give unit gain at either tap count
+(2048 + 2 x 1024 = 4096, and BLUR_K2 adds nothing at five taps). FRAME_LINES
+must be a multiple of 4 from 16 to 2160 (specification section 2.3), and any
+other value gives unspecified correction. The registers FRAME_LINES to BLUR_K2 act on the
 pixel path only through a commit (section 5.4 below).
 
 5.3 Status
@@ -297,16 +304,16 @@ Bit  Name          Kind    Domain    Cleared by
 4    FRONT_FORMAT  sticky  clk_pix   CLEAR_STATUS, pixel-domain reset
 5    BLUR_OVERRUN  sticky  clk_pix   CLEAR_STATUS, pixel-domain reset
 6    CFG_LOADED    level   clk_pix   pixel-domain reset (set when a commit is taken)
-7    RING_FRAMING  sticky  ring_clk  CLEAR_STATUS, ring reset
+7    RING_FRAMING  sticky  ring_clk  CLEAR_STATUS at its CONTROL write, ring reset
 8    BUSY          level   ring_clk  end of the transfer of section 5.4 below
 ===  ============  ======  ========  ===================================================
 
 Bits 0 to 6 reach STATUS through a synchronizer each, so an event shows in
 STATUS within three ring_clk cycles. Each bit has its own synchronizer, so two
-events in the same clk_pix cycle can first show in different reads. Note that
-COEF_MISSING is
-set after every pixel-domain reset, because lines run at unity gain until the
-first packets are committed.
+events in the same clk_pix cycle can first show in different reads. A status
+event in the same cycle as its clear wins, and the bit stays set. Note that
+COEF_MISSING is set after every pixel-domain reset, because lines run at unity
+gain until the first packets are committed.
 
 5.4 Commit and clear
 --------------------
@@ -315,7 +322,8 @@ Writing CONTROL with COMMIT or CLEAR_STATUS set copies FRAME_LINES to BLUR_K2
 and both bits into a holding copy, sets BUSY, and one ring_clk cycle later
 raises a request to the clk_pix domain. On COMMIT the clk_pix domain loads its
 staging registers from the holding copy and sets CFG_LOADED. On CLEAR_STATUS it
-clears its sticky bits. It then acknowledges, and BUSY returns to 0 once the
+clears its sticky bits, while RING_FRAMING is cleared at once in the ring
+domain. The clk_pix domain then acknowledges, and BUSY returns to 0 once the
 handshake has ended. A write with both bits set does both in one transfer. A
 write with neither bit set has no effect.
 
@@ -329,8 +337,9 @@ always runs on the same set, because it ends before the next rear frame starts
 
 A register write during BUSY changes only the ring-side register. A CONTROL
 write during BUSY is remembered and carried out when the transfer in progress
-has ended, with the register values of that moment. A read of STATUS after
-BUSY has returned to 0 shows the effect of a CLEAR_STATUS.
+has ended, with the register values of that moment. Only one is remembered, and
+the COMMIT and CLEAR_STATUS bits of several such writes are combined. A read of
+STATUS after BUSY has returned to 0 shows the effect of a CLEAR_STATUS.
 
 6. Resets
 =========
@@ -373,7 +382,9 @@ Ports                While ``ring_rst_n`` is low         After release
 ``ring_out_*``       valid low from the assertion,       packets that arrive after release leave
                      packets in the node are lost        as usual
 Registers            reset values, RING_FRAMING clear,   software must write the registers again
-                     holding copy kept                   before its next COMMIT
+                     holding copy kept, a remembered     before its next COMMIT, and BUSY reads 1
+                     CONTROL write lost                  until the acknowledge of an earlier
+                                                         request has fallen
 Pixel domain         runs on with its staging and        unchanged
                      working configuration
 ===================  ==================================  ==========================================
@@ -398,23 +409,30 @@ or resource.
 | that line that is still arriving   | the line has passed, so its side is released, and a packet   |
 |                                    | whose lines have all passed is discarded with COEF_STALE.    |
 +------------------------------------+--------------------------------------------------------------+
-| Line start against the commit of   | The order is free. The line uses the packet, or it runs at   |
-| its packet within the 32 cycles    | unity gain with COEF_MISSING and the side is released when   |
-| before the line's first pixel      | the line ends.                                               |
+| Line start against a packet whose  | The order is free. The line uses the packet, or it runs at   |
+| last word was transferred less     | unity gain with COEF_MISSING and the packet is stale for     |
+| than 32 cycles before the line's   | that line.                                                   |
+| first pixel                        |                                                              |
++------------------------------------+--------------------------------------------------------------+
+| Two committed packets that name    | Bank A serves the line, and the sides of both banks for that |
+| the same line                      | line are released when it ends.                              |
 +------------------------------------+--------------------------------------------------------------+
 | Ring write to a configuration      | The write changes only the ring-side register. The commit    |
 | register against a commit in       | carries the holding copy taken at its CONTROL write.         |
 | progress                           |                                                              |
 +------------------------------------+--------------------------------------------------------------+
 | CONTROL write against a commit in  | The write is remembered and carried out with the registers   |
-| progress                           | as they are when the transfer has ended.                     |
+| progress                           | as they are when the transfer has ended. Only one write is   |
+|                                    | remembered, and the COMMIT and CLEAR_STATUS bits of several  |
+|                                    | such writes are combined.                                    |
 +------------------------------------+--------------------------------------------------------------+
 | Ring write against a STATUS read   | They never meet, because ring packets are executed one at a  |
 |                                    | time in arrival order. A STATUS read shows a CLEAR_STATUS    |
 |                                    | once BUSY has returned to 0.                                 |
 +------------------------------------+--------------------------------------------------------------+
-| CLEAR_STATUS against a status      | The event wins and the bit stays set.                        |
-| event in the same cycle            |                                                              |
+| CLEAR_STATUS against a status      | The event wins and the bit stays set. This holds for         |
+| event in the same cycle            | RING_FRAMING in the ring domain and for bits 0 to 5 in the   |
+|                                    | clk_pix domain.                                              |
 +------------------------------------+--------------------------------------------------------------+
 | Staging load against the working   | The order is free. The frame uses the old or the new set,    |
 | load at a rear frame start in the  | and always a complete one.                                   |
@@ -429,12 +447,16 @@ or resource.
 +------------------------------------+--------------------------------------------------------------+
 | Ring reset against a ring byte     | The packet in progress is dropped, with no response.         |
 +------------------------------------+--------------------------------------------------------------+
-| Pixel-domain reset against a       | The commit is taken once the pixel domain has left reset     |
-| commit handshake                   | (see section 8, item 6).                                     |
+| Pixel-domain reset against a       | A commit whose request is still raised during the reset is   |
+| commit handshake                   | taken once the pixel domain has left reset. A commit that    |
+|                                    | had already been acknowledged is lost with the rest of the   |
+|                                    | configuration, and CFG_LOADED reads 0 until the next commit. |
 +------------------------------------+--------------------------------------------------------------+
 | Ring reset against a commit        | The commit is taken with the holding copy if the clk_pix     |
-| handshake                          | domain had already taken the request, and is lost otherwise. |
-|                                    | Software must then write the registers and COMMIT again.     |
+| handshake                          | domain had already taken the request. Otherwise it is lost,  |
+|                                    | and software must write the registers and COMMIT again. BUSY |
+|                                    | reads 1 until the acknowledge of an earlier request has      |
+|                                    | fallen, and a remembered CONTROL write is lost.              |
 +------------------------------------+--------------------------------------------------------------+
 | Both resets together               | Both domains return to reset values, and a commit in flight  |
 |                                    | is lost.                                                     |
@@ -447,43 +469,14 @@ The following behaviour is not yet fixed by the specification. A testbench must
 not check it until it is, and the list shrinks as the specification is
 completed.
 
-1. Coefficient lead. Specification section 2.3 asks the source for its last
-   word at least 32 cycles before the line, while section 7.4 counts the 32
-   cycles from the commit, which follows the last word by the writer's own
-   latency. A source at the minimum lead can therefore see its line run at
-   unity gain.
-2. ``coef_tready`` timing. The number of cycles between a change of bank state
-   and ``coef_tready`` is not given. Because the output is registered,
-   ``coef_tready`` cannot follow the bank state in the same cycle, so words
-   transferred in that interval must be held until a bank is free.
-3. Two committed packets that name the same line. Which one a line uses is not
-   given.
-4. CONTROL writes during BUSY. How many are remembered, and whether the bits of
-   two writes are combined, is not given.
-5. RING_FRAMING and CLEAR_STATUS. The bit is kept in the ring domain, and the
-   point at which CLEAR_STATUS clears it (at the CONTROL write or at the end of
-   the transfer) is not given. That a status event wins over a clear in the
-   same cycle is stated here and not yet in the specification.
-6. Pixel-domain reset after the acknowledge. Section 10 says that a commit in
-   progress is taken once the pixel domain has left reset. If the reset falls
-   after the clk_pix domain has loaded staging and the ring side has seen its
-   acknowledge, the staging copy is cleared and the handshake ends, so the
-   commit is lost. CFG_LOADED then reads 0, which software can check.
-7. BUSY after a ring reset. Whether BUSY stays set until an acknowledge that
-   was high during the reset has fallen is not given.
-8. Hop count of a response. Section 8.1 does not say what hop count a response
-   carries.
-9. More than four consecutive bytes with ``ring_in_valid`` high. The outcome is
-   not given.
-10. Unused register bits. The read value of bits 15:12 of FRAME_LINES to
-    BLUR_K2 and of bits 15:9 of STATUS is not given.
-11. Illegal FRAME_LINES. The behaviour for a value that is not a multiple of 4,
-    or lies outside 16 to 2160, is not given.
-12. Short frames. Section 9 lists long lines, short lines and long frames, and
-    does not say whether a frame start before ``frame_lines`` lines sets
-    REAR_FORMAT or FRONT_FORMAT.
-13. Late rear frame start. A rear frame start that comes before the last two
-    blurred rows of the previous frame are computed breaks section 2.3, and no
-    status bit reports it.
-14. CFG_LOADED. Whether the bit is set at the staging load or at the next
-    working load is not given. This document assumes the staging load.
+1. ``coef_tready`` timing. Specification section 7.3 gives when ``coef_tready``
+   is high and low, and that every transferred word is taken, but not the
+   number of cycles by which ``coef_tready`` follows a change of bank state.
+   The output is registered, so it cannot follow in the same cycle, and a word
+   can be transferred after both banks have become full. Such a word is taken
+   and held until a bank is free. A testbench checks that no transferred word
+   is lost, and not the cycle in which ``coef_tready`` falls.
+2. Late rear frame start. A rear frame start that comes before the last blurred
+   row of the previous frame has been computed breaks section 2.3. The
+   specification gives no outcome for the rows involved, and no status bit
+   reports it.

@@ -387,7 +387,7 @@ a record's six words lie two in each SRAM.
 
 A bank is free, being written, or full. The writer takes words only into a free
 bank, A before B. A packet is committed, and its bank becomes full, only if
-``coef_tlast`` falls on its 733th word and its header is consistent: at least
+``coef_tlast`` falls on its 733rd word and its header is consistent: at least
 one line present, each present line below ``frame_lines``, and front_line =
 rear_line - 16 when both are present. Otherwise the bank stays free and
 PACKET_ERROR is set. A packet longer than 733 words is dropped up to and
@@ -712,7 +712,7 @@ cycle.
 |                    | is two accesses in four cycles.                                |            |
 +--------------------+----------------------------------------------------------------+------------+
 | coarse line        | During the line that completes a coarse row, one read a column | 50%        |
-|                    | from each of the four, and in the one that takes the new row   |            |
+|                    | from each of the two, and in the one that takes the new row    |            |
 |                    | also its write. After the frame, one read a column.            |            |
 +--------------------+----------------------------------------------------------------+------------+
 | blurred row        | One write a column while a row is computed, and at most one    | 25%        |
@@ -733,87 +733,106 @@ cycle.
 12.1 Outline
 ------------
 
-The outline is a 5:1 strip with its long edges north and south. Before the
-first synthesis the standard cells are estimated at 600,000 um2 after scan
-insertion (about 32,000 cells). Each SRAM is 416.64 x 118.78 um, and fourteen
-take 14 x 49,488.5 = 692,839 um2. At the starting utilization of 52%, counted
-over cells and SRAMs together, the core needs
+The outline is a 5:1 strip with its long edges north and south. It is sized
+from the first synthesis of the three-tap RTL, whose figures the flow's
+floorplan settings carry: 31,975 standard cells (31,152 logic cells and 823
+buffers), among them 5,004 flops, with 502,618 um2 of cell area. Every flop is
+swapped for its scan twin after the floorplan, so the derivation adds that
+growth. Each SRAM is 416.64 x 118.78 um. At the starting utilization of 52%,
+counted over cells and SRAMs together, the core needs
 
 .. code-block:: text
 
-   (600,000 + 692,839) / 0.52 = 2,486,229 um2
-   width  = sqrt(5 x 2,486,229) = 3525.8 um
-   height = width / 5           =  705.2 um
+   cells after scan  502,618 + 4,969 x 14.515 + 35 x 21.773  =   575,506 um2
+   SRAMs             13 x 416.64 x 118.78                    =   643,350 um2
+   core area         (575,506 + 643,350) / 0.52              = 2,343,954 um2
+   width             sqrt(5 x 2,343,954)                     =    3423.4 um
+   height            width / 5                               =     684.7 um
 
-The core is rounded up to 3530.40 x 706.86 um, which is 7355 sites of 0.48 um
-by 187 rows of 3.78 um, and its utilization is then 1,292,839 / 2,495,499 =
-51.8%. The die adds 10.08 um (21 sites) east and west and 11.34 um (3 rows)
-north and south, so that the rows and tracks line up with the die's origin.
-Coordinates below are counted from the core's south-west corner. The SRAMs leave
-1,802,660 um2, so the cells fill about 33% of the room between them. That room
-serves the routing of the band and the late change.
+The core is 3423.36 x 684.18 um, which is 7132 sites of 0.48 um by 181 rows of
+3.78 um, and its utilization is then 1,218,856 / 2,342,194 = 52.0%. The die
+adds 10.08 um (21 sites) east and west and 11.34 um (3 rows) north and south,
+so that the rows and tracks line up with the die's origin, and is therefore
+3443.52 x 706.86 um. Coordinates below are counted from the core's south-west
+corner. The SRAMs leave 1,698,844 um2 of the core, of which the cells fill about
+34%. That room serves the routing of the band and the late change.
 
-The outline is derived again from the cell area of the first synthesis and the
-SRAM count of the tap decision, by the same arithmetic. The cell area, the
-outline and its utilization are recorded in the runs table and in the record of
-the first placement run in runs/, and the outline then joins the sign-off
-limits. Until then every coordinate in this section rests on the estimate.
+The scan term above counts 35 flops at 21.773 um2. The netlist's two flop sizes
+both grow by 3.84 x 3.78 = 14.515 um2 when swapped, so the swap adds
+5,004 x 14.515 = 72,634 um2, which is 254 um2 less. The exact width is then
+3423.1 um, within one site of the outline, and the utilization stays 52.0%. The
+synthesis run recorded for the tap decision (run record Blur Tap Count) gives
+504,111 um2 at three taps, 1,493 um2 more than the figure used here, which would
+widen the exact outline by about 2 um. The outline is kept for both
+differences. It joins the sign-off limits at RTL freeze.
 
 12.2 SRAM rows
 --------------
 
-Two rows of seven SRAMs lie along the north and south edges of the core. The
-SRAM's signal pins, its clock included, lie along its south edge on Metal2, and
-every row turns that edge to the central band, so the north row is placed R0
-and the south row MX. SRAMs in a row stand 10 um apart, because the SRAM
+The design has 13 SRAMs at three blur taps, which the table below lists.
+
+==========  ============================================  =====  ===========================
+Label       Instances                                     Count  Use
+==========  ============================================  =====  ===========================
+CL0, CL1    ``u_coarse_line_0``, ``u_coarse_line_1``      2      coarse rows (section 5.3)
+BR0 to BR3  ``u_blurred_row_0`` to ``u_blurred_row_3``    4      blurred rows (section 5.3)
+ACC         ``u_accumulator``                             1      partial coarse sums
+A0 to A2    ``u_coef_bank_a_0`` to ``u_coef_bank_a_2``    3      coefficient bank A
+B0 to B2    ``u_coef_bank_b_0`` to ``u_coef_bank_b_2``    3      coefficient bank B
+==========  ============================================  =====  ===========================
+
+Two rows of SRAMs lie along the north and south edges of the core. The SRAM's
+signal pins, its clock included, lie along its south edge on Metal2, and every
+row turns that edge to the central band, so the north row is placed R0 and the
+south row MX. SRAMs in a row stand 10.08 um (21 sites) apart, because the SRAM
 layout's Metal1 and Metal3 shapes come within 0.06 um of its outline, so two
-cannot abut. On the site grid the gap is 10.08 um (21 sites).
+cannot abut.
 
-A row of seven with six gaps would be 7 x 416.64 + 6 x 10.08 = 2976.96 um.
-Each row is split by the video window into a west group of three SRAMs
-(3 x 416.64 + 2 x 10.08 = 1270.08 um) and an east group of four
-(4 x 416.64 + 3 x 10.08 = 1696.80 um). The west group ends at the window's
-west side (1299.84 um) and the east group starts at its east side (1500 um).
-The table below gives the positions, west to east.
+Each row is split by the video window into a west group of three slots
+(3 x 416.64 + 2 x 10.08 = 1270.08 um), which starts at the core's west edge,
+and an east group of four (4 x 416.64 + 3 x 10.08 = 1696.80 um), which starts
+at 1470.24 um and ends at 3167.04 um. The table below gives the slots, west to
+east.
 
-=====  ====================  ====================  ========================
-Group  x (um)                North row, y 588.08   South row, y 0
-                             to 706.86, R0         to 118.78, MX
-=====  ====================  ====================  ========================
-west   29.76 to 446.40       CL0                   CL2
-west   456.48 to 873.12      CL1                   CL3
-west   883.20 to 1299.84     BR0                   accumulator
-east   1500 to 1916.64       BR1                   BR2
-east   1926.72 to 2343.36    bank A, SRAM 0        bank B, SRAM 0
-east   2353.44 to 2770.08    bank A, SRAM 1        bank B, SRAM 1
-east   2780.16 to 3196.80    bank A, SRAM 2        bank B, SRAM 2
-=====  ====================  ====================  ========================
+====================  ========================  ========================
+x (um)                North row, y 565.40       South row, y 0
+                      to 684.18, R0             to 118.78, MX
+====================  ========================  ========================
+0 to 416.64           CL0                       empty
+426.72 to 843.36      CL1                       ACC
+853.44 to 1270.08     BR0                       BR3
+1470.24 to 1886.88    BR1                       BR2
+1896.96 to 2313.60    A0                        B0
+2323.68 to 2740.32    A1                        B1
+2750.40 to 3167.04    A2                        B2
+====================  ========================  ========================
 
-CL0 to CL3 are the coarse-line SRAMs ``u_coarse_line_0`` to ``_3``, BR0 to BR2
-the blurred-row SRAMs ``u_blurred_row_0`` to ``_2``, the accumulator is
-``u_accumulator``, and banks A and B are ``u_coef_bank_a_0`` to ``_2`` and
-``u_coef_bank_b_0`` to ``_2``. Each blurred-row SRAM and the accumulator stand
-next to the window, where the units that use them most are placed.
-
-At three taps CL1 and CL3 are removed and a fourth blurred-row SRAM is added,
-so 13 SRAMs give (600,000 + 13 x 49,488.5) / 0.52 = 2,391,059 um2, or about
-3458 x 692 um. Where the fourth blurred-row SRAM stands is decided with the
-tap decision.
+The five-tap plan had seven SRAMs in each row. At three taps the coarse-line
+SRAMs CL2 and CL3 of the five-tap build (``u_coarse_line_2`` and
+``u_coarse_line_3``), which stood in the two south-west slots, are not built,
+the fourth blurred-row SRAM takes the south slot next to the window, and the
+accumulator moves one slot west. The south-west slot stays empty. Every
+blurred-row SRAM stands next to the window, where the divider that reads them
+is placed. The SRAMs are found by instance name. The floorplan script also
+holds the five-tap arrangement, but the outline of section 12.1 is derived for
+three taps only.
 
 12.3 Band and windows
 ---------------------
 
-The band between the rows runs from y = 118.78 to 588.08 um, which is
-706.86 - 2 x 118.78 = 469.30 um, or 124 cell rows. The SRAMs block Metal1 to
-Metal4 and Metal5 runs east and west, so a signal can cross an SRAM row only in
-a window, in the free east span, or on the few Metal2 and Metal4 tracks of a
-10 um gap.
+The band between the rows runs from y = 118.78 to 565.40 um, which is
+684.18 - 2 x 118.78 = 446.62 um, or 118 cell rows. Placement rows are cut
+around every SRAM with a halo of 2.0 um at its sides and one row (3.78 um)
+above and below it, and the short pieces left in the 10 um gaps are dropped.
+The SRAMs block Metal1 to Metal4 and Metal5 runs east and west, so a signal can
+cross an SRAM row only in a window, in the free east span, at the empty
+south-west slot, or on the few Metal2 and Metal4 tracks of a 10 um gap.
 
-A video window of 200 um (1299.84 to 1500 um) is left in both rows at the same
-x. The north window takes ``clk_pix``, ``pix_rst_n`` and the 54 video inputs
-(56 pins), and the south window the 54 video outputs. At a pitch of 2.88 um
-(six Metal2 tracks) the 56 pins span 55 x 2.88 = 158.4 um, centred on
-x = 1400 um.
+A video window of 200.16 um (1270.08 to 1470.24 um) is left in both rows at the
+same x. The north window takes ``clk_pix``, ``pix_rst_n`` and the 54 video
+inputs (56 pins), and the south window the 54 video outputs. At a pitch of
+2.88 um (six Metal2 tracks) the 56 pins span 55 x 2.88 = 158.40 um, centred on
+the window at x = 1370.16 um and set on the 0.48 um track grid.
 
 12.4 Groups
 -----------
@@ -824,46 +843,82 @@ Units not named are placed freely.
 ====================  ===================  ====================================  ===================
 x (um)                North row            Band                                  South row
 ====================  ===================  ====================================  ===================
-0 to 1299.84          CL0, CL1, BR0        ring node, accumulator, blur engine   CL2, CL3,
-                                                                                 accumulator
-1299.84 to 1500       video window         rear corrector, divider, front        video window
+0 to 1270.08          CL0, CL1, BR0        ring node, accumulator, blur engine   empty slot, ACC,
+                                                                                 BR3
+1270.08 to 1470.24    video window         rear corrector, divider, front        video window
                                            corrector
-1500 to 3196.80       BR1, bank A          coefficient writer and decoder        BR2, bank B
-3196.80 to 3530.40    free                 coefficient port registers            free
+1470.24 to 3167.04    BR1, bank A          coefficient writer and decoder        BR2, bank B
+3167.04 to 3423.36    free                 coefficient port registers            free
 ====================  ===================  ====================================  ===================
 
 The coefficient group is at the east end because the late change moves its
 stream to the east third of the north edge. The coefficient port registers are
-held in the east group by a placement region, so in the base their paths run
-along the band from the west pins, and after the change they are a few hundred
-microns from their pins.
+found by tracing each ``coef_*`` port through buffers and inverters to its
+flop, and are held in a placement region that starts one gap (10.08 um) east of
+the last SRAM and keeps one row (3.78 um) clear of both SRAM rows. As built the
+region runs from x = 3177.12 to 3423.36 um and from y = 122.56 to 561.62 um
+(246.24 x 439.06 um). In the base the registers' paths run along the band from
+the west pins, and after the change they are a few hundred microns from their
+pins.
 
-The free east span, 3530.40 - 3196.80 = 333.60 um wide, holds no SRAM in either
+The free east span, 3423.36 - 3167.04 = 256.32 um wide, holds no SRAM in either
 row, so the block is open from its north to its south edge there. It takes the
-late change's pins on the north edge and gives 2 x 333.60 x 118.78 = 79,250 um2
-of placement room beside the band's own.
+late change's pins on the north edge and gives 2 x 256.32 x 118.78 =
+60,891 um2 of placement room beside the band's own.
 
 12.5 Pins
 ---------
 
-The table below gives the pin edges. Pins on the north and south edges are on
-Metal2 and pins on the west edge on Metal3.
+The table below gives each edge's pins and the span of their centres as
+placed. Pins on the north and south edges are on Metal2 at a pitch of 2.88 um,
+and pins on the west edge on Metal3 at 4.20 um (ten 0.42 um tracks).
 
-========  ========================  ===============================================  =====
-Edge      Span (um)                 Ports                                            Pins
-========  ========================  ===============================================  =====
-north     x 1299.84 to 1500         ``clk_pix``, ``pix_rst_n``, ``rear_in_*``,       56
-                                    ``front_in_*``
-south     x 1299.84 to 1500         ``rear_out_*``, ``front_out_*``                  54
-west      y 118.78 to 588.08        ``coef_*`` (base), ``ring_*``, ``test_mode``,    73
-                                    ``scan_en``, ``scan_in``, ``scan_out``
-north     x 3196.80 to 3530.40      ``coef_*`` after the late change                 35
-========  ========================  ===============================================  =====
+========  ===========================  ===============================================  =====
+Edge      Span (um)                    Ports                                            Pins
+========  ===========================  ===============================================  =====
+north     x 1291.20 to 1449.60         ``clk_pix``, ``pix_rst_n``, ``rear_in_*``,       56
+                                       ``front_in_*``
+south     x 1294.08 to 1446.72         ``rear_out_*``, ``front_out_*``                  54
+west      y 191.10 to 493.50           ``coef_*`` (base), ``ring_*``, ``test_mode``,    73
+                                       ``scan_en``, ``scan_in``, ``scan_out``
+north     within x 3167.04 to 3423.36  ``coef_*`` after the late change                 35
+========  ===========================  ===============================================  =====
 
-The west pins stand 4.20 um apart (ten Metal3 tracks), so the 73 span
-72 x 4.20 = 302.4 um, centred on the band. They are kept within the band's
-height because the west SRAMs block Metal1 to Metal4 at both corners. The east
-edge has no pins.
+Bus bits follow each other in index order, bit 0 first. Along the north edge,
+west to east, come ``pix_rst_n``, the rear inputs (valid, sof, sol, data),
+``clk_pix`` (at x = 1337.28 um) and the front inputs in the same order. The
+south edge carries the rear outputs and then the front outputs. The west edge
+carries, north to south, ``ring_clk``, ``ring_rst_n``, the ring inputs and
+outputs, ``coef_tvalid``, ``coef_tlast``, ``coef_tready``, ``coef_tdata``,
+``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``.
+
+The 73 west pins span 72 x 4.20 = 302.40 um, centred on the band, so that no
+wire from them has to cross CL0 at the north-west corner. The east edge has no
+pins. At the long edges' pitch the 35 late-change pins span 34 x 2.88 =
+97.92 um, which leaves 158.40 um of the free east span.
+
+12.6 Placement result
+---------------------
+
+The flow was run through detailed placement on the three-tap RTL, with the
+floorplan above. Its figures are given below. Timing at this stage uses
+parasitics estimated from placement and ideal clocks.
+
+==========================================  ===============================================
+Figure                                      Result
+==========================================  ===============================================
+Cells                                       36,797
+Cell area                                   615,189 um2
+Utilization, cells and SRAMs over the core  53.7%
+Global placement overflow                   0.099
+Setup, func, slow corner                    WNS +0.19 ns, TNS 0
+Hold before the clock tree                  WNS -0.55 ns, 216 endpoints, all at SRAM
+                                            ``A_DIN`` pins
+Placed netlist against the RTL              proven equivalent
+==========================================  ===============================================
+
+Hold is not repaired before the clock tree is built, so the hold figure is
+unrepaired.
 
 13. Power Grid
 ==============
@@ -871,14 +926,29 @@ edge has no pins.
 The block has one supply, VDD and VSS. Each SRAM's ``VDD!`` and ``VDDARRAY!``
 connect to VDD and its ``VSS!`` to VSS.
 
-Metal1 rails run along every cell row, and TopMetal1 straps run north and
-south over the full height of the core and connect to the rails through via
-stacks. Over each SRAM, Metal5 straps run east and west across its vertical
-Metal4 supply pins, connect to them, and connect up to the TopMetal1 straps.
+The grid is built on three layers, which the table below gives. Metal1 rails
+run along every cell row. TopMetal1 straps run north and south over the full
+height of the die in VDD and VSS pairs, and connect down to the rails through
+stacked vias at every crossing. Each SRAM has a grid of its own, whose Metal5
+straps run east and west across the SRAM's vertical Metal4 supply pins and
+connect down to them and up to the TopMetal1 straps.
+
+=========  ===========  ==================================  =======================  =======================================
+Layer      Direction    Width                               Pitch                    Extent and connection
+=========  ===========  ==================================  =======================  =======================================
+Metal1     east-west    0.44 um                             every cell row           rails, to TopMetal1 by stacked vias
+Metal5     east-west    1.80 um, VDD and VSS 5.76 um apart  15.12 um, from 2.00 um   over each SRAM only, to its Metal4
+                                                                                     pins and to TopMetal1
+TopMetal1  north-south  4.00 um, VDD and VSS 4.00 um apart  75.60 um, from 13.60 um  full die height, the block's supply
+                                                                                     pins
+=========  ===========  ==================================  =======================  =======================================
+
 ``VDD!`` covers the 38.8 um of the SRAM next to its pin edge and ``VDDARRAY!``
-the part from 45.5 um on, so each SRAM needs VDD straps over both parts. Metal5
-in the band carries signals only. Strap widths and pitches are set in the grid
-script.
+the part from 45.5 um on, and at the 15.12 um pitch each of these pins meets at
+least two Metal5 straps of its net. The band has no Metal5 strap. Its Metal5
+carries signals only, and its rails are fed from TopMetal1 alone, so a cell can
+sit up to 37.80 um along its rail from the nearest via stack of its net. Both
+supply nets are checked for connection once the grid is built.
 
 The block's supply pins are its TopMetal1 straps. TopMetal2 holds no shape and
 is left to the chip.
@@ -887,25 +957,27 @@ Static IR drop is at most 3% of the supply per rail. It is analysed with the
 activity of the bench's workload run and ideal sources at the TopMetal1 pins.
 In a hierarchy the drops of the levels add, so the limit is shared between
 them, and the chip's grid must keep its own drop to these pins within its
-share.
-The drop is to be measured on the first routed run.
+share. The drop has not been measured yet. It is measured on the first routed
+run, and the band's rails, fed from TopMetal1 alone, are where the largest drop
+is expected.
 
 14. Clock Tree
 ==============
 
-``clk_pix`` enters in the north window and drives a trunk along the band's
-centre line (y = 353 um) to the east and west. The SRAM clock pins, on each
-SRAM's band-facing edge 202.5 um from its west side, are on the same tree as the
-flops, so an SRAM and the registers at its pins see only local skew. Clock
-gates lie within the tree.
+``clk_pix`` enters in the north window, at x = 1337.28 um, and drives a trunk
+along the band's centre line (y = 342.09 um) to the east and west. The SRAM
+clock pins, on each SRAM's band-facing edge 202.5 um from its west side, are on
+the same tree as the flops, so an SRAM and the registers at its pins see only
+local skew. Clock gates lie within the tree.
 
 Insertion delay must not exceed 3.0 ns and skew 0.6 ns. The farthest sinks are
-the coefficient port registers at the east end, about (3530 - 1400) + 353 =
-2483 um, or 2.5 mm, from the root. That puts the insertion delay at an estimated
-2.6 to 2.9 ns, 0.1 to 0.4 ns inside the limit. The first tree is therefore
-built and measured on the first placement, and its insertion delay and skew are
-recorded in runs/, because the tree is frozen for the late change and cannot be
-reworked then. These figures are not yet measured.
+the coefficient port registers at the east end, about
+(3423.36 - 1337.28) + (695.52 - 342.09) = 2440 um, or 2.4 mm, from the pin.
+The plan estimated the insertion delay at 2.6 to 2.9 ns for 2.5 mm, 0.1 to
+0.4 ns inside the limit. The first tree is therefore built and measured on the
+first placement, because the tree is frozen for the late change and cannot be
+reworked then. Its measured insertion delay and skew are kept with the clock
+tree runs in runs/.
 
 ``ring_clk`` has its own small tree from its pin on the west edge. Its sinks are
 the ring node and the ring side of the configuration crossing, all in the west
@@ -915,9 +987,8 @@ group. The same limits apply.
 ========
 
 Every flop is a scan flop in one of eight chains, which the table below gives.
-Chains are stitched by location after the first global placement, and the
-clk_pix chains are balanced in length. Chain lengths are recorded with the
-first placement run.
+Chains are stitched by location after global placement, and the clk_pix
+chains are balanced in length.
 
 =======  ========  ==================  ===================
 Chain    Clock     In                  Out
@@ -938,9 +1009,11 @@ The chains keep these rules:
 
 Shift runs at 20 MHz (50 ns) with 20 ns port budgets. The flow's own timing
 mode leaves ``scan_en`` and ``test_mode`` free, so shift paths get hold repair
-with the functional ones. A scan shift simulation through every chain checks
-the stitching, and a check in CI holds the chain count and clocks. Neither has
-run yet.
+with the functional ones. The floorplan check in CI holds the chains on the
+placed design: every flop in one of the eight, each chain on its own clock and
+ending on no synchronizer's first stage, and the clk_pix chains within two
+flops of each other in length. A scan shift simulation through every chain is
+still to be written.
 
 Scan does not cover the SRAM arrays. Their BIST port is tied off in the wrapper,
 so the block has no memory test of its own.
@@ -967,9 +1040,9 @@ changes:
 The clock tree is frozen. No clock buffer is added, moved or resized, and skew
 and insertion delay keep their base figures. Clock sinks keep their places too,
 so that no clock net changes. At most 3% of standard-cell instances may be
-added, removed, resized or moved, which is about 960 at the estimated 32,000
-cells. The SRAMs and every other pin stay where they are, and the RTL does not
-change.
+added, removed, resized or moved, which is about 1,100 at the 36,797 cells of
+the first placement (section 12.6). The routed base sets the exact figure. The
+SRAMs and every other pin stay where they are, and the RTL does not change.
 
 The change is a script on the signed-off routed base database. Its netlist is
 proven equivalent to the frozen RTL, and it has its own sign-off configuration
@@ -982,7 +1055,7 @@ identical to the base.
 
 The base layout is prepared for the change:
 
-* The north-east span from 3196.80 to 3530.40 um holds no SRAM, so the new pins
+* The north-east span from 3167.04 to 3423.36 um holds no SRAM, so the new pins
   reach the band directly.
 * Spare placement room and Metal3 to Metal5 tracks are left along the
   coefficient group.
@@ -991,7 +1064,7 @@ The base layout is prepared for the change:
 
 The base paths of the coefficient ports cross the band through 3 to 7
 repeaters a net. The change removes them, and the removed repeaters count as
-disturbed. That is 35 x 3 = 105 to 35 x 7 = 245 instances, 11% to 26% of the
-allowance. The video port registers sit at their pins, so the video change
+disturbed. That is 35 x 3 = 105 to 35 x 7 = 245 instances, 10% to 22% of the
+allowance at the first placement's cell count. The video port registers sit at their pins, so the video change
 leaves 3.45 ns for paths of wire and buffering only. The disturbed count is to
 be measured on the late change's routed run.

@@ -27,6 +27,11 @@ SRAMs. The blur engine alone is about 10,200 cells at three taps and 15,700 at
 five (unit synthesis of the blur engine). Three taps also remove the quarter
 seam error of five taps (specification section 5.2).
 
+The flow's own synthesis of the committed RTL at three taps, which the outline
+is derived from, gives 31,152 logic cells, 823 buffers and 502,618 um2 of cells.
+It differs from the table by the reset-bypass mux, which became one kit cell
+after the tap count was set.
+
 Both syntheses reported the clock met by their layout estimate (0.11 ns spare
 at three taps, 0.15 ns at five). Placement with the real floorplan is the first
 measured timing.
