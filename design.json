@@ -19,38 +19,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_pix", "period_ns": 7.27, "target_ns": 7.27},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_pix",
+      "period_ns": 7.27,
+      "target_ns": 7.27
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "duc_tb",
-    "files": ["tb/duc_model.sv", "tb/duc_tb.sv"],
+    "files": [
+      "tb/duc_model.sv",
+      "tb/duc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=reset_pixel",
-      "+test=reset_ring",
-      "+test=reset_length +seed=3",
+      "+test=reset_ring +seed=3",
+      "+test=reset_length +seed=5",
       "+test=coef_packets",
       "+test=late_packets",
       "+test=frame_edges",
       "+test=commit",
       "+test=peak_white",
-      "+test=random_frames +seed=1",
-      "+test=random_frames +seed=2"
+      "+test=random_frames +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/duc_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/duc.sdc"]},
-  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/duc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

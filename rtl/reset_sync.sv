@@ -22,7 +22,13 @@ module reset_sync (
         end
     end
 
-    // Scan controls the reset directly from the pin
-    assign rst_n = test_mode ? async_rst_n : released;
+    // Scan controls the reset directly from the pin. The bypass is one kit
+    // mux, so that synthesis cannot build it from gates that could glitch.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (released),
+        .A1 (async_rst_n),
+        .S  (test_mode),
+        .X  (rst_n)
+    );
 
 endmodule
