@@ -27,6 +27,7 @@ SYNTHESIS_SDC_FAULTS := SDC-002
 
 # The stock flow runs with the layout tool in place of OpenROAD
 LAYOUT_FLOW_EXE := $(LAYOUT_EXE)
+include $(DUC_ROOT)/tools/layout_flow.mk
 
 # $(call layout_script,SCRIPT,LOG)
 layout_script = $(LAYOUT_EXE) -exit -no_splash $(1) > $(2) 2>&1
@@ -70,6 +71,20 @@ endef
 
 # $(call equivalence_check,JOB,LOG); only exit 0 is a proof
 equivalence_check = $(EQUIVALENCE_EXE) --config $(1) > $(2) 2>&1
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# Both run in four states and end with a non-zero exit on $error, $fatal or a
+# failed assertion.
+# $(call simulate_rtl,FILE_LIST,TOP,SEED,THREADS)
+simulate_rtl = $(SIMULATOR_EXE) sim -f $(1) --top $(2) --seed $(3) --threads $(4) --build-threads $(4)
+
+# The cells' specify blocks are left out, so the netlist runs with zero
+# delays from unknown flops.
+# $(call simulate_netlist,FILE_LIST,TOP,SEED,THREADS)
+simulate_netlist = $(SIMULATOR_EXE) sim -nospecify -f $(1) --top $(2) --seed $(3) --threads $(4) --build-threads $(4)
 
 # ------------------------------------------------------------------------------
 # Presence

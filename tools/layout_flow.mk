@@ -1,0 +1,12 @@
+# ==============================================================================
+# layout_flow.mk    Options of laypnr's own for the layout flow
+# ==============================================================================
+
+# laypnr's tree builder spends skew on setup slack unless -max_skew bounds it:
+# unbounded, the first clk_pix tree spread its registers over 1.18 ns. The
+# bound holds the tree's own skew and a reserve for routing, against the
+# specification's 0.6 ns.
+CTS_TOOL_ARGS := -max_skew 0.3
+
+# Handed to the flow on its command line
+LAYOUT_FLOW_VARS := CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
