@@ -46,7 +46,14 @@ RTL_FILES := $(sort $(wildcard $(DUC_ROOT)/rtl/*_pkg.sv)) \
 SDC_FILE  := $(DUC_ROOT)/constraints/duc.sdc
 export RTL_FILES SDC_FILE
 
-FLOW_FILES := $(DUC_ROOT)/flow/config.mk $(wildcard $(DUC_ROOT)/flow/*.tcl)
+# Flow settings and hook scripts by the stage that reads them
+FLOORPLAN_FILES := $(addprefix $(DUC_ROOT)/flow/,config.mk tracks.tcl fastroute.tcl rc.tcl scan_swap.tcl macro_place.tcl \
+                       pin_place.tcl rows.tcl pdn.tcl pdn_check.tcl write_def.tcl)
+PLACE_FILES     := $(addprefix $(DUC_ROOT)/flow/,region.tcl scan_chains.tcl)
+CTS_FILES       := $(addprefix $(DUC_ROOT)/flow/,cts.mk cts_setup.tcl cts_sram_attach.tcl cts_repair.tcl) $(DUC_ROOT)/tools/layout_flow.mk
+GRT_FILES       := $(addprefix $(DUC_ROOT)/flow/,route.mk)
+ROUTE_FILES     := $(addprefix $(DUC_ROOT)/flow/,route.mk)
+FINAL_FILES     := $(addprefix $(DUC_ROOT)/flow/,final.mk)
 
 # ------------------------------------------------------------------------------
 # Hash stamps
@@ -112,7 +119,7 @@ DEF_DIR     := $(BUILD)/def
 FLOW = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(DUC_ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) \
     RESULTS_DIR=$(RESULTS_DIR) LOG_DIR=$(LOG_DIR) REPORTS_DIR=$(REPORTS_DIR) OBJECTS_DIR=$(OBJECTS_DIR) \
-    OPENROAD_EXE=$(LAYOUT_FLOW_EXE) NUM_CORES=$(NUM_CORES) DUC_NETLIST=$(SYNTH_NETLIST)
+    OPENROAD_EXE=$(LAYOUT_FLOW_EXE) NUM_CORES=$(NUM_CORES) DUC_NETLIST=$(SYNTH_NETLIST) $(LAYOUT_FLOW_VARS)
 
 # $(call write_def,ODB,DEF)
 write_def = DUC_ODB=$(1) DUC_DEF=$(2) $(PINNED) $(call layout_script,$(DUC_ROOT)/flow/write_def.tcl,$(2).log)
@@ -123,7 +130,7 @@ floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
 
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_FILES) $(KIT_FILES),$(TOOL_VERSIONS) $(NUM_CORES))
+	$(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC_FILE) $(FLOORPLAN_FILES) $(KIT_FILES),$(TOOL_VERSIONS) $(NUM_CORES))
 
 $(RESULTS_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	rm -rf $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR) $(DEF_DIR) && mkdir -p $(DEF_DIR)
@@ -133,7 +140,7 @@ $(RESULTS_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call write_def,$(RESULTS_DIR)/2_floorplan.odb,$(DEF_DIR)/2_floorplan.def)
 
 $(STAMPS)/place.sha: $(RESULTS_DIR)/2_floorplan.odb FORCE
-	$(call stamp,place,$(STAMPS)/floorplan.sha $(FLOW_FILES),$(TOOL_VERSIONS) $(NUM_CORES))
+	$(call stamp,place,$(STAMPS)/floorplan.sha $(PLACE_FILES),$(TOOL_VERSIONS) $(NUM_CORES))
 
 $(RESULTS_DIR)/3_place.odb: $(STAMPS)/place.sha
 	rm -f $(RESULTS_DIR)/3_* $(DEF_DIR)/3_*
@@ -142,13 +149,93 @@ $(RESULTS_DIR)/3_place.odb: $(STAMPS)/place.sha
 	$(call write_def,$(RESULTS_DIR)/3_4_place_resized.odb,$(DEF_DIR)/3_4_place_resized.def)
 	$(call write_def,$(RESULTS_DIR)/3_place.odb,$(DEF_DIR)/3_place.def)
 
+.PHONY: cts grt route final gds
+
+cts: $(RESULTS_DIR)/4_cts.odb
+grt: $(RESULTS_DIR)/5_1_grt.odb
+route: $(RESULTS_DIR)/5_route.odb
+final gds: $(RESULTS_DIR)/6_final.gds
+
+$(STAMPS)/cts.sha: $(RESULTS_DIR)/3_place.odb FORCE
+	$(call stamp,cts,$(STAMPS)/place.sha $(SDC_FILE) $(CTS_FILES),$(TOOL_VERSIONS) $(NUM_CORES))
+
+$(RESULTS_DIR)/4_cts.odb: $(STAMPS)/cts.sha
+	rm -f $(RESULTS_DIR)/4_* $(DEF_DIR)/4_* $(LOG_DIR)/4_* $(REPORTS_DIR)/4_*
+	$(FLOW) do-cts
+	$(call write_def,$(RESULTS_DIR)/4_cts.odb,$(DEF_DIR)/4_cts.def)
+
+# Global route is its own stage, because it is where congestion and timing
+# are judged before the long detailed route
+$(STAMPS)/grt.sha: $(RESULTS_DIR)/4_cts.odb FORCE
+	$(call stamp,grt,$(STAMPS)/cts.sha $(GRT_FILES),$(TOOL_VERSIONS) $(NUM_CORES))
+
+$(RESULTS_DIR)/5_1_grt.odb: $(STAMPS)/grt.sha
+	rm -f $(RESULTS_DIR)/5_* $(DEF_DIR)/5_* $(LOG_DIR)/5_* $(REPORTS_DIR)/5_*
+	$(FLOW) do-5_1_grt
+	$(call write_def,$(RESULTS_DIR)/5_1_grt.odb,$(DEF_DIR)/5_1_grt.def)
+
+$(STAMPS)/route.sha: $(RESULTS_DIR)/5_1_grt.odb FORCE
+	$(call stamp,route,$(STAMPS)/grt.sha $(ROUTE_FILES),$(TOOL_VERSIONS) $(NUM_CORES))
+
+$(RESULTS_DIR)/5_route.odb: $(STAMPS)/route.sha
+	rm -f $(RESULTS_DIR)/5_2_* $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.* $(DEF_DIR)/5_2_* $(DEF_DIR)/5_route.*
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(RESULTS_DIR)/5_2_route.odb,$(DEF_DIR)/5_2_route.def)
+	$(call write_def,$(RESULTS_DIR)/5_route.odb,$(DEF_DIR)/5_route.def)
+
+# The final stage writes 6_final.def itself, from which the GDS is streamed
+$(STAMPS)/final.sha: $(RESULTS_DIR)/5_route.odb FORCE
+	$(call stamp,final,$(STAMPS)/route.sha $(FINAL_FILES),$(TOOL_VERSIONS) $(NUM_CORES))
+
+$(RESULTS_DIR)/6_final.gds: $(STAMPS)/final.sha
+	rm -f $(RESULTS_DIR)/6_* $(LOG_DIR)/6_* $(REPORTS_DIR)/6_*
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF     := $(DUC_ROOT)/build/handoff
+TYP_CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TYP_SRAM_LIB = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+VIEW_ENV     = DUC_ODB=$(RESULTS_DIR)/6_final.odb DUC_SDC_FILE=$(SDC_FILE) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS, LEF, netlist, SPEF, constraints per mode and Liberty per corner, each
+# corner's view written in a session of its own
+.PHONY: handoff
+handoff: final
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
+	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF)/duc.gds
+	cp $(RESULTS_DIR)/6_final.v $(HANDOFF)/duc.v
+	$(VIEW_ENV) CELL_LIB=$(SLOW_CELL_LIB) SRAM_LIB=$(SLOW_SRAM_LIB) DUC_LEF=$(HANDOFF)/duc.lef DUC_SPEF=$(HANDOFF)/duc.spef \
+	    $(PINNED) $(call layout_script,$(DUC_ROOT)/flow/handoff_views.tcl,$(HANDOFF)/logs/views.log)
+	for mode in func shift capture; do \
+	    $(VIEW_ENV) CELL_LIB=$(SLOW_CELL_LIB) SRAM_LIB=$(SLOW_SRAM_LIB) DUC_MODE=$$mode DUC_OUT=$(HANDOFF)/duc_$$mode.sdc \
+	        $(PINNED) $(call layout_script,$(DUC_ROOT)/flow/handoff_views.tcl,$(HANDOFF)/logs/sdc_$$mode.log) || exit 1; \
+	done
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(HANDOFF)/logs/view.sdc
+	for corner in slow typ fast; do \
+	    case $$corner in \
+	        slow) libs="CELL_LIB=$(SLOW_CELL_LIB) SRAM_LIB=$(SLOW_SRAM_LIB)" ;; \
+	        typ)  libs="CELL_LIB=$(TYP_CELL_LIB) SRAM_LIB=$(TYP_SRAM_LIB)" ;; \
+	        fast) libs="CELL_LIB=$(FAST_CELL_LIB) SRAM_LIB=$(FAST_SRAM_LIB)" ;; \
+	    esac; \
+	    env $(VIEW_ENV) $$libs DUC_CORNER=$$corner DUC_VIEW_SDC=$(HANDOFF)/logs/view.sdc DUC_SPEF=$(HANDOFF)/duc.spef \
+	        DUC_LIB=$(HANDOFF)/duc_$$corner.lib $(PINNED) \
+	        $(call layout_script,$(DUC_ROOT)/flow/handoff_timing.tcl,$(HANDOFF)/logs/timing_$$corner.log) || exit 1; \
+	done
+	ls -l $(HANDOFF)
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
-# Flow part of the continuous integration
-.PHONY: ci
-ci: ci-flow test-ci-flow-gate check-floorplan test-check-floorplan equivalence
+# Continuous integration: the bench and its lock first, then the flow through
+# placement with its gates, the equivalence proof and the early sign-off
+.PHONY: ci ci-layout
+ci: signoff-bench ci-layout signoff-early
+ci-layout: ci-flow test-ci-flow-gate check-floorplan test-check-floorplan equivalence
 
 SLOW_LIBS := $(SLOW_CELL_LIB) $(SLOW_SRAM_LIB)
 GATE_LOG  := $(BUILD)/gate_checks.log
@@ -203,7 +290,75 @@ test-check-floorplan: check-floorplan
 	! $(CHECK_ENV) DUC_DEF=$(CHECK_TEST)/moved_pin.def $(call layout_script,$(DUC_ROOT)/scripts/check_floorplan.tcl,$(CHECK_TEST)/moved_pin.log)
 	grep -E '^FAIL pins: .*clk_pix' $(CHECK_TEST)/moved_pin.log
 	grep -E '^check_floorplan: 1 checks failed' $(CHECK_TEST)/moved_pin.log
-	@echo "test-check-floorplan: 2 passed, 0 failed"
+	awk '$(SWAP_CHAIN_HEADS)' $(DEF_DIR)/3_place.def $(DEF_DIR)/3_place.def > $(CHECK_TEST)/swapped_chains.def
+	! cmp -s $(DEF_DIR)/3_place.def $(CHECK_TEST)/swapped_chains.def
+	! $(CHECK_ENV) DUC_DEF=$(CHECK_TEST)/swapped_chains.def $(call layout_script,$(DUC_ROOT)/scripts/check_floorplan.tcl,$(CHECK_TEST)/swapped_chains.log)
+	grep -E '^FAIL chain_0: .* [1-9][0-9]* not on clk_pix' $(CHECK_TEST)/swapped_chains.log
+	grep -E '^FAIL chain_7: .* [1-9][0-9]* not on ring_clk' $(CHECK_TEST)/swapped_chains.log
+	@echo "test-check-floorplan: 3 passed, 0 failed"
+
+# Swaps the first flops of chains 0 and 7 in a DEF, so that each chain
+# starts in the other clock domain
+SWAP_CHAIN_HEADS = \
+    NR == FNR { if ($$2 == "scan_chain_0_in") first = $$8; if ($$2 == "scan_chain_7_in") ring = $$8; next } \
+    $$2 == "scan_chain_0_in" || $$2 == "scan_chain_7_in" { \
+        own = $$8; other = ($$2 == "scan_chain_0_in") ? ring : first; \
+        at = index($$0, "( " own " SCD )"); \
+        $$0 = substr($$0, 1, at - 1) "( " other " SCD )" substr($$0, at + length("( " own " SCD )")) \
+    } \
+    { print }
+
+# The floorplan and scan check on the final layout
+.PHONY: check-floorplan-final
+check-floorplan-final: final
+	$(CHECK_ENV) DUC_DEF=$(RESULTS_DIR)/6_final.def $(PINNED) \
+	    $(call layout_script,$(DUC_ROOT)/scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_final.log) || { grep -E '^(pass|FAIL|note)' $(BUILD)/check_floorplan_final.log; exit 1; }
+	grep -E '^(pass|FAIL|note|check_floorplan)' $(BUILD)/check_floorplan_final.log
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+FAST_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+FAST_SRAM_LIB := $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+
+CLOCK_ENV = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) DUC_SDC_FILE=$(SDC_FILE) \
+            RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SETRC=$(PLATFORM_DIR)/setRC.tcl
+CLOCK_SLOW = $(CLOCK_ENV) DUC_CORNER=slow CELL_LIB=$(SLOW_CELL_LIB) SRAM_LIB=$(SLOW_SRAM_LIB)
+CLOCK_FAST = $(CLOCK_ENV) DUC_CORNER=fast CELL_LIB=$(FAST_CELL_LIB) SRAM_LIB=$(FAST_SRAM_LIB)
+
+# $(call clock_tree_report,CORNER_ENV,DEF,LOG)
+clock_tree_report = $(1) DUC_DEF=$(2) $(PINNED) $(call layout_script,$(DUC_ROOT)/scripts/clock_tree_report.tcl,$(3))
+
+# Insertion delay and skew of the routed trees at the slow and fast corners
+CLOCK_DIR := $(BUILD)/clock_tree
+
+.PHONY: clock-tree-report
+clock-tree-report: final
+	mkdir -p $(CLOCK_DIR)
+	status=0; \
+	for corner in slow fast; do \
+	    if [ $$corner = slow ]; then env="$(CLOCK_SLOW)"; else env="$(CLOCK_FAST)"; fi; \
+	    $(call clock_tree_report,$$env,$(RESULTS_DIR)/6_final.def,$(CLOCK_DIR)/$$corner.log) || status=1; \
+	    grep -E '^(pass|FAIL|clock|clk_pix|ring_clk|  )' $(CLOCK_DIR)/$$corner.log; \
+	done; \
+	exit $$status
+
+# The report must fail on a tightened skew limit and on a tree whose SRAM
+# clock pin has been cut off its leaf
+CLOCK_TEST := $(BUILD)/clock_tree_test
+
+.PHONY: test-clock-tree-report
+test-clock-tree-report: cts
+	rm -rf $(CLOCK_TEST) && mkdir -p $(CLOCK_TEST)
+	sed 's/ ( u_blur_engine.u_coarse_line_0.u_macro A_CLK )//' $(DEF_DIR)/4_cts.def > $(CLOCK_TEST)/cut_sink.def
+	! cmp -s $(DEF_DIR)/4_cts.def $(CLOCK_TEST)/cut_sink.def
+	! DUC_MAX_SKEW=0.010 $(call clock_tree_report,$(CLOCK_SLOW),$(DEF_DIR)/4_cts.def,$(CLOCK_TEST)/tight_skew.log)
+	grep -E '^FAIL clk_pix_skew: ' $(CLOCK_TEST)/tight_skew.log
+	grep -E '^clock_tree_report: 2 checks failed' $(CLOCK_TEST)/tight_skew.log
+	! $(call clock_tree_report,$(CLOCK_SLOW),$(CLOCK_TEST)/cut_sink.def,$(CLOCK_TEST)/cut_sink.log)
+	grep -E '^FAIL arrivals: 1 sinks without a clock arrival u_blur_engine.u_coarse_line_0.u_macro/A_CLK' $(CLOCK_TEST)/cut_sink.log
+	@echo "test-clock-tree-report: 2 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -227,7 +382,166 @@ equivalence: synth place
 # Picture
 # ------------------------------------------------------------------------------
 
-.PHONY: picture
+PICTURE_ENV = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) QT_QPA_PLATFORM=offscreen
+
+.PHONY: picture picture-routed
 picture: place
-	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) DUC_DEF=$(DEF_DIR)/3_place.def DUC_PNG=$(BUILD)/placed.png \
-	    QT_QPA_PLATFORM=offscreen $(PINNED) openroad -exit -no_splash $(DUC_ROOT)/scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+	$(PICTURE_ENV) DUC_DEF=$(DEF_DIR)/3_place.def DUC_PNG=$(BUILD)/placed.png \
+	    $(PINNED) openroad -exit -no_splash $(DUC_ROOT)/scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+
+picture-routed: final
+	$(PICTURE_ENV) DUC_DEF=$(RESULTS_DIR)/6_final.def DUC_PNG=$(BUILD)/routed.png DUC_LAYERS=Metal4 \
+	    $(PINNED) openroad -exit -no_splash $(DUC_ROOT)/scripts/layout_picture.tcl > $(BUILD)/picture_routed.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/duc.toml
+SIGNOFF_CORES  := 4
+
+# Each partial run gets its own folder, because a run empties the one it uses
+.PHONY: signoff-bench signoff-early
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(DEF_DIR)/3_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# The whole sign-off on a layout built from this checkout, then the project's
+# own checks on it. Every part runs, and the target fails if any part failed.
+SIGNOFF_LOG := $(DUC_ROOT)/build/signoff/duc.log
+
+.PHONY: signoff
+signoff: final
+	mkdir -p $(dir $(SIGNOFF_LOG))
+	status=0; \
+	$(PINNED) signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) > $(SIGNOFF_LOG) 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_LOG); \
+	$(MAKE) --no-print-directory clock-tree-report || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+# What sign-off does not measure: unknown outputs after reset, a shift through
+# every scan chain, and the utilization as the specification counts it. These
+# read whatever the flow has left in the build folder and start no stage.
+OWN_DIR     := $(DUC_ROOT)/build/own
+OWN_THREADS := 4
+OWN_CPU_SET ?= 8-11
+OWN_PINNED  := taskset -c $(OWN_CPU_SET)
+
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(SRAM_DIR)/verilog/$(SRAM_NAME).v \
+              $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: own-checks
+own-checks:
+	passed=0; failed=0; \
+	for target in check-reset-x test-check-reset-x check-scan test-check-scan check-utilization test-check-utilization; do \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Unknown outputs after reset, on the RTL in four states
+RESET_X_DIR  := $(OWN_DIR)/reset_x
+RESET_X_TEST := $(OWN_DIR)/reset_x_test
+
+# $(call reset_x_check,RTL_ROOT,DIR)
+reset_x_check = $(OWN_PINNED) tclsh $(DUC_ROOT)/scripts/reset_x_check.tcl -design $(DUC_ROOT)/design.json -root $(1) \
+    -models "$(KIT_MODELS)" -harness $(DUC_ROOT)/tests/cases/reset_x_tb.sv \
+    -list $(2)/files.f -log $(2)/simulation.log -timeout 600 -- \
+    $(call simulate_rtl,$(2)/files.f,reset_x_tb,1,$(OWN_THREADS))
+
+.PHONY: check-reset-x test-check-reset-x
+check-reset-x:
+	rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)
+	$(call reset_x_check,$(DUC_ROOT),$(RESET_X_DIR)) | tee $(RESET_X_DIR)/result.log
+
+# The check must fail on a copy of the RTL whose rear_out_valid register has
+# lost its reset
+test-check-reset-x:
+	rm -rf $(RESET_X_TEST) && mkdir -p $(RESET_X_TEST)/rtl
+	cp $(DUC_ROOT)/rtl/*.sv $(RESET_X_TEST)/rtl/
+	sed -i '/^ *rear_out_valid *<= *1.b0;/d' $(RESET_X_TEST)/rtl/rear_corrector.sv
+	! cmp -s $(DUC_ROOT)/rtl/rear_corrector.sv $(RESET_X_TEST)/rtl/rear_corrector.sv
+	! $(call reset_x_check,$(RESET_X_TEST),$(RESET_X_TEST)) > $(RESET_X_TEST)/result.log
+	grep -E '^FAIL rear_out_valid: unknown in [1-9][0-9]* of ' $(RESET_X_TEST)/result.log
+	grep -E '^reset_x_check: [0-9]+ passed, [1-9][0-9]* failed' $(RESET_X_TEST)/result.log
+	@echo "test-check-reset-x: 1 passed, 0 failed"
+
+# The same simulation on the latest layout netlist, where scan_out is the end
+# of a chain and unknowns spread as the gates let them
+RESET_X_LAYOUT := $(OWN_DIR)/reset_x_layout
+
+.PHONY: check-reset-x-layout
+check-reset-x-layout:
+	rm -rf $(RESET_X_LAYOUT) && mkdir -p $(RESET_X_LAYOUT)
+	$(OWN_PINNED) tclsh $(DUC_ROOT)/scripts/reset_x_check.tcl -netlist "$(lastword $(wildcard $(SCAN_NETLISTS)))" \
+	    -models "$(KIT_MODELS)" -harness $(DUC_ROOT)/tests/cases/reset_x_tb.sv \
+	    -list $(RESET_X_LAYOUT)/files.f -log $(RESET_X_LAYOUT)/simulation.log -timeout 600 -- \
+	    $(call simulate_netlist,$(RESET_X_LAYOUT)/files.f,reset_x_tb,1,$(OWN_THREADS)) | tee $(RESET_X_LAYOUT)/result.log
+
+# Scan shift through every chain of the latest netlist with stitched chains
+SCAN_DIR      := $(OWN_DIR)/scan
+SCAN_TEST     := $(OWN_DIR)/scan_test
+SCAN_NETLISTS  = $(BUILD)/equivalence/in/placed.v $(RESULTS_DIR)/5_route.v $(RESULTS_DIR)/6_final.v
+SCAN_DATABASES = $(addprefix $(RESULTS_DIR)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)
+
+# $(call scan_shift_check,NETLISTS,DIR)
+scan_shift_check = $(OWN_PINNED) tclsh $(DUC_ROOT)/scripts/scan_shift_check.tcl -netlists "$(1)" \
+    -databases "$(SCAN_DATABASES)" -models "$(KIT_MODELS)" -harness $(DUC_ROOT)/tests/cases/scan_shift_tb.sv \
+    -list $(2)/files.f -log $(2)/simulation.log -timeout 900 -- \
+    $(call simulate_netlist,$(2)/files.f,scan_shift_tb,1,$(OWN_THREADS))
+
+.PHONY: check-scan test-check-scan
+check-scan:
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	$(call scan_shift_check,$(SCAN_NETLISTS),$(SCAN_DIR)) | tee $(SCAN_DIR)/result.log
+
+# The check must fail on a copy of the netlist in which the 100th scan input
+# is tied to 0, and when no netlist exists
+test-check-scan:
+	rm -rf $(SCAN_TEST) && mkdir -p $(SCAN_TEST)
+	test -n "$(lastword $(wildcard $(SCAN_NETLISTS)))" || { echo "test-check-scan: no netlist to cut"; exit 1; }
+	awk '/\.SCD\(/ && ++count == 100 { sub(/\.SCD\([^)]*\)/, ".SCD(1\047b0)") } { print }' \
+	    $(lastword $(wildcard $(SCAN_NETLISTS))) > $(SCAN_TEST)/cut.v
+	! cmp -s $(lastword $(wildcard $(SCAN_NETLISTS))) $(SCAN_TEST)/cut.v
+	! $(call scan_shift_check,$(SCAN_TEST)/cut.v,$(SCAN_TEST)) > $(SCAN_TEST)/cut.log
+	grep -E '^FAIL chain_[0-7]: trace: .* reaches no scan flop and not scan_out\[[0-7]\], [0-9]+ flops before it; flush: pattern never seen' $(SCAN_TEST)/cut.log
+	grep -E '^scan_shift_check: [0-9]+ passed, [1-9][0-9]* failed' $(SCAN_TEST)/cut.log
+	! $(call scan_shift_check,$(SCAN_TEST)/absent.v,$(SCAN_TEST)) > $(SCAN_TEST)/absent.log
+	grep -E '^FAIL netlist: .* so no netlist with stitched chains exists yet' $(SCAN_TEST)/absent.log
+	grep -E '^scan_shift_check: 0 passed, 1 failed' $(SCAN_TEST)/absent.log
+	@echo "test-check-scan: 2 passed, 0 failed"
+
+# Utilization of the floorplan and of the latest layout
+UTILIZATION_DIR     := $(OWN_DIR)/utilization
+UTILIZATION_TEST    := $(OWN_DIR)/utilization_test
+UTILIZATION_LAYOUTS  = $(DEF_DIR)/3_place.def $(DEF_DIR)/4_cts.def $(DEF_DIR)/5_route.def $(RESULTS_DIR)/6_final.def
+
+# $(call utilization,FLOORPLAN_DEF,LAYOUT_DEFS)
+utilization = $(OWN_PINNED) tclsh $(DUC_ROOT)/scripts/utilization.tcl -lefs "$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" \
+    -floorplan $(1) -layouts "$(2)"
+
+.PHONY: check-utilization test-check-utilization
+check-utilization:
+	rm -rf $(UTILIZATION_DIR) && mkdir -p $(UTILIZATION_DIR)
+	$(call utilization,$(DEF_DIR)/2_floorplan.def,$(UTILIZATION_LAYOUTS)) | tee $(UTILIZATION_DIR)/result.log
+
+# The check must fail on a copy of the floorplan whose rows stop twenty rows
+# (75.6 um) short of the core's north edge
+test-check-utilization:
+	rm -rf $(UTILIZATION_TEST) && mkdir -p $(UTILIZATION_TEST)
+	awk 'NR == FNR { if ($$1 == "ROW" && $$5 > top) top = $$5; next } $$1 == "ROW" && $$5 > top - 20 * 3780 { next } { print }' \
+	    $(DEF_DIR)/2_floorplan.def $(DEF_DIR)/2_floorplan.def > $(UTILIZATION_TEST)/shrunk.def
+	! cmp -s $(DEF_DIR)/2_floorplan.def $(UTILIZATION_TEST)/shrunk.def
+	! $(call utilization,$(UTILIZATION_TEST)/shrunk.def,$(UTILIZATION_TEST)/shrunk.def) > $(UTILIZATION_TEST)/shrunk.log
+	grep -E '^FAIL start_utilization: ' $(UTILIZATION_TEST)/shrunk.log
+	grep -E '^utilization: [0-9]+ passed, 1 failed' $(UTILIZATION_TEST)/shrunk.log
+	@echo "test-check-utilization: 1 passed, 0 failed"

@@ -77,10 +77,16 @@ export GPL_TIMING_DRIVEN      ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 export PRE_GLOBAL_PLACE_TCL   = $(DUC_FLOW_DIR)/region.tcl
 
-# The eight scan chains are stitched by location in POST_GLOBAL_PLACE_TCL,
-# once global placement has put the flops in their final neighbourhoods
+# The eight scan chains are stitched once global placement has put the flops
+# in their neighbourhoods, and before repair buffers the chains' long wires
+export POST_GLOBAL_PLACE_TCL = $(DUC_FLOW_DIR)/scan_chains.tcl
 
-# Hold into the SRAMs needs a margin at the fast corner
-export TNS_END_PERCENT    = 100
-export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+# ------------------------------------------------------------------------------
+# Later stages
+# ------------------------------------------------------------------------------
+
+# Each later stage keeps its settings in a file of its own, so that a change
+# there reruns that stage and the ones after it only
+include $(DUC_FLOW_DIR)/cts.mk
+include $(DUC_FLOW_DIR)/route.mk
+include $(DUC_FLOW_DIR)/final.mk

@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set path [split [$inst getName] {./}]
         dict set srams [string range [lindex $path end-1] 2 end] $inst
-    } elseif {[$master isCore]} {
+    } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
         lappend cells $inst
     }
@@ -390,7 +390,7 @@ foreach inst $scan_flops {
 result [expr {$plain == 0 && [llength $scan_flops] > 0}] scan_flops "[llength $scan_flops] scan flops, $plain plain flops"
 result [expr {$loose == 0}] scan_enable "$loose scan flops whose SCE is not on scan_en"
 
-# Chains, once stitched: scan_in[i] to scan_out[i] through SCD and Q
+# Chains from scan_in[i] to scan_out[i] through SCD and Q
 proc next_in_chain {net current} {
     set next {}
     set ports {}
@@ -405,6 +405,31 @@ proc next_in_chain {net current} {
     list $next $ports
 }
 
+# Follows a clock net back through gates, buffers and inverters to its port
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_s?lgcp_} $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf_|inv_|dlygate)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
 set stitched 0
 for {set chain 0} {$chain < 8} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
@@ -413,14 +438,19 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
 }
 if {!$stitched} {
-    puts "note chains: not stitched yet, no scan_in port reaches an SCD pin"
+    result 0 chains "not stitched, no scan_in port reaches an SCD pin"
 } else {
+    # Chains 0 to 6 hold clk_pix flops and chain 7 the ring_clk flops, and
+    # none ends on a synchronizer's first stage
     set chained 0
+    set pixel_lengths {}
     for {set chain 0} {$chain < 8} {incr chain} {
+        set wanted  [expr {$chain == 7 ? "ring_clk" : "clk_pix"}]
         set net     [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set current ""
         set steps   0
         set end     ""
+        set foreign 0
         while {$steps <= [llength $scan_flops]} {
             lassign [next_in_chain $net $current] next ports
             if {[llength $next] != 1} {
@@ -429,12 +459,23 @@ if {!$stitched} {
             }
             set current [lindex $next 0]
             set net     [[$current findITerm Q] getNet]
+            if {[clock_port [[$current findITerm CLK] getNet]] ne $wanted} {
+                incr foreign
+            }
             incr steps
         }
-        result [expr {$end eq "scan_out\[$chain\]"}] chain_$chain "$steps flops, ends at '$end'"
+        set last [expr {$current eq "" ? "" : [$current getName]}]
+        set on_meta [regexp {(^|\.)meta(\\?\[\d+\\?\])?\$} $last]
+        result [expr {$end eq "scan_out\[$chain\]" && $foreign == 0 && !$on_meta}] chain_$chain \
+            "$steps flops, ends at '$end', $foreign not on $wanted, last flop [expr {$on_meta ? "a synchronizer's first stage" : "no synchronizer's first stage"}]"
         incr chained $steps
+        if {$chain < 7} {
+            lappend pixel_lengths $steps
+        }
     }
     result [expr {$chained == [llength $scan_flops]}] chains "$chained of [llength $scan_flops] scan flops in the eight chains"
+    set spread [expr {[tcl::mathfunc::max {*}$pixel_lengths] - [tcl::mathfunc::min {*}$pixel_lengths]}]
+    result [expr {$spread <= 2}] chain_balance "clk_pix chains of [join $pixel_lengths {, }] flops, spread $spread, 2 allowed"
 }
 
 # ------------------------------------------------------------------------------

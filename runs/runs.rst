@@ -1,0 +1,25 @@
+.. =============================================================================
+.. runs.rst    Table of the layout runs
+.. =============================================================================
+
+Layout Runs
+===========
+
+Each run that decided something has a record of its own in this folder,
+named in the first column. The table below gives setup at the slow corner and
+hold at the fast corner, in the functional mode. Figures marked (flow) are the
+flow's own, with both corners in one session and parasitics estimated; the
+others are sign-off's, extracted, one corner a session. Area is the
+standard-cell area without fillers; utilization counts the SRAMs.
+
+================  ==========  ==========  =====  ==========  =========  =====  ==========  =====
+Record            Stage       WNS (ns)    TNS    Hold (ns)   Overflow   DRC    Area (um2)  Util.
+================  ==========  ==========  =====  ==========  =========  =====  ==========  =====
+tap_count         synthesis   met (est.)  0      n/a         n/a        n/a    504,111     n/a
+clock_tree        trial CTS   n/a         n/a    n/a         n/a        n/a    n/a         n/a
+first_layout      placement   +0.38       0      n/a         n/a        n/a    617,530     54%
+                  (flow)
+first_layout      CTS (flow)  +0.567      0      +0.100      n/a        n/a    639,221     55%
+first_layout      GRT (flow)  +0.82       0      +0.100      1 edge     n/a    648,218     55%
+first_layout      sign-off    +0.783      0      +0.025      n/a        0      648,518     55.2%
+================  ==========  ==========  =====  ==========  =========  =====  ==========  =====
