@@ -61,7 +61,8 @@
       "+test=frame_edges",
       "+test=commit",
       "+test=peak_white",
-      "+test=random_frames +seed=11"
+      "+test=random_frames +seed=11",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

@@ -552,6 +552,15 @@ pixel-domain reset and until its synchronizer has released, ``coef_tready`` is
 low, video inputs are ignored and every video output valid is low. During a
 ring reset ``ring_in_*`` is ignored and ``ring_out_valid`` is low.
 
+The release is exact. Let E1 and E2 be the first and second rising edges of a
+domain's clock after its reset pin rises (the pin must not rise within a setup
+window of an edge). Inputs on the pins in the cycle that ends at E2 are
+ignored, and inputs on the pins in the cycle that starts at E2 are the first
+ones taken. A ring packet whose first byte falls in the cycle that ends at E2
+therefore loses that byte and is dropped as cut short. ``coef_tready`` is a
+register, so it stays low through the cycle that starts at E2 and rises from
+the next cycle on when a bank is free.
+
 After the pixel-domain reset, rear video is ignored until the next pixel with
 ``rear_in_sof``, and front video until the first ``front_in_sof`` that follows
 that accepted rear frame start, so that no front frame is corrected from

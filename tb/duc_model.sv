@@ -565,6 +565,7 @@ package duc_model_pkg;
     int          rear_lines_with_coef[$];
 
     // front stream
+    bit          front_check_off;
     bit          front_armed;
     bit          front_in_frame;
     bit          front_line_open;
@@ -593,7 +594,6 @@ package duc_model_pkg;
     bit          ring_reset_low;
     longint      ring_release_cycle;
     int          ring_count;
-    bit          ring_fragment;
     logic [7:0]  ring_bytes[4];
 
     function new();
@@ -629,6 +629,7 @@ package duc_model_pkg;
       rear_candidates    = 0;
       rear_group         = -1;
       rear_frames_started = 0;
+      front_check_off    = 0;
       front_armed        = 0;
       front_in_frame     = 0;
       front_line_open    = 0;
@@ -639,7 +640,6 @@ package duc_model_pkg;
       ring_reset_low     = 1;
       ring_release_cycle = -10;
       ring_count         = 0;
-      ring_fragment      = 0;
       rear_matched       = 0;
       front_matched      = 0;
       rear_latency_max   = 0;
@@ -940,19 +940,15 @@ package duc_model_pkg;
       sync_window = cycle <= pix_release_cycle + 1;
 
       // coefficient stream
-      if (cycle == pix_release_cycle && pins.coef_ready)
-        fail_in("coefficient stream", "coef_tready high in the first cycle after the pixel reset");
-      if (pins.coef_valid && pins.coef_ready && cycle != pix_release_cycle)
+      if (sync_window && pins.coef_ready)
+        fail_in("coefficient stream", $sformatf("coef_tready high in cycle %0d after the pixel reset, before the synchronizer released",
+                                                cycle - pix_release_cycle + 1));
+      if (pins.coef_valid && pins.coef_ready && !sync_window)
         coef_word(cycle, now, pins.coef_data, pins.coef_last);
 
       // video
-      if (pins.rear_valid) begin
-        if (sync_window) begin
-          if (pins.rear_sof && cycle == pix_release_cycle + 1)
-            bench_fail("rear sof in the second cycle after the pixel reset");
-        end else
-          rear_pixel(cycle, now, pins.rear_sof, pins.rear_sol, int'(pins.rear_data));
-      end
+      if (pins.rear_valid && !sync_window)
+        rear_pixel(cycle, now, pins.rear_sof, pins.rear_sol, int'(pins.rear_data));
       if (pins.front_valid && !sync_window)
         front_pixel(cycle, now, pins.front_sof, pins.front_sol, pins.front_data);
     endfunction
@@ -1319,6 +1315,8 @@ package duc_model_pkg;
             front_checked = 0;
         end
         front_lines_with_coef.delete();
+        if (front_check_off)
+          front_checked = 0;
         if (!front_checked)
           front_unchecked();
         else if (front_relaxed_until > cycle + FRONT_LATENCY + 2)
@@ -1408,7 +1406,6 @@ package duc_model_pkg;
     function void ring_reset_assert(real now);
       ring_regs     = RESET_CONFIG;
       ring_count    = 0;
-      ring_fragment = 0;
       ring_queue.delete();
       status_force(RING_FRAMING, 0, now);
       status_force(BUSY, 0, now);
@@ -1462,9 +1459,8 @@ package duc_model_pkg;
       end
       sync_window = cycle <= ring_release_cycle + 1;
       if (in_valid) begin
-        if (sync_window || ring_fragment) begin
-          ring_fragment = 1;
-          ring_count    = 0;
+        if (sync_window) begin
+          ring_count = 0;
           return;
         end
         if (ring_count < 4)
@@ -1475,11 +1471,7 @@ package duc_model_pkg;
         if (ring_count == 5)
           status_event(RING_FRAMING, now);
       end else begin
-        if (ring_fragment) begin
-          // a packet cut by the reset release may or may not count as framing error
-          ring_fragment = 0;
-          status_forget(RING_FRAMING, now);
-        end else if (ring_count != 0 && ring_count < 4)
+        if (ring_count != 0 && ring_count < 4)
           status_event(RING_FRAMING, now);
         ring_count = 0;
       end

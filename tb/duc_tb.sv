@@ -327,6 +327,7 @@ module duc_tb;
     int     tag;
     int     short_rear_line;
     int     long_front_line;
+    bit     rear_only;
   } frame_plan_t;
 
   frame_plan_t plans[$];
@@ -354,6 +355,7 @@ module duc_tb;
     plan.tag             = tag;
     plan.short_rear_line = -1;
     plan.long_front_line = -1;
+    plan.rear_only       = 0;
     return plan;
   endfunction
 
@@ -373,6 +375,15 @@ module duc_tb;
       packet.window_low.push_back(front_line_cycle(plan, front_line) - 40);
       packet.window_high.push_back(front_line_cycle(plan, front_line) + 16);
     end
+    return packet;
+  endfunction
+
+  // a packet for one rear line alone
+  function automatic coef_packet rear_packet(frame_plan_t plan, int line);
+    coef_packet packet;
+    packet = build_packet(plan.tag, line, -1);
+    packet.window_low.push_back(rear_line_cycle(plan, line) - 40);
+    packet.window_high.push_back(rear_line_cycle(plan, line) + 16);
     return packet;
   endfunction
 
@@ -405,6 +416,7 @@ module duc_tb;
   real    ring_reset_release_ns;
 
   // video drivers
+  longint stray_sof_cycle;
   int     rear_plan_index;
   int     rear_next_line;
   bit     rear_active;
@@ -445,6 +457,8 @@ module duc_tb;
   int     ring_serial;
   int     ring_sent_serial;
   longint ring_sent_first_cycle;
+  int     ring_release_offset;
+  longint ring_hold_until;
   bit     ring_send_in_reset;
   ring_seen_t ring_seen[$];
   logic [31:0] ring_out_bytes;
@@ -465,6 +479,8 @@ module duc_tb;
   bit     release_rear_sof;
   bit     release_front_valid;
   bit     release_coef_valid;
+  bit     second_rear_sof;
+  bit     second_coef_valid;
 
   // ===========================================================================
   // Reporting
@@ -621,8 +637,14 @@ module duc_tb;
       end else if (at > rear_line_cycle(plan, rear_next_line))
         fail("rear line start missed by the driver");
     end
-    if (!rear_active)
+    if (!rear_active) begin
+      if (at == stray_sof_cycle) begin
+        next_rear_valid = 1'b1;
+        next_rear_sof   = 1'b1;
+        next_rear_sol   = 1'b1;
+      end
       return;
+    end
     plan = plans[rear_plan_index];
     if (rear_position > 0 && rear_gaps_left > 0
         && (next_random() % uint_t'(rear_length - rear_position + rear_gaps_left)) < uint_t'(rear_gaps_left)) begin
@@ -652,6 +674,8 @@ module duc_tb;
     next_front_sof   = h[0];
     next_front_sol   = h[1];
     next_front_data  = {h[31:8], h[11:0]};
+    while (!front_active && front_plan_index < plans.size() && plans[front_plan_index].rear_only)
+      front_plan_index++;
     if (!front_active && front_plan_index < plans.size()) begin
       plan = plans[front_plan_index];
       if (at == front_line_cycle(plan, front_next_line)) begin
@@ -750,6 +774,10 @@ module duc_tb;
       release_front_valid = front_in_valid;
       release_coef_valid  = coef_tvalid;
     end
+    if (cycle == pix_release_cycle + 1) begin
+      second_rear_sof   = rear_in_valid && rear_in_sof;
+      second_coef_valid = coef_tvalid;
+    end
     if (cycle <= trace_pins_until)
       $display("PINS %0d rst %b coef %b %b %h ready %b rear %b %b %b %h out %b %h front %b out %b %h",
                cycle, pix_rst_n, coef_tvalid, coef_tlast, coef_tdata, coef_tready, rear_in_valid, rear_in_sof,
@@ -838,6 +866,7 @@ module duc_tb;
       releasing             = 1;
       next_ring_release     = 1;
       ring_release_cycle    = ring_cycle_count + 1;
+      ring_hold_until       = ring_release_cycle + ring_release_offset;
       ring_reset_release_ns = -1.0;
     end
     h = mix(uint_t'(ring_cycle_count), 14, uint_t'(seed), 0);
@@ -845,7 +874,8 @@ module duc_tb;
     next_ring_data  = h[7:0];
     if (ring_idle_needed)
       ring_idle_needed = 0;
-    else if (ring_tx.size() != 0 && (ring_rst_n === 1'b1 || releasing || ring_send_in_reset)) begin
+    else if (ring_tx.size() != 0 && (ring_rst_n === 1'b1 || releasing || ring_send_in_reset)
+             && (ring_tx_position != 0 || ring_cycle_count + 1 >= ring_hold_until)) begin
       if (ring_tx_position == 0)
         ring_sent_first_cycle = ring_cycle_count + 1;
       next_ring_valid = 1'b1;
@@ -992,6 +1022,26 @@ module duc_tb;
     ring_reset_release_ns = $realtime + ring_cycles * RING_PERIOD_NS;
     while (ring_rst_n !== 1'b1)
       @(negedge ring_clk);
+  endtask
+
+  // one packet after a ring reset, its first byte a given number of cycles after the release cycle
+  task automatic ring_packet_after_reset(int offset, logic [31:0] bytes, output bit answered);
+    int start_index;
+    ring_reset_at = cycle + 3;
+    wait_cycle(cycle + 4);
+    start_index         = ring_seen.size();
+    ring_release_offset = offset;
+    ring_serial++;
+    ring_tx.push_back('{bytes: bytes, length: 4, serial: ring_serial});
+    ring_reset_release_ns = $realtime + 5 * RING_PERIOD_NS;
+    while (ring_tx.size() != 0)
+      @(negedge ring_clk);
+    ring_release_offset = 0;
+    if (ring_sent_first_cycle != ring_release_cycle + offset)
+      fail($sformatf("the packet after the ring reset started in ring cycle %0d, not %0d",
+                     ring_sent_first_cycle, ring_release_cycle + offset));
+    wait_ring_cycles(12);
+    answered = ring_seen.size() != start_index;
   endtask
 
   // after a pixel reset the writer drops words up to the first tlast
@@ -1242,6 +1292,7 @@ module duc_tb;
     frame_plan_t frame_b;
     frame_plan_t frame_c;
     frame_plan_t frame_d;
+    frame_plan_t frame_e;
     coef_packet  copy;
     logic [15:0] status;
     longint      at;
@@ -1324,6 +1375,26 @@ module duc_tb;
     wait_cycle(frame_end(frame_d));
     if (model.rear_frames_started != 3)
       fail($sformatf("%0d rear frames accepted, expected 3 (A, B and D)", model.rear_frames_started));
+
+    // A rear sof in the second cycle after the reset, which ends at the synchronizer's release
+    // edge, must be ignored, and one in the third cycle must start frame E. The working set is
+    // back at reset values, so frame E has no front stream.
+    frame_e = make_plan(next_frame_start(), 4, LINE_PERIOD, 0, 4);
+    frame_e.rear_only = 1;
+    plans.push_back(frame_e);
+    stray_sof_cycle = frame_e.start - 1;
+    wait_cycle(frame_e.start - 120);
+    coef_queue.push_back(junk_packet(400, "filler"));
+    pixel_reset(frame_e.start - 6, 4);
+    wait_cycle(frame_e.start - 6);
+    coef_resync();
+    wait_cycle(frame_e.start + 2);
+    if (pix_release_cycle != frame_e.start - 2 || !second_rear_sof || !second_coef_valid)
+      fail("no rear sof or coefficient word in the second cycle after the fourth pixel reset");
+    wait_cycle(rear_line_cycle(frame_e, 3) + REAR_PIXELS + 2 * REAR_LATENCY);
+    if (model.rear_frames_started != 4)
+      fail($sformatf("%0d rear frames accepted, expected 4 (A, B, D and E)", model.rear_frames_started));
+    expect_status(REAR_FORMAT, 0, "rear sof in the second cycle after the pixel reset");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1338,6 +1409,7 @@ module duc_tb;
     frame_plan_t upcoming;
     logic [15:0] status;
     int          point;
+    bit          answered;
     cfg = sweep_set(0);
     tag_content[0] = CONTENT_RANDOM;
     start_up(cfg);
@@ -1361,17 +1433,22 @@ module duc_tb;
     read_all_registers();
 
     // a packet whose first byte falls in the first cycle after the reset
-    ring_reset_at = cycle + 3;
-    wait_cycle(cycle + 4);
-    ring_serial++;
-    ring_tx.push_back('{bytes: {8'h00, 8'h00, ADDR_STATUS, 8'h80}, length: 4, serial: ring_serial});
-    ring_reset_release_ns = $realtime + 5 * RING_PERIOD_NS;
-    while (ring_tx.size() != 0)
-      @(negedge ring_clk);
-    if (ring_sent_first_cycle != ring_release_cycle)
-      fail("the packet after the ring reset did not start in its first cycle");
-    wait_ring_cycles(12);
+    ring_packet_after_reset(0, {8'h00, 8'h00, ADDR_STATUS, 8'h80}, answered);
+    if (answered)
+      fail("a packet that started in the first cycle after the ring reset was answered");
     read_all_registers();
+
+    // first byte in the second cycle after the reset, which ends at the synchronizer's release
+    // edge, then in the third
+    ring_packet_after_reset(1, {8'h00, 8'h00, ADDR_FRAME_LINES, 8'h80}, answered);
+    if (answered)
+      fail("a packet that started in the second cycle after the ring reset was answered");
+    expect_status(RING_FRAMING, 1, "packet that lost its first byte to the ring reset release");
+    control(0, 1);
+    ring_packet_after_reset(2, {8'h00, 8'h00, ADDR_FRAME_LINES, 8'h80}, answered);
+    if (!answered)
+      fail("no response to a packet that started in the third cycle after the ring reset");
+    expect_status(RING_FRAMING, 0, "packet that started in the third cycle after the ring reset");
 
     // sweep: one commit a frame, reset placed across the handshake
     choose_sweep('{-3, 9, 11, 12, 13, 14, 15, 22});
@@ -1766,6 +1843,44 @@ module duc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // overrun: front stream 17 and then 18 lines behind the rear
+  // ---------------------------------------------------------------------------
+
+  // Both lags break the source timing on purpose. Blurred row 4 of a 24-line frame is written
+  // during rear line 23 into the SRAM that holds row 0 until front line 5 has ended, so a lag of
+  // 17 lines just fits and a lag of 18 must suppress the write and set BLUR_OVERRUN. Front lines
+  // get no coefficients, and the front output of the second frame, which reads the stale row, is
+  // not checked.
+  task automatic run_overrun();
+    frame_plan_t frames[2];
+    longint      start;
+    start_up(make_config(24, 0, 4095, 2048, 1024, 0));
+    start = next_frame_start();
+    for (int f = 0; f < 2; f++) begin
+      frames[f] = make_plan(start, 24, LINE_PERIOD, (17 + f - FRONT_LEAD) * LINE_PERIOD + 24, f);
+      plans.push_back(frames[f]);
+      for (int line = 0; line < 24; line++)
+        coef_queue.push_back(rear_packet(frames[f], line));
+      start = front_line_cycle(frames[f], 23) + 5 * LINE_PERIOD;
+    end
+
+    wait_cycle(frame_end(frames[0]));
+    if (model.rear_lines_with_coef.size() != 24)
+      fail($sformatf("%0d of 24 rear lines corrected at a lag of 17 lines", model.rear_lines_with_coef.size()));
+    expect_status(BLUR_OVERRUN, 0, "front stream 17 lines behind the rear");
+
+    // the run ends with the rear frame, while the unchecked front frame still runs
+    wait_cycle(frames[1].start);
+    model.front_check_off = 1;
+    model.status_forget(BLUR_OVERRUN, $realtime);
+    wait_cycle(rear_line_cycle(frames[1], 23) + REAR_PIXELS + 2 * REAR_LATENCY);
+    if (model.rear_lines_with_coef.size() != 24)
+      fail($sformatf("%0d of 24 rear lines corrected at a lag of 18 lines", model.rear_lines_with_coef.size()));
+    expect_status(BLUR_OVERRUN, 1, "front stream 18 lines behind the rear");
+    control(0, 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // random_frames: random planes, levels, kernel, clamps and valid gaps
   // ---------------------------------------------------------------------------
 
@@ -1865,6 +1980,9 @@ module duc_tb;
     coef_index            = 0;
     coef_presenting       = 0;
     ring_sent_first_cycle = 0;
+    ring_release_offset   = 0;
+    ring_hold_until       = 0;
+    stray_sof_cycle       = -1;
     ring_out_bytes        = 32'h0;
     ring_out_first        = 0;
     rear_out_line_first   = 0;
@@ -1873,6 +1991,8 @@ module duc_tb;
     release_rear_sof      = 0;
     release_front_valid   = 0;
     release_coef_valid    = 0;
+    second_rear_sof       = 0;
+    second_coef_valid     = 0;
     rear_plan_index       = 0;
     rear_next_line        = 0;
     rear_active           = 0;
@@ -1930,6 +2050,7 @@ module duc_tb;
       "frame_edges":   run_frame_edges();
       "commit":        run_commit();
       "peak_white":    run_peak_white();
+      "overrun":       run_overrun();
       "random_frames": run_random_frames();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
