@@ -328,7 +328,7 @@ CLOCK_SLOW = $(CLOCK_ENV) DUC_CORNER=slow CELL_LIB=$(SLOW_CELL_LIB) SRAM_LIB=$(S
 CLOCK_FAST = $(CLOCK_ENV) DUC_CORNER=fast CELL_LIB=$(FAST_CELL_LIB) SRAM_LIB=$(FAST_SRAM_LIB)
 
 # $(call clock_tree_report,CORNER_ENV,DEF,LOG)
-clock_tree_report = $(1) DUC_DEF=$(2) $(PINNED) $(call layout_script,$(DUC_ROOT)/scripts/clock_tree_report.tcl,$(3))
+clock_tree_report = env $(1) DUC_DEF=$(2) $(PINNED) $(call layout_script,$(DUC_ROOT)/scripts/clock_tree_report.tcl,$(3))
 
 # Insertion delay and skew of the routed trees at the slow and fast corners
 CLOCK_DIR := $(BUILD)/clock_tree
@@ -403,7 +403,7 @@ SIGNOFF_CORES  := 4
 # Each partial run gets its own folder, because a run empties the one it uses
 .PHONY: signoff-bench signoff-early
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(DEF_DIR)/3_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
@@ -420,6 +420,7 @@ signoff: final
 	tail -1 $(SIGNOFF_LOG); \
 	$(MAKE) --no-print-directory clock-tree-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -442,7 +443,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
 .PHONY: own-checks
 own-checks:
 	passed=0; failed=0; \
-	for target in check-reset-x test-check-reset-x check-scan test-check-scan check-utilization test-check-utilization; do \
+	for target in check-reset-x test-check-reset-x check-reset-x-layout check-scan test-check-scan check-utilization test-check-utilization; do \
 	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; \

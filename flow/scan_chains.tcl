@@ -147,6 +147,35 @@ for {set chain 0} {$chain < $pixel_chains} {incr chain} {
 }
 set chains($ring_chain) [serpentine [units_of $flops(ring_clk) $second_stage $followers]]
 
+# Each chain ends on a flop with a reset, so that its scan output is known in
+# functional mode from reset on. The configuration's holding copy has no reset
+# by design, and a synchronizer's two stages stay together.
+proc reset_tied_off {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    return [string match sg13g2_tiehi* [[[$driver getInst] getMaster] getName]]
+}
+
+proc end_on_reset_flop {order second_stage followers} {
+    for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+        set inst [lindex $order $i]
+        if {![reset_tied_off $inst] && ![dict exists $second_stage $inst] && $inst ni $followers} {
+            return [concat [lreplace $order $i $i] [list $inst]]
+        }
+    }
+    error "scan_chains: a chain holds no flop with a reset to end on"
+}
+
+for {set chain 0} {$chain < 8} {incr chain} {
+    set chains($chain) [end_on_reset_flop $chains($chain) $second_stage $followers]
+}
+
 # ------------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------------
