@@ -1021,8 +1021,11 @@ mode leaves ``scan_en`` and ``test_mode`` free, so shift paths get hold repair
 with the functional ones. The floorplan check in CI holds the chains on the
 placed design: every flop in one of the eight, each chain on its own clock and
 ending on no synchronizer's first stage, and the clk_pix chains within two
-flops of each other in length. A scan shift simulation through every chain is
-still to be written.
+flops of each other in length. Every chain ends on a flop with a reset, so
+that each ``scan_out`` is known in functional mode from reset on. A scan shift
+simulation of the routed netlist (``make check-scan``) shifts a pattern
+through every chain and checks that it appears at ``scan_out`` after exactly
+the chain's length.
 
 Scan does not cover the SRAM arrays. Their BIST port is tied off in the wrapper,
 so the block has no memory test of its own.

@@ -81,3 +81,14 @@ reason = "holding copy, stable while the request is high, taken through the stag
 scheme = "synchroniser"
 from   = ["u_cfg_sync.sticky_q", "u_cfg_sync.cfg_loaded_q"]
 reason = "status levels, read by the ring through u_cfg_sync.u_status_sync"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra DRC rules run for over two hours on this die and are left out
+# of a release above 10,000 cells anyway. They were run once on the first
+# layout, where four of their six parts finished with no marker; the other two
+# had not finished after two hours.
+[decks]
+extra_rules = false
