@@ -23,7 +23,7 @@ Global route and repair     25 s           WNS +0.82 ns, 1 edge overflowed
 Detailed route and fillers  30 s           0 router violations
 Final report and GDS        2.5 min        6_final.def, 6_final.gds
 Hand-off views              45 s           build/handoff
-Sign-off                    about 35 min   see section 4
+Sign-off                    over 2.5 h     see section 4
 ==========================  =============  ==================================
 
 2. Scan chains
@@ -96,12 +96,36 @@ The narrowest hold is into an SRAM's data input at the fast corner:
 The flow repaired hold with a 0.1 ns margin, but with both corners in one
 session, so 75 ps of it did not reach sign-off.
 
+KLayout's DRC found no marker in the front-end, back-end and well rules nor
+in four of the six parts of the extra rules (0 items in each report). The two
+other parts (extra0, extra4) were still running after two hours when this
+record was written, so the sign-off verdict of this run was not yet in, and
+the project's clock tree report and floorplan check, which the sign-off
+target runs after it, had not run from that target either. Both were run by
+hand on the same final DEF and passed.
+
 The bench, coverage and mutant checks and the gate simulation of the
-synthesized netlist failed. These are faults of the RTL bench runs (tb/pending
-lists them), not of the layout: the final netlist passed every bench run in
+synthesized netlist failed. These are faults of the RTL bench runs of that
+checkout, not of the layout: the final netlist passed every bench run in
 gate simulation. The open items stand in signoff/pending.
 
-5. Weaknesses
+5. Port buffer supplies
+-----------------------
+
+The CI gate on the placed database then failed:
+
+.. code-block:: text
+
+   unconnected: scan_in_buffer_2/VDD
+   FAIL supplies: 32 supply pins on no net
+
+The 16 scan port buffers that the stitching script adds had no supply
+connection until the flow's final stage connects supplies again, so the
+signed-off layout was not affected. The script now ends with global_connect.
+The layout was rebuilt with that change in a separate folder: its final DEF is
+identical to the one signed off, and the gate passes on its placed database.
+
+6. Weaknesses
 -------------
 
 * Hold into the SRAMs keeps 25 ps at the fast corner.
@@ -109,5 +133,6 @@ gate simulation. The open items stand in signoff/pending.
   under the 0.65 adjustment), which detailed routing cleared.
 * The synchronized pixel reset reaches its registers through a chain of about
   25 repair buffers (3.8 ns); recovery still holds 0.98 ns at the slow corner.
-* Static drop is judged with every TopMetal1 strap fed along its length, since
-  the chip's TopMetal2 grid is not yet known.
+* Static drop read 0.03% on VDD with every TopMetal1 strap fed along its
+  length, since the chip's TopMetal2 grid and feed points are not yet known.
+  That figure is far more optimistic than a fed grid will give.

@@ -21,5 +21,12 @@ first_layout      placement   +0.38       0      n/a         n/a        n/a    6
                   (flow)
 first_layout      CTS (flow)  +0.567      0      +0.100      n/a        n/a    639,221     55%
 first_layout      GRT (flow)  +0.82       0      +0.100      1 edge     n/a    648,218     55%
-first_layout      sign-off    +0.783      0      +0.025      n/a        0      648,518     55.2%
+first_layout      sign-off    +0.783      0      +0.025      n/a        0 (1)  648,518     55.2%
+second_layout     sign-off    +0.698      0      +0.035      n/a        0 (2)  653,385     55.4%
 ================  ==========  ==========  =====  ==========  =========  =====  ==========  =====
+
+(1) The router's checker and KLayout's main and well rules; two of the six
+parts of the extra rules had not finished.
+
+(2) The router's checker and KLayout's main and well rules; the extra rules
+were left out ([decks] extra_rules = false).
