@@ -77,3 +77,20 @@ max    = 18
 [[goal]]
 figure = "bench_rear_latency_cycles"
 max    = 6
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Die of 3443.52 x 706.86 um, from 52% starting utilization of the frozen
+# netlist and 13 SRAMs
+[[goal]]
+figure = "die_area_um2"
+max    = 2434100
+
+# 5:1 strip with its long edges north and south
+[[goal]]
+figure = "core_aspect_ratio"
+value  = "core_width_um / core_height_um"
+min    = 4.9
+max    = 5.1
