@@ -8,6 +8,7 @@
 
 set block [ord::get_db_block]
 set fanout_limit 8
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 
 # The net at the top of a net's buffer chain
 proc tree_root {net} {
@@ -78,7 +79,12 @@ dict for {name root_name} $::sram_clock_nets {
     }
     set net [lindex $best 0]
     $pin connect $net
+
+    # A leaf reaches its SRAM over up to 270 um of wire, which left a buf_2
+    # driver at 155 ps on its registers' clock pins (typical corner)
+    set driver [[$net getFirstOutput] getInst]
+    $driver swapMaster $leaf_master
     set leaves [lsearch -all -inline -not -exact $leaves $best]
-    puts [format "cts_sram_attach: %s on %s, %.1f um from its driver" $name [$net getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    puts [format "cts_sram_attach: %s on %s, %.1f um from its driver %s" $name [$net getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [$driver getName]]
 }
