@@ -2,7 +2,8 @@
 # duc.toml    Litchfield-DUC sign-off configuration
 # ==============================================================================
 
-include = ["signoff/duc.limits.toml", "signoff/duc_common.toml"]
+include  = ["signoff/duc.limits.toml", "signoff/duc_common.toml"]
+patience = 3
 
 [files]
 synth = "build/synth/duc.v"

@@ -2,8 +2,11 @@
 # duc_drc.toml    Base layout with the extra DRC rules
 # ==============================================================================
 
-name    = "duc_drc"
-include = ["signoff/duc.limits.toml", "signoff/duc_common.toml"]
+name     = "duc_drc"
+include  = ["signoff/duc.limits.toml", "signoff/duc_common.toml"]
+
+# Every time-out is ten times the default, so that the slow parts can end
+patience = 10
 
 # The run takes hours, so it reads a copy of the layout given by -D results=
 [vars]
