@@ -344,6 +344,27 @@ clock-tree-report: final
 	done; \
 	exit $$status
 
+# Worst ten hold endpoints of each mode at the slow and fast corners, timed
+# on the sign-off's own extracted parasitics of the run in HOLD_SIGNOFF
+HOLD_SIGNOFF ?= $(DUC_ROOT)/build/signoff/duc
+HOLD_DEF     ?= $(RESULTS_DIR)/6_final.def
+HOLD_SDC     ?= $(SDC_FILE)
+HOLD_DIR     ?= $(BUILD)/hold_report
+
+.PHONY: hold-report
+hold-report:
+	rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	for mode in func shift capture; do \
+	    for corner in slow fast; do \
+	        if [ $$corner = slow ]; then env="$(CLOCK_SLOW)"; spef=slow_1p08V_125C; else env="$(CLOCK_FAST)"; spef=fast_1p32V_m40C; fi; \
+	        env $$env DUC_MODE=$$mode DUC_DEF=$(HOLD_DEF) DUC_SDC_FILE=$(HOLD_SDC) DUC_SPEF=$(HOLD_SIGNOFF)/parasitics/$$spef.spef \
+	            $(PINNED) $(call layout_script,$(DUC_ROOT)/scripts/hold_report.tcl,$(HOLD_DIR)/$${mode}_$$corner.log) & \
+	    done; \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for log in $(HOLD_DIR)/*.log; do grep -E '^(mode|func|shift|capture|FAIL)' $$log || status=1; done; \
+	exit $$status
+
 # The report must fail on a tightened skew limit and on a tree whose SRAM
 # clock pin has been cut off its leaf
 CLOCK_TEST := $(BUILD)/clock_tree_test

@@ -1,0 +1,18 @@
+name,figure,value
+duc,bench_front_latency_cycles,16
+duc,bench_pixels_per_cycle,1
+duc,bench_rear_latency_cycles,5
+duc,cell_area_um2,649474
+duc,core_area_um2,2.34219e+06
+duc,core_aspect_ratio,5.0036
+duc,die_area_um2,2.43409e+06
+duc,excepted_endpoints,20236
+duc,exceptions,14
+duc,hold_slack_ns,0.040953
+duc,max_delays_ns,97.27
+duc,period_ns,7.27
+duc,power_mw,39.0211
+duc,setup_slack_ns,0.775332
+duc,synth_cells,32222
+duc,timed_endpoints,46378
+duc,wire_length_um,2.03516e+06
