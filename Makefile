@@ -196,36 +196,7 @@ $(RESULTS_DIR)/6_final.gds: $(STAMPS)/final.sha
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF     := $(DUC_ROOT)/build/handoff
-TYP_CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-TYP_SRAM_LIB = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
-VIEW_ENV     = DUC_ODB=$(RESULTS_DIR)/6_final.odb DUC_SDC_FILE=$(SDC_FILE) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
-
-# GDS, LEF, netlist, SPEF, constraints per mode and Liberty per corner, each
-# corner's view written in a session of its own
-.PHONY: handoff
-handoff: final
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
-	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF)/duc.gds
-	cp $(RESULTS_DIR)/6_final.v $(HANDOFF)/duc.v
-	$(VIEW_ENV) CELL_LIB=$(SLOW_CELL_LIB) SRAM_LIB=$(SLOW_SRAM_LIB) DUC_LEF=$(HANDOFF)/duc.lef DUC_SPEF=$(HANDOFF)/duc.spef \
-	    $(PINNED) $(call layout_script,$(DUC_ROOT)/flow/handoff_views.tcl,$(HANDOFF)/logs/views.log)
-	for mode in func shift capture; do \
-	    $(VIEW_ENV) CELL_LIB=$(SLOW_CELL_LIB) SRAM_LIB=$(SLOW_SRAM_LIB) DUC_MODE=$$mode DUC_OUT=$(HANDOFF)/duc_$$mode.sdc \
-	        $(PINNED) $(call layout_script,$(DUC_ROOT)/flow/handoff_views.tcl,$(HANDOFF)/logs/sdc_$$mode.log) || exit 1; \
-	done
-	grep -v '^set_driving_cell' $(SDC_FILE) > $(HANDOFF)/logs/view.sdc
-	for corner in slow typ fast; do \
-	    case $$corner in \
-	        slow) libs="CELL_LIB=$(SLOW_CELL_LIB) SRAM_LIB=$(SLOW_SRAM_LIB)" ;; \
-	        typ)  libs="CELL_LIB=$(TYP_CELL_LIB) SRAM_LIB=$(TYP_SRAM_LIB)" ;; \
-	        fast) libs="CELL_LIB=$(FAST_CELL_LIB) SRAM_LIB=$(FAST_SRAM_LIB)" ;; \
-	    esac; \
-	    env $(VIEW_ENV) $$libs DUC_CORNER=$$corner DUC_VIEW_SDC=$(HANDOFF)/logs/view.sdc DUC_SPEF=$(HANDOFF)/duc.spef \
-	        DUC_LIB=$(HANDOFF)/duc_$$corner.lib $(PINNED) \
-	        $(call layout_script,$(DUC_ROOT)/flow/handoff_timing.tcl,$(HANDOFF)/logs/timing_$$corner.log) || exit 1; \
-	done
-	ls -l $(HANDOFF)
+include $(DUC_ROOT)/flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -567,3 +538,9 @@ test-check-utilization:
 	grep -E '^FAIL start_utilization: ' $(UTILIZATION_TEST)/shrunk.log
 	grep -E '^utilization: [0-9]+ passed, 1 failed' $(UTILIZATION_TEST)/shrunk.log
 	@echo "test-check-utilization: 1 passed, 0 failed"
+
+# ------------------------------------------------------------------------------
+# Late change comparisons
+# ------------------------------------------------------------------------------
+
+include $(DUC_ROOT)/scripts/compare.mk
