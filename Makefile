@@ -315,25 +315,29 @@ clock-tree-report: final
 	done; \
 	exit $$status
 
-# Worst ten hold endpoints of each mode at the slow and fast corners, timed
-# on the sign-off's own extracted parasitics of the run in HOLD_SIGNOFF
-HOLD_SIGNOFF ?= $(DUC_ROOT)/build/signoff/duc
-HOLD_DEF     ?= $(RESULTS_DIR)/6_final.def
-HOLD_SDC     ?= $(SDC_FILE)
-HOLD_DIR     ?= $(BUILD)/hold_report
+# Worst ten hold endpoints of each mode at the slow and fast corners, and the
+# worst setup endpoints of func at the slow corner, timed on the sign-off's own
+# extracted parasitics of the run in ENDPOINT_SIGNOFF. The five worst of each
+# are printed in full.
+ENDPOINT_SIGNOFF ?= $(DUC_ROOT)/build/signoff/duc
+ENDPOINT_DEF     ?= $(RESULTS_DIR)/6_final.def
+ENDPOINT_SDC     ?= $(SDC_FILE)
+ENDPOINT_DIR     ?= $(BUILD)/endpoint_report
 
-.PHONY: hold-report
-hold-report:
-	rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+# $(call endpoint_report,CORNER_ENV,SPEF_CORNER,MODE,DELAY,LOG)
+endpoint_report = env $(1) DUC_MODE=$(3) DUC_DELAY=$(4) DUC_FULL=5 DUC_DEF=$(ENDPOINT_DEF) DUC_SDC_FILE=$(ENDPOINT_SDC) \
+    DUC_SPEF=$(ENDPOINT_SIGNOFF)/parasitics/$(2).spef $(PINNED) $(call layout_script,$(DUC_ROOT)/scripts/endpoint_report.tcl,$(5))
+
+.PHONY: endpoint-report
+endpoint-report:
+	rm -rf $(ENDPOINT_DIR) && mkdir -p $(ENDPOINT_DIR)
 	for mode in func shift capture; do \
-	    for corner in slow fast; do \
-	        if [ $$corner = slow ]; then env="$(CLOCK_SLOW)"; spef=slow_1p08V_125C; else env="$(CLOCK_FAST)"; spef=fast_1p32V_m40C; fi; \
-	        env $$env DUC_MODE=$$mode DUC_DEF=$(HOLD_DEF) DUC_SDC_FILE=$(HOLD_SDC) DUC_SPEF=$(HOLD_SIGNOFF)/parasitics/$$spef.spef \
-	            $(PINNED) $(call layout_script,$(DUC_ROOT)/scripts/hold_report.tcl,$(HOLD_DIR)/$${mode}_$$corner.log) & \
-	    done; \
+	    $(call endpoint_report,$(CLOCK_SLOW),slow_1p08V_125C,$$mode,min,$(ENDPOINT_DIR)/hold_$${mode}_slow.log) & \
+	    $(call endpoint_report,$(CLOCK_FAST),fast_1p32V_m40C,$$mode,min,$(ENDPOINT_DIR)/hold_$${mode}_fast.log) & \
 	done; \
+	$(call endpoint_report,$(CLOCK_SLOW),slow_1p08V_125C,func,max,$(ENDPOINT_DIR)/setup_func_slow.log) & \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for log in $(HOLD_DIR)/*.log; do grep -E '^(mode|func|shift|capture|FAIL)' $$log || status=1; done; \
+	for log in $(ENDPOINT_DIR)/*.log; do grep -E '^(mode|func|shift|capture|FAIL) ' $$log || status=1; done; \
 	exit $$status
 
 # The report must fail on a tightened skew limit and on a tree whose SRAM

@@ -164,11 +164,31 @@ and south, and contains 13 SRAMs in two rows along those edges (section 12).
 
 The block's supply pins, VDD and VSS, are its TopMetal1 straps, which run north
 and south over its full height, 4.00 um wide in VDD and VSS pairs every
-75.60 um. TopMetal2 holds no shape over the block and is left to the chip's
-grid, which connects down to the TopMetal1 straps. The block must keep its
-static drop from those pins within 3% (section 13), and that drop has not been
-measured yet. The drop of the chip's own grid to the pins adds to the block's,
-so the chip must hold it within its own share of the limit.
+75.60 um (45 VDD and 46 VSS straps). TopMetal2 holds no shape over the block
+and is left to the chip's grid, which connects down to the TopMetal1 straps.
+
+The block's static drop is signed off with the chip grid assumed in the table
+below. Each crossing of a TopMetal2 strap with a TopMetal1 strap of the same
+net is taken as a via stack and an ideal feed point, which gives 180 VDD and
+138 VSS feed points.
+
+==================  ==========================================================
+Item                Assumed chip grid over the block
+==================  ==========================================================
+Direction           TopMetal2 straps run east and west, across the TopMetal1
+                    straps
+Width               10 um
+Pitch               200 um for each net
+VDD straps          centred at y = 50, 250, 450 and 650 um (block coordinates)
+VSS straps          centred at y = 150, 350 and 550 um
+==================  ==========================================================
+
+With that feed the block's own drop is 0.042% on VDD and 0.041% on VSS at
+the workload's 39.0 mW (run record third_layout), against the limit of 3%. The
+drop of the chip's grid to these crossings adds to it, so the chip keeps at
+least 2.9% of the budget for its own grid. A sparser chip grid must be
+checked again by regenerating the feed points (scripts/power_sources.py) and
+running the sign-off's drop check.
 
 ``clk_pix`` enters on the north edge in the video window and ``ring_clk`` on
 the west edge. The insertion delay of each tree is at most 3.0 ns and will be
