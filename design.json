@@ -62,7 +62,8 @@
       "+test=commit",
       "+test=peak_white",
       "+test=random_frames +seed=11",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=tall_frame"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1912,6 +1912,42 @@ module duc_tb;
     wait_cycle(frame_end(frames[1]));
   endtask
 
+  // ---------------------------------------------------------------------------
+  // tall_frame: 516 lines, so that line and row numbers pass bit 9
+  // ---------------------------------------------------------------------------
+
+  // The line period is 993 cycles, one above the shortest allowed, because an odd period puts
+  // successive line starts on cycle counts of both parities. +line_period=N overrides it.
+  task automatic run_tall_frame();
+    duc_config_t cfg;
+    frame_plan_t frame;
+    logic [15:0] status;
+    int          period;
+    int          lines;
+    if (!$value$plusargs("line_period=%d", period))
+      period = LINE_PERIOD + 1;
+    lines = 516;
+    cfg   = make_config(lines, 64, 3600, 2048, 1024, 0);
+    tag_content[0] = CONTENT_SMOOTH;
+    start_up(cfg);
+    frame = add_frame_period(lines, period, 32, 0);
+    queue_frame_packets(frame);
+    wait_cycle(frame_end(frame));
+
+    $display("SUMMARY tall frame: %0d lines at %0d cycles, %0d rear and %0d front lines corrected, %0d output lines",
+             lines, period, model.rear_lines_with_coef.size(), model.front_lines_with_coef.size(),
+             output_lines_measured);
+    if (model.rear_frames_started != 1)
+      fail($sformatf("%0d rear frames accepted, expected 1", model.rear_frames_started));
+    if (model.rear_lines_with_coef.size() != lines || model.front_lines_with_coef.size() != lines)
+      fail("a line of the tall frame ran without its coefficients");
+    if (output_lines_measured != 2 * lines)
+      fail($sformatf("%0d output lines, expected %0d", output_lines_measured, 2 * lines));
+    read_status(status);
+    if (status[5:0] !== 6'b0)
+      fail($sformatf("STATUS %h after the tall frame", status));
+  endtask
+
   // ===========================================================================
   // Run selection and watchdog
   // ===========================================================================
@@ -2052,6 +2088,7 @@ module duc_tb;
       "peak_white":    run_peak_white();
       "overrun":       run_overrun();
       "random_frames": run_random_frames();
+      "tall_frame":    run_tall_frame();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $fatal(1, "unknown test");

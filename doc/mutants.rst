@@ -1,0 +1,256 @@
+.. =============================================================================
+.. mutants.rst    Surviving mutants of the duc RTL and their outcome
+.. =============================================================================
+
+===============================
+Litchfield-DUC Mutant Survivors
+===============================
+
+1. Design
+=========
+
+The mutant check of sign-off plants one fault at a time in the ``duc`` RTL, a
+single bit of an operator, condition, constant or register inverted or stuck,
+and runs every bench run against it. A mutant is caught when a run fails. In
+the full sign-off run of the second layout (run record Second Layout) three
+mutants survived, which the table below lists with the outcome reached here.
+Mutants 2 and 28 of that run were proved equivalent by sign-off itself and are
+not treated here. Mutant 16, which sign-off proved equivalent in that run but
+left undecided in a later one, is proved here as well (section 4.3).
+
+======  ===============================  =========================================  ===================================
+Mutant  Place                            Change                                     Outcome
+======  ===============================  =========================================  ===================================
+23      ``rtl/line_control.sv:75``       ``rear_line_next[9]`` inverted at the      caught by the new run
+                                         register output                            ``tall_frame``
+0       ``rtl/rear_corrector.sv:104``    bit 4 of ``product_low +                   proved equivalent
+                                         (product_high << 5)`` stuck at 0
+93      ``rtl/coarse_accum.sv:139``      accumulator read enabled on every line,    survivor, with no port changed and
+                                         the first line of a coarse row included    the SRAM pins changed
+======  ===============================  =========================================  ===================================
+
+The RTL is frozen, so every mutant is answered by the bench or by a proof.
+
+2. Mutant 23: Rear Line Counter
+===============================
+
+2.1 Cause
+---------
+
+The mutant inverts bit 9 of ``rear_line_next`` wherever the register is read,
+and the register's own hold path is one of those reads. The stored bit
+therefore toggles in every cycle in which no rear line starts, and at the next
+line start it reads correctly exactly when an even number of cycles has passed
+since the last one. Every bench run used an even line period (992 or 1100
+cycles), so no run could see the mutant, whatever the frame height. A frame of
+516 lines at 992 cycles lets it survive too (section 2.3).
+
+2.2 Run tall_frame
+------------------
+
+The run sets FRAME_LINES to 516, the smallest multiple of four above 512, and
+sends one frame of 516 lines on both streams at full rate, with coefficients
+for every line and the front stream 32 cycles behind rear line n + 16. The line
+period is 993 cycles, one over the shortest that the Litchfield-DUC Block
+Specification allows (section 2.3), which sets no parity. The product's period
+of 1031 cycles is odd as well. Line numbers pass bit 9 and coarse rows reach
+128, so the run also covers counter and row bits that no 32-line frame reaches.
+
+The reference model checks every output pixel of both streams, with its
+latency and its ``sof`` and ``sol``. The run also checks that both streams had
+coefficients on all 516 lines, that 1032 complete output lines left the block
+and that STATUS bits 0 to 5 are clear after the frame. ``+line_period=N``
+replaces the period.
+
+2.3 Result
+----------
+
+The mutant was planted in a copy of the RTL outside the repository by reading
+the register through ``rear_line_next_q ^ 12'h200`` on every path, its hold
+path included, and the bench was built on each copy with the simulator that
+sign-off runs it in. The results are given below.
+
+=====================================  ==========  ======  =========================================
+Run                                    RTL         Period  Result
+=====================================  ==========  ======  =========================================
+``test=tall_frame``                    frozen      993     BENCH PASS, 532,062 cycles
+``test=tall_frame``                    mutant 23   993     BENCH FAIL, 955,055 mismatches, the first
+                                                           at rear line 1 pixel 88
+``test=tall_frame +line_period=992``   mutant 23   992     BENCH PASS (survives)
+``test=workload``                      mutant 23   992     BENCH PASS (survives)
+=====================================  ==========  ======  =========================================
+
+The run also passes in the four-state simulator, in 24.5 s. Sign-off's own
+bench (``signoff run signoff/duc.toml --only bench --out
+build/signoff/bench_dev -j 2``) passed all 12 runs, ``tall_frame`` included.
+
+3. Mutant 0: Rounding of the Rear Product
+=========================================
+
+3.1 Analysis
+------------
+
+The rear product is formed as ``S = product_low + (product_high << 5)``, so bit
+4 of S is bit 4 of ``product_low`` and no carry leaves it. The stage then adds
+256 and the offset at weight 512 and keeps bits 23 to 9 (specification section
+3.1). The constant 256 has no bit below bit 8, so no carry from bits 0 to 7 of
+S can reach bit 9, and a change of bit 4 never reaches ``scaled_level``. The
+mutant is equivalent.
+
+3.2 Proof
+---------
+
+The proof is made by ``make -f Makefile -f tools/mutant_equivalence.mk
+prove-mutant-0``. It plants the mutant by a one-line edit in a copy of the RTL
+under ``build/mutants/0``, synthesizes the copy with the project's synthesis
+script, and proves the netlist against a reference written from the frozen
+RTL. The job is the one that CI uses for the placed netlist: both resets held
+for four cycles, ``scan_en`` held at 0, the 13 SRAMs compared at their pins
+and ``scan_out`` taken off both sides. Only exit code 0 counts as a proof.
+``test-prove-mutant`` runs the same steps on mutant 9 of the same draw, which
+the bench catches, and requires exit code 1. The results are given below.
+
+=====================  ======  =====  ===========================================================  ==========
+Target                 Mutant  Exit   Verdict                                                      Time
+=====================  ======  =====  ===========================================================  ==========
+``prove-mutant-0``     0       0      equivalent, certificate accepted                             23 s
+``prove-mutant-16``    16      0      equivalent, certificate accepted                             23 s
+``test-prove-mutant``  9       1      not equivalent, first at ``u_accumulator`` pin ``A_DIN[8]``  2 min 10 s
+``prove-mutant-93``    93      1      not equivalent, at ``u_accumulator`` pin ``A_MEN``           1 min 52 s
+=====================  ======  =====  ===========================================================  ==========
+
+Sign-off's own proof of mutant 0 reached its limit of eight time frames without
+a verdict, so sign-off still counts it as a survivor.
+
+4. Mutant 93: Accumulator Read Enable
+=====================================
+
+4.1 Analysis
+------------
+
+The mutant reads the accumulator SRAM in the first line of a coarse row as
+well, where the RTL skips the read. The read data is captured into ``partial``
+two cycles after the column completes and dropped one cycle later, because
+``line_first`` selects zero in place of the partial sum. Every later use of
+``partial`` follows its own read by two cycles, and columns complete at least
+four cycles apart, so the stale value is always replaced before it is used.
+By this reading of the RTL no port changes while ``scan_en`` is low, and no
+bench run can catch the mutant, because the bench sees only the ports
+(sign-off bars a bench from reaching inside the design). All 12 bench runs
+passed on a mutated copy of the RTL. Section 4.2 gives the proofs that were
+tried.
+
+The SRAM pins do change. The first line of every coarse row gets 244 reads
+that nothing uses, so a coarse row takes 976 reads in place of 732, and the
+accumulator's share of cycles in that line rises from 25% to the 50% of the
+two middle lines, the peak share of specification section 11.5. The cost is
+power only.
+
+4.2 Proofs
+----------
+
+``prove-mutant-93`` compares the SRAMs at their pins, as the CI proof does, and
+finds the mutant not equivalent at ``A_MEN`` of ``u_accumulator`` (exit code
+1, section 3.2). Two further attempts were made to prove the ports alone
+equivalent, on copies of both designs edited outside the repository. Neither
+gave a proof, and neither is kept as a target. Their results are given below.
+
+====================================================  ======  =======================================
+Accumulator in both copies                            Exit    Result
+====================================================  ======  =======================================
+256 x 32 register array in place of the macro         2       no answer, search budget used at 1317 s
+read data from a new input, writes shown at new       2       no answer, search budget used at 824 s
+outputs
+====================================================  ======  =======================================
+
+Mutant 93 therefore stays a survivor. It is of the kind that sign-off sets
+aside as a read that no output uses, but sign-off's own analysis of it did not
+finish.
+
+4.3 Mutant 16
+-------------
+
+Mutant 16 forces bit 0 of ``level_pixel`` to 1 in the lower bound of the own
+span only, ``level_pixel >= FIRST_OWN_PIXEL``. The bound is 8, an even number,
+so a value and the same value with bit 0 set lie on the same side of it, and
+the mutant is equivalent. ``prove-mutant-16`` plants it by a one-line edit at
+line 215 of ``rtl/rear_corrector.sv`` and proves it with the job of section
+3.2 (exit code 0).
+
+5. Bench Time
+=============
+
+The table below gives each run's length and time. The times were taken with
+the bench binary that sign-off built in ``build/signoff/bench_dev``, each run
+alone on one core. The RTL and every earlier run are unchanged, so the first
+eleven rows are also the bench before ``tall_frame``.
+
+================================  =========  ========
+Run                               Cycles     Time (s)
+================================  =========  ========
+``test=workload``                   103,060      1.13
+``test=reset_pixel``                151,055      1.46
+``test=reset_ring +seed=3``         322,187      3.07
+``test=reset_length +seed=5``       393,870      3.86
+``test=coef_packets``               119,148      1.29
+``test=late_packets``               103,115      0.78
+``test=frame_edges``                 71,308      0.53
+``test=commit``                     107,148      1.16
+``test=peak_white``                  35,467      0.25
+``test=random_frames +seed=11``      87,395      0.62
+``test=overrun``                     72,309      0.51
+``test=tall_frame``                 532,062      4.98
+Total before                      1,566,062     14.66
+Total after                       2,098,124     19.64
+================================  =========  ========
+
+A frame of more than 512 lines cannot take fewer than 516 x 992 = 511,872
+cycles, so the run adds a third to the bench. In a bench built with the
+simulator's default optimization the totals are 25.6 s before and 37.1 s after,
+of which ``tall_frame`` takes 11.5 s. Both stay under sign-off's limit of 40 s
+for all runs together.
+
+6. Sign-off Result
+==================
+
+The bench, coverage and mutant checks were run again with ``signoff run
+signoff/duc.toml --only bench,coverage,mutants -j 2 --out
+build/signoff/mutants_dev``. All three passed. The table below sets the
+results against the full sign-off runs of the second and third layouts (run
+records Second Layout and Third Layout), which ran the eleven earlier runs.
+
+=========================  =========================  =========================  =========================
+Item                       Second layout              Third layout               ``mutants_dev``
+=========================  =========================  =========================  =========================
+Bench                      11 runs pass               11 runs pass               12 runs pass
+Line coverage              99.261% (1612 of 1624)     99.261% (1612 of 1624)     99.261% (1612 of 1624)
+Branch coverage            97.432% (607 of 623)       97.432% (607 of 623)       97.432% (607 of 623)
+Mutants, all modules       28 of 30 caught,           27 of 30 caught,           29 of 30 caught,
+                           3 equivalent, 1 set aside  2 equivalent, 1 set aside  3 equivalent, 1 set aside
+Mutants, control logic     19 of 20 caught,           19 of 20 caught,           19 of 20 caught,
+                           1 set aside                1 equivalent               1 equivalent
+Survivors                  0, 23, 93                  0, 16, 23, 93              0, 93
+=========================  =========================  =========================  =========================
+
+Mutant 23 is caught by ``test=tall_frame``, with the same first mismatch as
+in section 2.3. Sign-off's own proof again left mutant 0 undecided at eight
+time frames and found mutant 93 not equivalent in the first frame, with the
+SRAM pins counted as outputs. Mutant 16 was proved equivalent in the second
+layout's run and in this one but stayed undecided in the third layout's, and
+mutant 104 was set aside in the second layout's run and proved equivalent in
+the later two. Sign-off gives each proof about a minute, so a verdict near that
+bound can differ between runs.
+
+7. Open Points
+==============
+
+* Mutant 93 is a survivor with no port effect. It cannot be caught by a bench
+  run, and no proof of port equivalence was reached.
+* Mutant 0 is proved equivalent here, but sign-off's own proof does not decide
+  it, so sign-off counts it as a survivor.
+* Mutants 0 and 16 are proved equivalent here (``prove-mutant-0``,
+  ``prove-mutant-16``), but sign-off's own proof decides them in some runs
+  only, so a full run may still count them as survivors.
+* Every run other than ``tall_frame`` uses an even line period. A fault that
+  shows only at one parity of the line period is seen by ``tall_frame`` alone.
+* The bench takes a third longer than before (section 5).
