@@ -6,6 +6,7 @@ DUC_ROOT := $(CURDIR)
 export DUC_ROOT
 
 include tools/tools.mk
+include eco/eco.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -373,6 +374,20 @@ equivalence: synth place
 	cd $(EQ_DIR) && $(call equivalence_job,job.yaml,in/ref.v,in/placed.v,in/stages,report.json)
 	cd $(EQ_DIR) && $(PINNED) $(call equivalence_check,job.yaml,equivalence.log) || { tail -20 equivalence.log; exit 1; }
 	tail -5 $(EQ_DIR)/equivalence.log
+
+# The late change's routed netlist against the same RTL, in the same way
+EQ_ECO_DIR := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence_eco
+
+.PHONY: equivalence-eco
+equivalence-eco: synth eco
+	test -d $(dir $(EQ_ECO_DIR)) && rm -rf $(EQ_ECO_DIR) && mkdir -p $(EQ_ECO_DIR)/in
+	DUC_ODB=$(ECO_RESULTS)/6_final.odb DUC_NETLIST_OUT=$(EQ_ECO_DIR)/in/eco.v $(PINNED) \
+	    $(call layout_script,$(DUC_ROOT)/flow/write_netlist.tcl,$(EQ_ECO_DIR)/write_netlist.log)
+	cd $(EQ_ECO_DIR) && $(PINNED) $(call equivalence_reference,in/ref.v,$(SYNTH_RTL)) > reference.log 2>&1
+	cp -r $(SYNTH_DIR)/stages $(EQ_ECO_DIR)/in/stages
+	cd $(EQ_ECO_DIR) && $(call equivalence_job,job.yaml,in/ref.v,in/eco.v,in/stages,report.json)
+	cd $(EQ_ECO_DIR) && $(PINNED) $(call equivalence_check,job.yaml,equivalence.log) || { tail -20 equivalence.log; exit 1; }
+	tail -5 $(EQ_ECO_DIR)/equivalence.log
 
 # ------------------------------------------------------------------------------
 # Picture
