@@ -287,6 +287,25 @@ check-floorplan-final: final
 	    $(call layout_script,$(DUC_ROOT)/scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_final.log) || { grep -E '^(pass|FAIL|note)' $(BUILD)/check_floorplan_final.log; exit 1; }
 	grep -E '^(pass|FAIL|note|check_floorplan)' $(BUILD)/check_floorplan_final.log
 
+# The late change's layout, with the coefficient pins on the north edge. Each
+# revision's pin plan must fail on the other's layout.
+FLOORPLAN_ECO_LOG := $(ECO_BUILD)/check_floorplan.log
+
+.PHONY: check-floorplan-eco test-check-floorplan-eco
+check-floorplan-eco: eco
+	$(CHECK_ENV) DUC_REVISION=eco DUC_DEF=$(ECO_RESULTS)/6_final.def $(PINNED) \
+	    $(call layout_script,$(DUC_ROOT)/scripts/check_floorplan.tcl,$(FLOORPLAN_ECO_LOG)) || { grep -E '^(pass|FAIL|note)' $(FLOORPLAN_ECO_LOG); exit 1; }
+	grep -E '^(pass|FAIL|note|check_floorplan)' $(FLOORPLAN_ECO_LOG)
+
+test-check-floorplan-eco: final eco
+	! $(CHECK_ENV) DUC_REVISION=eco DUC_DEF=$(RESULTS_DIR)/6_final.def $(PINNED) \
+	    $(call layout_script,$(DUC_ROOT)/scripts/check_floorplan.tcl,$(ECO_BUILD)/check_floorplan_on_base.log)
+	grep -E '^FAIL pins: [0-9]+ pins, 35 off their edge' $(ECO_BUILD)/check_floorplan_on_base.log
+	! $(CHECK_ENV) DUC_DEF=$(ECO_RESULTS)/6_final.def $(PINNED) \
+	    $(call layout_script,$(DUC_ROOT)/scripts/check_floorplan.tcl,$(ECO_BUILD)/check_floorplan_base_plan.log)
+	grep -E '^FAIL pins: [0-9]+ pins, 35 off their edge' $(ECO_BUILD)/check_floorplan_base_plan.log
+	@echo "test-check-floorplan-eco: 2 passed, 0 failed"
+
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
@@ -419,19 +438,33 @@ signoff-bench:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(DEF_DIR)/3_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# The whole sign-off on a layout built from this checkout, then the project's
-# own checks on it. Every part runs, and the target fails if any part failed.
-SIGNOFF_LOG := $(DUC_ROOT)/build/signoff/duc.log
+# The whole sign-off of the base and of the late change, each built from this
+# checkout, then the project's own checks on each. Every part runs, and the
+# target fails if any part failed.
+SIGNOFF_LOG     := $(DUC_ROOT)/build/signoff/duc.log
+SIGNOFF_ECO_LOG := $(DUC_ROOT)/build/signoff/duc_eco.log
+
+BASE_CHECKS := clock-tree-report check-floorplan-final own-checks endpoint-report
+ECO_CHECKS  := equivalence-eco compare-clock-tree test-compare-clock-tree count-disturbed test-count-disturbed \
+               clock-tree-report-eco clock-tree-compare check-floorplan-eco test-check-floorplan-eco \
+               check-scan-eco check-reset-x-eco
 
 .PHONY: signoff
-signoff: final
+signoff: final eco
 	mkdir -p $(dir $(SIGNOFF_LOG))
-	status=0; \
-	$(PINNED) signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) > $(SIGNOFF_LOG) 2>&1 || status=1; \
+	status=0; failed=""; \
+	$(PINNED) signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) > $(SIGNOFF_LOG) 2>&1 || { status=1; failed="$$failed duc"; }; \
 	tail -1 $(SIGNOFF_LOG); \
-	$(MAKE) --no-print-directory clock-tree-report || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	for target in $(BASE_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
+	done; \
+	$(PINNED) signoff run signoff/duc_eco.toml -j $(NUM_CORES) --out build/signoff/duc_eco > $(SIGNOFF_ECO_LOG) 2>&1 || { status=1; failed="$$failed duc_eco"; }; \
+	tail -1 $(SIGNOFF_ECO_LOG); \
+	for target in $(ECO_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
+	done; \
+	tail -1 $(SIGNOFF_LOG) $(SIGNOFF_ECO_LOG); \
+	echo "signoff: failed:$${failed:- none}"; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -515,6 +548,25 @@ scan_shift_check = $(OWN_PINNED) tclsh $(DUC_ROOT)/scripts/scan_shift_check.tcl 
 check-scan:
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	$(call scan_shift_check,$(SCAN_NETLISTS),$(SCAN_DIR)) | tee $(SCAN_DIR)/result.log
+
+# The same shift and the four-state reset check on the late change's netlist
+SCAN_ECO_DIR    := $(OWN_DIR)/scan_eco
+RESET_X_ECO_DIR := $(OWN_DIR)/reset_x_eco
+
+.PHONY: check-scan-eco check-reset-x-eco
+check-scan-eco: eco
+	rm -rf $(SCAN_ECO_DIR) && mkdir -p $(SCAN_ECO_DIR)
+	$(OWN_PINNED) tclsh $(DUC_ROOT)/scripts/scan_shift_check.tcl -netlists "$(ECO_RESULTS)/6_final.v" \
+	    -databases "$(ECO_RESULTS)/6_final.odb" -models "$(KIT_MODELS)" -harness $(DUC_ROOT)/tests/cases/scan_shift_tb.sv \
+	    -list $(SCAN_ECO_DIR)/files.f -log $(SCAN_ECO_DIR)/simulation.log -timeout 900 -- \
+	    $(call simulate_netlist,$(SCAN_ECO_DIR)/files.f,scan_shift_tb,1,$(OWN_THREADS)) | tee $(SCAN_ECO_DIR)/result.log
+
+check-reset-x-eco: eco
+	rm -rf $(RESET_X_ECO_DIR) && mkdir -p $(RESET_X_ECO_DIR)
+	$(OWN_PINNED) tclsh $(DUC_ROOT)/scripts/reset_x_check.tcl -netlist "$(ECO_RESULTS)/6_final.v" \
+	    -models "$(KIT_MODELS)" -harness $(DUC_ROOT)/tests/cases/reset_x_tb.sv \
+	    -list $(RESET_X_ECO_DIR)/files.f -log $(RESET_X_ECO_DIR)/simulation.log -timeout 600 -- \
+	    $(call simulate_netlist,$(RESET_X_ECO_DIR)/files.f,reset_x_tb,1,$(OWN_THREADS)) | tee $(RESET_X_ECO_DIR)/result.log
 
 # The check must fail on a copy of the netlist in which the 100th scan input
 # is tied to 0, and when no netlist exists

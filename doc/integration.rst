@@ -133,28 +133,33 @@ RING_FRAMING.
 =================
 
 Both revisions are delivered. The base is signed off at the 2.9 ns port
-budgets, and the late change at its raised budgets. The table below lists
-the views of each.
+budgets, and the late change at its raised budgets (section 6). ``make
+handoff`` writes the base views to ``build/handoff/base/`` and those of the
+late change to ``build/handoff/eco/``, from each revision's final database. The
+table below lists the views of each revision.
 
-==========  ==============================================================
+==========  ==================================================================
 View        Content
-==========  ==============================================================
-GDS         the block's layout
-LEF         abstract with the outline, signal pins, TopMetal1 supply pins
-            and obstructions on Metal1 to Metal5 and TopMetal1
-Liberty     timing model of the ports, one for each corner (slow 1.08 V
-            125 C, fast 1.32 V -40 C), functional mode
+==========  ==================================================================
+GDS         the block's layout, with the SRAMs' layouts merged
+LEF         abstract with the outline, signal pins, TopMetal1 supply pins and
+            obstructions on Metal1 to Metal5 and TopMetal1
+Liberty     timing model of the ports at the slow (1.08 V, 125 C), typical
+            (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, functional mode,
+            each written in a session of its own
 netlist     routed gate-level Verilog
-SPEF        extracted parasitics, one for each corner
-SDC         constraints for each mode (func, shift, capture)
-==========  ==============================================================
+SPEF        extracted parasitics for the slow (maximum RC), typical and fast
+            (minimum RC) extraction corners
+SDC         constraints of each mode (func, shift, capture) as read by the
+            timer, flat
+==========  ==================================================================
 
-The late change also comes with its count of disturbed instances and a
-comparison showing its clock tree identical to the base. The ``make handoff``
-target, which is yet to be provided, will write the base views to
-``build/handoff/base/`` and those of the late change to ``build/handoff/eco/``.
-If the block does not reach sign-off, the views are made from the best routed
-database, and the README says that they are not signed off.
+The kit's extraction rules are nominal. As in sign-off, the slow and fast SPEF
+carry the typical extraction with its capacitance scaled by 1.12 and 0.88, and
+resistance is left nominal. The Liberty models are timed without the port
+driving cells, so that the chip's own drivers are counted once. The late
+change also comes with its count of disturbed instances and a comparison
+showing its clock tree identical to the base (run record late_change).
 
 5. Physical Notes
 =================
@@ -191,11 +196,48 @@ checked again by regenerating the feed points (scripts/power_sources.py) and
 running the sign-off's drop check.
 
 ``clk_pix`` enters on the north edge in the video window and ``ring_clk`` on
-the west edge. The insertion delay of each tree is at most 3.0 ns and will be
-carried by the Liberty model once measured. Video inputs enter on the north
-edge and video outputs leave on the south edge, both within the window, and the
-ring, test and base coefficient pins are on the west edge. Pin coordinates are
-given in the LEF, and the span of each edge's pins in section 12.5.
+the west edge. Video inputs enter on the north edge and video outputs leave on
+the south edge, both within the window, and the ring, test and base
+coefficient pins are on the west edge. Pin coordinates are given in the LEF,
+and the span of each edge's pins in section 12.5.
+
+The block's clock trees are built and balanced inside it, and the chip's tree
+must allow for their insertion delay. The table below gives it, as the latest
+arrival at any register or SRAM clock pin, with the skew over all of them. The
+Liberty models carry the same latencies in their port timing.
+
+==========  ==========  ===============  ===========  ===============  ===========
+Clock       Corner      Base insertion   Base skew    Late change      Late change
+                        (ns)             (ns)         insertion (ns)   skew (ns)
+==========  ==========  ===============  ===========  ===============  ===========
+clk_pix     slow        2.266            0.193        2.244            0.182
+clk_pix     fast        0.968            0.092        0.958            0.088
+ring_clk    slow        1.278            0.037        1.276            0.037
+ring_clk    fast        0.551            0.025        0.551            0.026
+==========  ==========  ===============  ===========  ===============  ===========
+
+The port budgets count from the mean clock arrival at the block's port
+registers, so a chip that balances its tree to that arrival sees the budgets
+of the table below. Each is the delay that the chip may take outside the block
+in the functional mode. Shift and capture keep 20 ns on every clocked port.
+
+================================================  ===========  ===========
+Ports                                             Base (ns)    Late change
+                                                               (ns)
+================================================  ===========  ===========
+``rear_in_*``, ``front_in_*`` (input)              2.9          3.6
+``rear_out_*``, ``front_out_*`` (output)           2.9          3.6
+``coef_tdata``, ``coef_tvalid``, ``coef_tlast``    2.9          4.0
+(input)
+``coef_tready`` (output)                           2.9          4.0
+``ring_in_*`` (input), ``ring_out_*`` (output)     16.0         16.0
+``scan_in``, ``scan_out``                          2.9 (func)   2.9 (func)
+================================================  ===========  ===========
+
+Both resets, ``pix_rst_n`` and ``ring_rst_n``, are asynchronous inputs with no
+port budget. Each must stay low for at least four cycles of its own clock, and
+its release is synchronized inside the block (specification section 10), so
+the chip needs no synchronizer of its own.
 
 For production test the block has eight scan chains, seven on ``clk_pix`` and
 one on ``ring_clk``, shifted at 20 MHz with ``test_mode`` and ``scan_en`` high
@@ -209,8 +251,27 @@ The late change moves the 35 coefficient pins (``coef_tdata``,
 ``coef_tvalid``, ``coef_tlast``, ``coef_tready``) from the west edge to the
 north edge, into the free east span beyond the last SRAM (3167.04 to 3423.36 um
 from the core's west edge, 3177.12 to 3433.44 um from the die's). Every other
-pin, the outline, the SRAMs and the supply pins stay where they are. The
-coefficient ports' budgets rise to 4.0 ns and the video ports' to 3.6 ns, so
-the chip may take that much of the period on its side of those ports. The LEF of the late revision differs from the base in the
-35 coefficient pins, and its Liberty model in the timing of the coefficient and
-video ports.
+pin, the outline, the SRAMs, the clock trees and the supply pins stay where
+they are. The coefficient ports' budgets rise to 4.0 ns and the video ports'
+to 3.6 ns (section 5), so the chip may take that much of the period on its
+side of those ports.
+
+The new pins are placed as the table below gives, in die coordinates, on
+Metal2 with the 0.20 x 0.72 um shape of the other north pins, at the north
+edge's 2.88 um pitch. Bus bits follow each other in index order.
+
+=====================  ==================  ==================================
+Pin                    Centre x (um)       Base place
+=====================  ==================  ==================================
+``coef_tvalid``        3187.20             west edge
+``coef_tlast``         3190.08             west edge
+``coef_tready``        3192.96             west edge
+``coef_tdata[0]``      3195.84             west edge
+``coef_tdata[n]``      3195.84 + 2.88 n    west edge
+``coef_tdata[31]``     3285.12             west edge
+=====================  ==================  ==================================
+
+The LEF of the late revision differs from the base in these 35 pins alone, and
+its Liberty model in the timing of the coefficient and video ports. The
+block's own drop and power are those of the base within the precision of the
+sign-off (run record late_change).

@@ -212,6 +212,17 @@ set edges {
     south_window {^(rear_out_.*|front_out_.*)$}
     west_band    {^(ring_.*|coef_t.*|test_mode|scan_en|scan_in.*|scan_out.*)$}
 }
+
+# The late change (DUC_REVISION eco) takes the coefficient ports to the east
+# span of the north edge
+set revision [expr {[info exists ::env(DUC_REVISION)] ? $::env(DUC_REVISION) : "base"}]
+if {$revision eq "eco"} {
+    dict set edges west_band  {^(ring_.*|test_mode|scan_en|scan_in.*|scan_out.*)$}
+    dict set edges north_east {^coef_t.*$}
+} elseif {$revision ne "base"} {
+    puts "FAIL setup: DUC_REVISION is $revision, not base or eco"
+    exit 1
+}
 set sram_height 118.78
 set pin_faults {}
 set pin_count 0
@@ -253,6 +264,9 @@ foreach bterm [$block getBTerms] {
         west_band {
             set ok [expr {[$box xMin] == [$die xMin] &&
                           $y >= $core_bottom + $sram_height && $y <= $core_top - $sram_height}]
+        }
+        north_east {
+            set ok [expr {[$box yMax] == [$die yMax] && $x - $core_left >= 3167.04 && $x - $core_left <= 3423.36}]
         }
     }
     if {!$ok} {
