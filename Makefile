@@ -414,7 +414,7 @@ equivalence-eco: synth eco
 
 PICTURE_ENV = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) QT_QPA_PLATFORM=offscreen
 
-.PHONY: picture picture-routed
+.PHONY: picture picture-routed picture-eco
 picture: place
 	$(PICTURE_ENV) DUC_DEF=$(DEF_DIR)/3_place.def DUC_PNG=$(BUILD)/placed.png \
 	    $(PINNED) openroad -exit -no_splash $(DUC_ROOT)/scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
@@ -422,6 +422,12 @@ picture: place
 picture-routed: final
 	$(PICTURE_ENV) DUC_DEF=$(RESULTS_DIR)/6_final.def DUC_PNG=$(BUILD)/routed.png DUC_LAYERS=Metal4 \
 	    $(PINNED) openroad -exit -no_splash $(DUC_ROOT)/scripts/layout_picture.tcl > $(BUILD)/picture_routed.log 2>&1
+
+# The late change, with Metal2 to show the new pins' short routes on the north
+# edge
+picture-eco: eco
+	$(PICTURE_ENV) DUC_DEF=$(ECO_RESULTS)/6_final.def DUC_PNG=$(ECO_BUILD)/routed.png DUC_LAYERS="Metal2 Metal4" \
+	    $(PINNED) openroad -exit -no_splash $(DUC_ROOT)/scripts/layout_picture.tcl > $(ECO_BUILD)/picture.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -201,11 +201,11 @@ given instead. The table below lists the changes.
 |    | copies and the bench's model hold the    |          |                                          |                  |
 |    | same values.                             |          |                                          |                  |
 +----+------------------------------------------+----------+------------------------------------------+------------------+
-| C4 | None shown, because no drop can be       | medium   | None until a drop is measured. The grid  | routed run,      |
-|    | computed without the workload's          | until    | is given as built (section 13).          | static IR drop   |
-|    | activity. The band's Metal1 rails (0.44  | measured |                                          | per rail (not    |
-|    | um) are fed only by stacked vias where a |          |                                          | yet measured)    |
-|    | TopMetal1 strap of their net crosses     |          |                                          |                  |
+| C4 | None shown, because no drop can be       | medium   | None needed. The drop was measured at    | third_layout,    |
+|    | computed without the workload's          | until    | 0.042% with the chip grid assumed in     | static drop per  |
+|    | activity. The band's Metal1 rails (0.44  | measured | the integration notes (section 5).       | rail 0.042%, fed |
+|    | um) are fed only by stacked vias where a |          |                                          | at the TopMetal2 |
+|    | TopMetal1 strap of their net crosses     |          |                                          | crossings        |
 |    | them, every 75.60 um, so a cell sits up  |          |                                          |                  |
 |    | to 37.80 um along its rail from its      |          |                                          |                  |
 |    | feed, and no Metal5 strap spreads the    |          |                                          |                  |

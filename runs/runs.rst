@@ -24,6 +24,10 @@ first_layout      GRT (flow)  +0.82       0      +0.100      1 edge     n/a    6
 first_layout      sign-off    +0.783      0      +0.025      n/a        0 (1)  648,518     55.2%
 second_layout     sign-off    +0.698      0      +0.035      n/a        0 (2)  653,385     55.4%
 third_layout      sign-off    +0.775      0      +0.041      n/a        0 (2)  649,474     55.2%
+late_change       precheck    +0.489      0      +0.040      n/a        n/a    649,474     55.2%
+                  (3)
+late_change       ECO (flow)  +0.709      0      +0.030      n/a        0      649,098     55.2%
+late_change       sign-off    +0.799      0      +0.045      n/a        0 (2)  649,098     55.2%
 ================  ==========  ==========  =====  ==========  =========  =====  ==========  =====
 
 (1) The router's checker and KLayout's main and well rules; two of the six
@@ -32,7 +36,13 @@ parts of the extra rules had not finished.
 (2) The router's checker and KLayout's main and well rules; the extra rules
 were left out ([decks] extra_rules = false).
 
+(3) The base timed with the late change's budgets, before the change.
+
 The third layout's figures come from the full sign-off at commit cb5d4ab,
 which gave SIGNOFF PASS. Its recording run, just before, wrote
 runs/signoff.csv (a file that the sign-off's --record option generates), and
 failed only its record check, whose pending row it had made obsolete.
+
+The late change's sign-off figures come from its recording run at commit
+3edeb29, which passed every check and wrote the late change's rows of
+runs/signoff.csv.

@@ -1,0 +1,51 @@
+.. =============================================================================
+.. extra_drc.rst    Extra DRC rules on the signed-off base
+.. =============================================================================
+
+Extra DRC Rules
+===============
+
+1. Run
+------
+
+Every full sign-off leaves the kit's extra DRC rules out
+(``[decks] extra_rules = false``), as a release does above 10,000 cells. They
+were run once on the signed-off base in a configuration of their own,
+``signoff/duc_drc.toml``, which differs from ``signoff/duc.toml`` in
+``extra_rules = true`` and a patience of ten. The run read a copy of the third
+layout's final DEF and GDS (``-D results=build/drc_base``), so that later
+builds could not change it under the run:
+
+.. code-block:: text
+
+   signoff run signoff/duc_drc.toml --only drc -D results=build/drc_base -j 2 --out build/signoff/drc_extra
+
+It was started at 04:45 on two cores, beside the other runs of the day.
+
+2. Result
+---------
+
+The sign-off's DRC runs the kit's deck in four parts. The three that every full
+run also makes had ended with no marker, and the part that holds the extra
+rules had not ended when this record was written. The table below gives each
+part's state.
+
+============================  ==========================================  ==============
+Part                          Rule tables                                 Result
+============================  ==========================================  ==============
+wells                         nwell, nbulay                               0 markers,
+                                                                          655 s
+front                         activ, cont, gatpoly, latchup, psd and      0 markers,
+                              the rest of the front-end tables            712 s
+back                          main (metals, vias, pads, forbidden         0 markers,
+                              layers)                                     709 s
+extra                         sg13g2_maximal.drc, every rule of the kit   not ended
+                                                                          after HOURS
+============================  ==========================================  ==============
+
+3. Open
+-------
+
+* The extra rules' part had not ended, so no marker of it is known, and none
+  could be fixed in the base. On the first layout two of that part's six
+  sections had not ended after two hours either.
