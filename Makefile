@@ -469,7 +469,7 @@ signoff: final eco
 	for target in $(ECO_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \
-	tail -1 $(SIGNOFF_LOG) $(SIGNOFF_ECO_LOG); \
+	for log in $(SIGNOFF_LOG) $(SIGNOFF_ECO_LOG); do tail -n 1 $$log; done; \
 	echo "signoff: failed:$${failed:- none}"; \
 	exit $$status
 
