@@ -20,7 +20,8 @@ builds could not change it under the run:
 
    signoff run signoff/duc_drc.toml --only drc -D results=build/drc_base -j 2 --out build/signoff/drc_extra
 
-It was started at 04:45 on two cores, beside the other runs of the day.
+It was started on two cores, beside the other runs of the day. The extra
+part runs on one core, and its log stays empty until it ends.
 
 2. Result
 ---------
@@ -40,7 +41,7 @@ front                         activ, cont, gatpoly, latchup, psd and      0 mark
 back                          main (metals, vias, pads, forbidden         0 markers,
                               layers)                                     709 s
 extra                         sg13g2_maximal.drc, every rule of the kit   not ended
-                                                                          after HOURS
+                                                                          after 4 h
 ============================  ==========================================  ==============
 
 3. Open

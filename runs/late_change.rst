@@ -241,6 +241,19 @@ wrote the late change's rows of runs/signoff.csv:
             hold_slack_ns=0.045208 ... disturbed_cells_pct=0.25847
    SIGNOFF PASS duc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
+The raised budgets are held by the configuration's own port entries, not by
+the 2.9 ns entry that matches every port. A copy of ``eco/duc_eco.sdc`` with
+3.9 ns on the coefficient ports and 3.5 ns on the video ports, run with
+``--only sdc``, failed as follows (the video part of each line shortened):
+
+.. code-block:: text
+
+   fail input_delay/func: coef_tdata[0], coef_tdata[10], coef_tdata[11] and 31 more:
+        [0, 3.9] ns against the mean clock arrival at slow_1p08V_125C
+        (min at most 0, max at least 4); front_in_data[0], ... [0, 3.5] ns ...
+   fail output_delay/func: coef_tready: [0, 3.9] ns ... (min at most 0, max at
+        least 4); front_out_data[0], ... [0, 3.5] ns ...
+
 The equivalence proof of the late change's netlist against the RTL
 (``make equivalence-eco``, scan held off) ended EQUIVALENT with exit code 0.
 The own checks passed on the late-change run: the floorplan check with the

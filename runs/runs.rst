@@ -46,3 +46,7 @@ failed only its record check, whose pending row it had made obsolete.
 The late change's sign-off figures come from its recording run at commit
 3edeb29, which passed every check and wrote the late change's rows of
 runs/signoff.csv.
+
+Release 1.0 (runs/release.rst) was built by ``make signoff`` from a clean
+checkout of commit 8bab51f, and both configurations passed again there and in
+their release runs, with the same figures on byte-identical layouts.

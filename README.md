@@ -13,13 +13,22 @@ strip.
 
 ## Status
 
-Both revisions are **signed off**. The base revision (pins as first planned,
-2.9 ns port budgets) gave SIGNOFF PASS in the full sign-off of the third
-layout at commit cb5d4ab (record `runs/third_layout.rst`). The late change
-(coefficient pins moved to the north edge, raised port budgets), built by
-script on that signed-off base, gave SIGNOFF PASS in its recording run at
-commit 3edeb29 (record `runs/late_change.rst`). The own checks of both passed.
-`signoff/pending` is empty. The release status is given below the tables.
+**Release 1.0** is built from commit 8bab51f. Both revisions are signed off:
+
+| Revision | Configuration | `make signoff` from a clean checkout | `signoff run --release` |
+|---|---|---|---|
+| base (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | SIGNOFF PASS, 30 passed | SIGNOFF PASS (release) |
+| late change (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | SIGNOFF PASS, 31 passed | SIGNOFF PASS (release) |
+
+`make signoff` ran from a clean clone at commit 8bab51f into an empty build
+folder: it rebuilt the base from synthesis to GDS, applied the late change,
+gave SIGNOFF PASS for both configurations, and every own check of both passed.
+The target itself then exited with an error from its last summary line (a
+`tail -1` on two files), which commit 9975f9f mends. The release runs were made
+at that commit on layouts byte for byte equal to the clean rebuild's
+(`runs/release.rst`). The records are
+`runs/third_layout.rst` (base) and `runs/late_change.rst` (late change), and
+`signoff/pending` is empty.
 
 The RTL is frozen at commit bbd61a2, and the late change leaves it as it is.
 Frozen size: 31,360 logic cells (32,222 synthesized) and 13 SRAMs, 40,263
@@ -38,16 +47,19 @@ Open:
   straps, one each for VDD and VSS every 200 um, east to west; integration
   notes, section 5). A sparser chip grid must be checked again.
 * Mutant 93 (an accumulator read in the first line of each coarse row)
-  survives: it changes only SRAM pins, not ports. Mutants 0 and 16 are proved
-  equivalent by the project's own proofs, though sign-off's proof decides them
-  in some runs only (`doc/mutants.rst`). The mutant bars are met.
+  survives: it changes only SRAM pins, not ports, and no proof of port
+  equivalence was reached. Mutants 0 and 16 are proved equivalent by the
+  project's own proofs, though sign-off's proof decides them in some runs only
+  (`doc/mutants.rst`). The mutant bars are met.
 
 ## Targets and results
 
 Timing is extracted, with 5% derates and the specification's uncertainties.
 Base figures come from the full sign-off at commit cb5d4ab
-(`runs/third_layout.rst`), late-change figures from its sign-off at commit
-3edeb29 (`runs/late_change.rst`), unless a row names another source.
+(`runs/third_layout.rst`), late-change figures from its recording run at commit
+3edeb29 (`runs/late_change.rst`), unless a row names another source. The
+sign-offs of `make signoff` and the release runs at commit 8bab51f gave the
+same figures on the same layouts.
 
 | Target | Specification | Base | Late change |
 |---|---|---|---|
