@@ -41,7 +41,7 @@ front                         activ, cont, gatpoly, latchup, psd and      0 mark
 back                          main (metals, vias, pads, forbidden         0 markers,
                               layers)                                     709 s
 extra                         sg13g2_maximal.drc, every rule of the kit   not ended
-                                                                          after 4 h
+                                                                          after 5.8 h
 ============================  ==========================================  ==============
 
 3. Open

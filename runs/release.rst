@@ -31,7 +31,15 @@ Every sign-off and every own check passed, the equivalence proof of the late
 change's netlist ended EQUIVALENT, and the clock tree report, floorplan check,
 scan shift and four-state reset check passed on each revision. The target then
 stopped with an error at its last summary line, where ``tail -1`` was given
-two files. Commit 9975f9f prints each file's last line in turn.
+two files. Commit 9975f9f prints each file's last line in turn. Rerun at that
+commit in the same clone, where every stage was up to date, ``make signoff``
+ran both full sign-offs and every own check again in 68 minutes and exited 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS duc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS duc_eco: 31 passed; not applicable: rebuilt, levels, faults
+   signoff: failed: none
 
 2. Release Runs
 ---------------

@@ -24,7 +24,9 @@ strip.
 folder: it rebuilt the base from synthesis to GDS, applied the late change,
 gave SIGNOFF PASS for both configurations, and every own check of both passed.
 The target itself then exited with an error from its last summary line (a
-`tail -1` on two files), which commit 9975f9f mends. The release runs were made
+`tail -1` on two files), which commit 9975f9f mends. Rerun at 9975f9f on the
+same build (68 minutes), `make signoff` passed both sign-offs and every own
+check again and exited 0 (`signoff: failed: none`). The release runs were made
 at that commit on layouts byte for byte equal to the clean rebuild's
 (`runs/release.rst`). The records are
 `runs/third_layout.rst` (base) and `runs/late_change.rst` (late change), and
