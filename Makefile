@@ -1,5 +1,6 @@
 # ==============================================================================
-# Makefile    Build of duc from RTL through placement
+# Makefile    Build of duc from RTL to GDS, its late change, its 148.5 MHz
+#             grade, the hand-off views and the sign-off of each
 # ==============================================================================
 
 DUC_ROOT := $(CURDIR)
@@ -17,7 +18,33 @@ CPU_SET   ?= 0-7
 PINNED    := taskset -c $(CPU_SET)
 export NUM_CORES
 
-BUILD     := $(DUC_ROOT)/build/flow
+# GRADE picks the implementation: base is release 1.0's 137.5 MHz layout (the
+# late change starts from it), 148 the 148.5 MHz grade, a layout of its own
+# from the same RTL in a build folder of its own
+GRADE ?= base
+ifeq ($(GRADE),base)
+BUILD_ROOT  := $(DUC_ROOT)/build
+FLOW_CONFIG := $(DUC_ROOT)/flow/config.mk
+GRADE_SDC   := $(DUC_ROOT)/constraints/duc.sdc
+GRADE_FLOORPLAN_FILES :=
+GRADE_ROUTE_FILES     :=
+SIGNOFF_CONFIG        := signoff/duc.toml
+SIGNOFF_NAME          := duc
+FLOORPLAN_REVISION    := base
+else ifeq ($(GRADE),148)
+BUILD_ROOT  := $(DUC_ROOT)/build/g148
+FLOW_CONFIG := $(DUC_ROOT)/flow/config_148.mk
+GRADE_SDC   := $(DUC_ROOT)/constraints/duc_148.sdc
+GRADE_FLOORPLAN_FILES := $(addprefix $(DUC_ROOT)/flow/,config_148.mk pin_place_148.tcl)
+GRADE_ROUTE_FILES     := $(addprefix $(DUC_ROOT)/flow/,route_148.mk decap_148.tcl)
+SIGNOFF_CONFIG        := signoff/duc_148.toml
+SIGNOFF_NAME          := duc_148
+FLOORPLAN_REVISION    := eco
+else
+$(error GRADE is base or 148, not $(GRADE))
+endif
+
+BUILD     := $(BUILD_ROOT)/flow
 STAMPS    := $(BUILD)/stamps
 
 # ------------------------------------------------------------------------------
@@ -44,16 +71,16 @@ KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(SLOW_CELL_LIB) $(SLOW_SRAM_LIB)
 # Packages are read first
 RTL_FILES := $(sort $(wildcard $(DUC_ROOT)/rtl/*_pkg.sv)) \
              $(sort $(filter-out %_pkg.sv,$(wildcard $(DUC_ROOT)/rtl/*.sv)))
-SDC_FILE  := $(DUC_ROOT)/constraints/duc.sdc
+SDC_FILE  := $(GRADE_SDC)
 export RTL_FILES SDC_FILE
 
 # Flow settings and hook scripts by the stage that reads them
 FLOORPLAN_FILES := $(addprefix $(DUC_ROOT)/flow/,config.mk tracks.tcl fastroute.tcl rc.tcl scan_swap.tcl macro_place.tcl \
-                       pin_place.tcl rows.tcl pdn.tcl pdn_check.tcl write_def.tcl)
+                       pin_place.tcl rows.tcl pdn.tcl pdn_check.tcl write_def.tcl) $(GRADE_FLOORPLAN_FILES)
 PLACE_FILES     := $(addprefix $(DUC_ROOT)/flow/,region.tcl scan_chains.tcl)
 CTS_FILES       := $(addprefix $(DUC_ROOT)/flow/,cts.mk cts_setup.tcl cts_sram_attach.tcl cts_repair.tcl) $(DUC_ROOT)/tools/layout_flow.mk
 GRT_FILES       := $(addprefix $(DUC_ROOT)/flow/,route.mk)
-ROUTE_FILES     := $(addprefix $(DUC_ROOT)/flow/,route.mk)
+ROUTE_FILES     := $(addprefix $(DUC_ROOT)/flow/,route.mk) $(GRADE_ROUTE_FILES)
 FINAL_FILES     := $(addprefix $(DUC_ROOT)/flow/,final.mk)
 
 # ------------------------------------------------------------------------------
@@ -85,7 +112,7 @@ tools-check:
 # Synthesis
 # ------------------------------------------------------------------------------
 
-SYNTH_DIR     := $(DUC_ROOT)/build/synth
+SYNTH_DIR     := $(BUILD_ROOT)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/duc.v
 
 .PHONY: synth
@@ -118,7 +145,7 @@ OBJECTS_DIR := $(BUILD)/objects
 DEF_DIR     := $(BUILD)/def
 
 FLOW = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(DUC_ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+    DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(WORK_HOME) \
     RESULTS_DIR=$(RESULTS_DIR) LOG_DIR=$(LOG_DIR) REPORTS_DIR=$(REPORTS_DIR) OBJECTS_DIR=$(OBJECTS_DIR) \
     OPENROAD_EXE=$(LAYOUT_FLOW_EXE) NUM_CORES=$(NUM_CORES) DUC_NETLIST=$(SYNTH_NETLIST) $(LAYOUT_FLOW_VARS)
 
@@ -203,10 +230,11 @@ include $(DUC_ROOT)/flow/handoff.mk
 # Checks
 # ------------------------------------------------------------------------------
 
-# Continuous integration: the bench and its lock first, then the flow through
-# placement with its gates, the equivalence proof and the early sign-off
+# Continuous integration: the bench and its lock first, the grade's lock and
+# design description, then the flow through placement with its gates, the
+# equivalence proof and the early sign-off
 .PHONY: ci ci-layout
-ci: signoff-bench ci-layout signoff-early
+ci: signoff-bench signoff-grade-lock ci-layout signoff-early
 ci-layout: ci-flow test-ci-flow-gate check-floorplan test-check-floorplan equivalence
 
 SLOW_LIBS := $(SLOW_CELL_LIB) $(SLOW_SRAM_LIB)
@@ -237,7 +265,10 @@ test-ci-flow-gate: place
 	@echo "test-ci-flow-gate: 1 passed, 0 failed"
 
 # Floorplan and scan targets on the placed design
-CHECK_ENV = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) DUC_CONFIG=$(DUC_ROOT)/flow/config.mk
+# The grade's pin plan is the late change's (coefficient pins on the north
+# edge); its layers come from the flow settings that both grades share
+CHECK_ENV = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) DUC_CONFIG=$(DUC_ROOT)/flow/config.mk \
+            DUC_REVISION=$(FLOORPLAN_REVISION)
 
 .PHONY: check-floorplan
 check-floorplan: place
@@ -307,6 +338,22 @@ test-check-floorplan-eco: final eco
 	@echo "test-check-floorplan-eco: 2 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
+# Placed timing
+# ------------------------------------------------------------------------------
+
+# Setup slack of the placed layout at the slow corner, in func mode with ideal
+# clocks, where layout ideas are judged before the tree and routing
+PLACED_TIMING_DIR := $(BUILD)/placed_timing
+
+.PHONY: placed-timing
+placed-timing: place
+	rm -rf $(PLACED_TIMING_DIR) && mkdir -p $(PLACED_TIMING_DIR)
+	DUC_ODB=$(RESULTS_DIR)/3_place.odb DUC_SDC_FILE=$(SDC_FILE) CELL_LIB=$(SLOW_CELL_LIB) SRAM_LIB=$(SLOW_SRAM_LIB) \
+	    SETRC=$(PLATFORM_DIR)/setRC.tcl DUC_REPORT=$(PLACED_TIMING_DIR)/place \
+	    $(PINNED) $(call layout_script,$(DUC_ROOT)/scripts/placed_timing.tcl,$(PLACED_TIMING_DIR)/placed_timing.log)
+	grep -E '^placed_timing: ' $(PLACED_TIMING_DIR)/placed_timing.log
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
@@ -339,7 +386,7 @@ clock-tree-report: final
 # worst setup endpoints of func at the slow corner, timed on the sign-off's own
 # extracted parasitics of the run in ENDPOINT_SIGNOFF. The five worst of each
 # are printed in full.
-ENDPOINT_SIGNOFF ?= $(DUC_ROOT)/build/signoff/duc
+ENDPOINT_SIGNOFF ?= $(DUC_ROOT)/build/signoff/$(SIGNOFF_NAME)
 ENDPOINT_DEF     ?= $(RESULTS_DIR)/6_final.def
 ENDPOINT_SDC     ?= $(SDC_FILE)
 ENDPOINT_DIR     ?= $(BUILD)/endpoint_report
@@ -433,44 +480,68 @@ picture-eco: eco
 # Sign-off
 # ------------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/duc.toml
-SIGNOFF_CORES  := 4
+SIGNOFF_CORES := 4
 
 # Each partial run gets its own folder, because a run empties the one it uses
-.PHONY: signoff-bench signoff-early
+.PHONY: signoff-bench signoff-grade-lock signoff-early
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+	signoff run signoff/duc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+# The grade's lock and design description; its bench and layout are left to
+# make signoff
+signoff-grade-lock:
+	signoff run signoff/duc_148.toml --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/lock_148
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(DEF_DIR)/3_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# The whole sign-off of the base and of the late change, each built from this
-# checkout, then the project's own checks on each. Every part runs, and the
-# target fails if any part failed.
-SIGNOFF_LOG     := $(DUC_ROOT)/build/signoff/duc.log
-SIGNOFF_ECO_LOG := $(DUC_ROOT)/build/signoff/duc_eco.log
+# The whole sign-off of the base, the late change and the grade, each built
+# from this checkout, then the project's own checks on each. Every part runs,
+# and the target fails if any part failed.
+SIGNOFF_LOG       := $(DUC_ROOT)/build/signoff/duc.log
+SIGNOFF_ECO_LOG   := $(DUC_ROOT)/build/signoff/duc_eco.log
+SIGNOFF_GRADE_LOG := $(DUC_ROOT)/build/signoff/duc_148.log
 
-BASE_CHECKS := clock-tree-report check-floorplan-final own-checks endpoint-report
-ECO_CHECKS  := equivalence-eco compare-clock-tree test-compare-clock-tree count-disturbed test-count-disturbed \
-               clock-tree-report-eco clock-tree-compare check-floorplan-eco test-check-floorplan-eco \
-               check-scan-eco check-reset-x-eco
+BASE_CHECKS  := clock-tree-report check-floorplan-final own-checks endpoint-report
+ECO_CHECKS   := equivalence-eco compare-clock-tree test-compare-clock-tree count-disturbed test-count-disturbed \
+                clock-tree-report-eco clock-tree-compare check-floorplan-eco test-check-floorplan-eco \
+                check-scan-eco check-reset-x-eco
+GRADE_CHECKS := clock-tree-report test-clock-tree-report check-floorplan-final test-check-floorplan \
+                own-checks endpoint-report
 
-.PHONY: signoff
+.PHONY: signoff signoff-148 signoff-grade
 signoff: final eco
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	status=0; failed=""; \
-	$(PINNED) signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) > $(SIGNOFF_LOG) 2>&1 || { status=1; failed="$$failed duc"; }; \
-	tail -1 $(SIGNOFF_LOG); \
+	$(PINNED) signoff run signoff/duc.toml -j $(NUM_CORES) > $(SIGNOFF_LOG) 2>&1 || { status=1; failed="$$failed duc"; }; \
+	tail -n 1 $(SIGNOFF_LOG); \
 	for target in $(BASE_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \
 	$(PINNED) signoff run signoff/duc_eco.toml -j $(NUM_CORES) --out build/signoff/duc_eco > $(SIGNOFF_ECO_LOG) 2>&1 || { status=1; failed="$$failed duc_eco"; }; \
-	tail -1 $(SIGNOFF_ECO_LOG); \
+	tail -n 1 $(SIGNOFF_ECO_LOG); \
 	for target in $(ECO_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \
-	for log in $(SIGNOFF_LOG) $(SIGNOFF_ECO_LOG); do tail -n 1 $$log; done; \
+	$(MAKE) --no-print-directory GRADE=148 signoff-grade || { status=1; failed="$$failed duc_148"; }; \
+	for log in $(SIGNOFF_LOG) $(SIGNOFF_ECO_LOG) $(SIGNOFF_GRADE_LOG); do tail -n 1 $$log; done; \
 	echo "signoff: failed:$${failed:- none}"; \
+	exit $$status
+
+# The grade alone: its layout, its whole sign-off and its own checks
+signoff-148:
+	$(MAKE) --no-print-directory GRADE=148 signoff-grade
+
+signoff-grade: final
+	test "$(GRADE)" = 148
+	mkdir -p $(dir $(SIGNOFF_GRADE_LOG))
+	status=0; failed=""; \
+	$(PINNED) signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/$(SIGNOFF_NAME) > $(SIGNOFF_GRADE_LOG) 2>&1 || { status=1; failed="$$failed $(SIGNOFF_NAME)"; }; \
+	tail -n 1 $(SIGNOFF_GRADE_LOG); \
+	for target in $(GRADE_CHECKS); do \
+	    $(MAKE) --no-print-directory GRADE=$(GRADE) $$target || { status=1; failed="$$failed $$target"; }; \
+	done; \
+	echo "signoff-grade: failed:$${failed:- none}"; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -480,7 +551,7 @@ signoff: final eco
 # What sign-off does not measure: unknown outputs after reset, a shift through
 # every scan chain, and the utilization as the specification counts it. These
 # read whatever the flow has left in the build folder and start no stage.
-OWN_DIR     := $(DUC_ROOT)/build/own
+OWN_DIR     := $(BUILD_ROOT)/own
 OWN_THREADS := 4
 OWN_CPU_SET ?= 8-11
 OWN_PINNED  := taskset -c $(OWN_CPU_SET)

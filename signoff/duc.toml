@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include  = ["signoff/duc.limits.toml", "signoff/duc_common.toml"]
+design   = "design.json"
 patience = 3
 
 [files]

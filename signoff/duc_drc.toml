@@ -4,6 +4,7 @@
 
 name     = "duc_drc"
 include  = ["signoff/duc.limits.toml", "signoff/duc_common.toml"]
+design   = "design.json"
 
 # Every time-out is ten times the default, so that the slow parts can end
 patience = 10

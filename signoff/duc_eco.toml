@@ -4,6 +4,7 @@
 
 name     = "duc_eco"
 include  = ["signoff/duc.limits.toml", "signoff/duc_common.toml"]
+design   = "design.json"
 patience = 3
 
 # The routed base that the late change starts from

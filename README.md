@@ -30,7 +30,7 @@ check again and exited 0 (`signoff: failed: none`). The release runs were made
 at that commit on layouts byte for byte equal to the clean rebuild's
 (`runs/release.rst`). The records are
 `runs/third_layout.rst` (base) and `runs/late_change.rst` (late change), and
-`signoff/pending` is empty.
+`tb/pending` is empty.
 
 The RTL is frozen at commit bbd61a2, and the late change leaves it as it is.
 Frozen size: 31,360 logic cells (32,222 synthesized) and 13 SRAMs, 40,263
