@@ -1,11 +1,13 @@
 # ==============================================================================
-# handoff.mk    Hand-off views of the base and the late change
+# handoff.mk    Hand-off views of both revisions and the grade
 # ==============================================================================
 
 HANDOFF              ?= $(DUC_ROOT)/build/handoff
 HANDOFF_BASE_RESULTS ?= $(DUC_ROOT)/build/flow/results
 HANDOFF_ECO_RESULTS  ?= $(DUC_ROOT)/build/eco/results
 HANDOFF_ECO_SDC      ?= $(DUC_ROOT)/eco/duc_eco.sdc
+HANDOFF_148_RESULTS  ?= $(DUC_ROOT)/build/g148/flow/results
+HANDOFF_148_SDC      ?= $(DUC_ROOT)/constraints/duc_148.sdc
 
 TYP_CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 TYP_SRAM_LIB = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
@@ -82,13 +84,18 @@ endef
 # Revisions
 # ------------------------------------------------------------------------------
 
-.PHONY: handoff handoff-base handoff-eco
-handoff: handoff-base handoff-eco
+.PHONY: handoff handoff-base handoff-eco handoff-148
+handoff: handoff-base handoff-eco handoff-148
 
 # Each revision's final GDS is its prerequisite, so that the flow's final
 # stage and the late change's build run first when they are out of date
 handoff-base: $(HANDOFF_BASE_RESULTS)/6_final.gds
-	$(call handoff_views,$(HANDOFF_BASE_RESULTS),$(SDC_FILE),$(HANDOFF)/base)
+	$(call handoff_views,$(HANDOFF_BASE_RESULTS),$(DUC_ROOT)/constraints/duc.sdc,$(HANDOFF)/base)
 
 handoff-eco: $(HANDOFF_ECO_RESULTS)/6_final.gds
 	$(call handoff_views,$(HANDOFF_ECO_RESULTS),$(HANDOFF_ECO_SDC),$(HANDOFF)/eco)
+
+# The grade's layout is built in a make of its own, with GRADE=148
+handoff-148:
+	$(MAKE) --no-print-directory GRADE=148 final
+	$(call handoff_views,$(HANDOFF_148_RESULTS),$(HANDOFF_148_SDC),$(HANDOFF)/g148)
