@@ -27,6 +27,7 @@ BUILD_ROOT  := $(DUC_ROOT)/build
 FLOW_CONFIG := $(DUC_ROOT)/flow/config.mk
 GRADE_SDC   := $(DUC_ROOT)/constraints/duc.sdc
 GRADE_FLOORPLAN_FILES :=
+GRADE_CTS_FILES       :=
 GRADE_ROUTE_FILES     :=
 SIGNOFF_CONFIG        := signoff/duc.toml
 SIGNOFF_NAME          := duc
@@ -36,6 +37,7 @@ BUILD_ROOT  := $(DUC_ROOT)/build/g148
 FLOW_CONFIG := $(DUC_ROOT)/flow/config_148.mk
 GRADE_SDC   := $(DUC_ROOT)/constraints/duc_148.sdc
 GRADE_FLOORPLAN_FILES := $(addprefix $(DUC_ROOT)/flow/,config_148.mk pin_place_148.tcl)
+GRADE_CTS_FILES       := $(addprefix $(DUC_ROOT)/flow/,cts_148.mk)
 GRADE_ROUTE_FILES     := $(addprefix $(DUC_ROOT)/flow/,route_148.mk decap_148.tcl)
 SIGNOFF_CONFIG        := signoff/duc_148.toml
 SIGNOFF_NAME          := duc_148
@@ -78,7 +80,8 @@ export RTL_FILES SDC_FILE
 FLOORPLAN_FILES := $(addprefix $(DUC_ROOT)/flow/,config.mk tracks.tcl fastroute.tcl rc.tcl scan_swap.tcl macro_place.tcl \
                        pin_place.tcl rows.tcl pdn.tcl pdn_check.tcl write_def.tcl) $(GRADE_FLOORPLAN_FILES)
 PLACE_FILES     := $(addprefix $(DUC_ROOT)/flow/,region.tcl scan_chains.tcl)
-CTS_FILES       := $(addprefix $(DUC_ROOT)/flow/,cts.mk cts_setup.tcl cts_sram_attach.tcl cts_repair.tcl) $(DUC_ROOT)/tools/layout_flow.mk
+CTS_FILES       := $(addprefix $(DUC_ROOT)/flow/,cts.mk cts_setup.tcl cts_sram_attach.tcl cts_repair.tcl) $(DUC_ROOT)/tools/layout_flow.mk \
+                   $(GRADE_CTS_FILES)
 GRT_FILES       := $(addprefix $(DUC_ROOT)/flow/,route.mk)
 ROUTE_FILES     := $(addprefix $(DUC_ROOT)/flow/,route.mk) $(GRADE_ROUTE_FILES)
 FINAL_FILES     := $(addprefix $(DUC_ROOT)/flow/,final.mk)

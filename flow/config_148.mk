@@ -25,4 +25,5 @@ export POST_MACRO_PLACE_TCL = $(DUC_FLOW_DIR)/pin_place_148.tcl
 # Later stages
 # ------------------------------------------------------------------------------
 
+include $(DUC_FLOW_DIR)/cts_148.mk
 include $(DUC_FLOW_DIR)/route_148.mk
