@@ -134,9 +134,10 @@ RING_FRAMING.
 
 Both revisions are delivered. The base is signed off at the 2.9 ns port
 budgets, and the late change at its raised budgets (section 6). ``make
-handoff`` writes the base views to ``build/handoff/base/`` and those of the
-late change to ``build/handoff/eco/``, from each revision's final database. The
-table below lists the views of each revision.
+handoff`` writes the base views to ``build/handoff/base/``, those of the
+late change to ``build/handoff/eco/`` and those of the 148.5 MHz grade
+(section 7) to ``build/handoff/g148/``, from each design's final database.
+The table below lists the views of each design.
 
 ==========  ==================================================================
 View        Content
@@ -275,3 +276,54 @@ The LEF of the late revision differs from the base in these 35 pins alone, and
 its Liberty model in the timing of the coefficient and video ports. The
 block's own drop and power are those of the base within the precision of the
 sign-off (run record late_change).
+
+7. 148.5 MHz Grade
+==================
+
+The grade ``duc_148`` is the same RTL laid out anew for a clk_pix period of
+6.734 ns (148.5 MHz), for a panel driven with the standard 4400 x 2250 total
+timing at 594 MHz, one quarter per instance. It fits the slot of the base on
+the revised chip floorplan: die, core, rows, SRAM places, supply straps and
+every pin are those of the late change (section 6), with the coefficient pins
+on the north edge at x 3187.20 to 3285.12 um. ring_clk stays at 40 ns, and
+shift and capture at 20 MHz with 20 ns on every port.
+
+The port budgets are shares of the period. The table below gives each in ns,
+as the delay that the chip may take outside the block in the functional
+mode, counted from the mean clock arrival at the port registers (section 5).
+
+================================================  ==========  ===========
+Ports                                             Share       Budget (ns)
+================================================  ==========  ===========
+``coef_tdata``, ``coef_tvalid``, ``coef_tlast``    55%         3.704
+(input), ``coef_tready`` (output)
+``rear_in_*``, ``front_in_*`` (input)              50%         3.367
+``rear_out_*``, ``front_out_*`` (output)           50%         3.367
+``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to      40%         2.694
+``[6]``, ``scan_en``, ``test_mode``
+``scan_in[7]``, ``scan_out[7]`` (ring_clk)         40%         16.0
+``ring_in_*``, ``ring_out_*``                      40%         16.0
+================================================  ==========  ===========
+
+Each budget is rounded up to the next picosecond. The resets keep their
+bound of one period of their own clock from the pin (section 5).
+
+The grade's clock trees are its own. The table below gives their insertion
+delay and skew over every register and SRAM clock pin (run record grade_148),
+which the chip's tree must allow for as for the base.
+
+==========  ==========  ===============  ===========
+Clock       Corner      Insertion (ns)   Skew (ns)
+==========  ==========  ===============  ===========
+clk_pix     slow        2.479            0.243
+clk_pix     fast        1.043            0.103
+ring_clk    slow        1.240            0.032
+ring_clk    fast        0.535            0.018
+==========  ==========  ===============  ===========
+
+The grade draws 41.3 mW on the workload at the typical corner, against 39.0 mW
+for the base, and its rows hold 71,520 decap cells (sg13g2_decap_8) in the
+space that the logic leaves. With the chip grid assumed in section 5 its own
+drop is 0.047% on VDD and 0.041% on VSS. ``make handoff-148`` writes its views
+(section 4) into ``build/handoff/g148/``, from the constraints
+``constraints/duc_148.sdc``.

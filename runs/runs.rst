@@ -28,6 +28,12 @@ late_change       precheck    +0.489      0      +0.040      n/a        n/a    6
                   (3)
 late_change       ECO (flow)  +0.709      0      +0.030      n/a        0      649,098     55.2%
 late_change       sign-off    +0.799      0      +0.045      n/a        0 (2)  649,098     55.2%
+grade_148 (4)     placement   +0.451      0      n/a         n/a        n/a    n/a         n/a
+                  (5)
+grade_148 (4)     sign-off,   +0.511      0      +0.038      n/a        0 (2)  646,108     55.0%
+                  run 1
+grade_148 (4)     sign-off,   +0.419      0      +0.065      n/a        0 (2)  654,244     55.4%
+                  run 2
 ================  ==========  ==========  =====  ==========  =========  =====  ==========  =====
 
 (1) The router's checker and KLayout's main and well rules; two of the six
@@ -38,6 +44,11 @@ were left out ([decks] extra_rules = false).
 
 (3) The base timed with the late change's budgets, before the change.
 
+(4) The 148.5 MHz grade, timed at 6.734 ns with its own budgets.
+
+(5) Ideal clocks and wires estimated from placement, slow corner, func mode
+(``make GRADE=148 placed-timing``).
+
 The third layout's figures come from the full sign-off at commit cb5d4ab,
 which gave SIGNOFF PASS. Its recording run, just before, wrote
 runs/signoff.csv (a file that the sign-off's --record option generates), and
@@ -45,6 +56,10 @@ failed only its record check, whose pending row it had made obsolete.
 
 The late change's sign-off figures come from its recording run at commit
 3edeb29, which passed every check and wrote the late change's rows of
+runs/signoff.csv.
+
+The grade's sign-off figures come from its recording run at commit 8ee6783
+(run 2), which passed every check and wrote the grade's rows of
 runs/signoff.csv.
 
 Release 1.0 (runs/release.rst) was built by ``make signoff`` from a clean
