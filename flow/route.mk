@@ -18,7 +18,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Fillers
 # ------------------------------------------------------------------------------
 
-# Plain fillers only. The kit's decap cells, placed as fill after detailed
-# routing, break rule M1.b (run record grade_148, section 5); the 148.5 MHz
-# grade places them ahead of detailed routing instead.
+# Plain fillers only, as released. Decap cells were left out for rule M1.b,
+# but a trial fill of the routed base with them passed the sign-off's DRC,
+# M1.b included (run record grade_148, section 5). The 148.5 MHz grade places
+# them ahead of detailed routing.
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1

@@ -3,8 +3,7 @@
 # ==============================================================================
 
 # The kit's decap cells go in ahead of detailed routing, so that the router
-# sees their Metal1 and keeps its spacing (rule M1.b). Placed after routing,
-# as fill, they break that rule.
+# sees their Metal1 and keeps its spacing to it (rule M1.b).
 export PRE_DETAIL_ROUTE_TCL = $(DUC_FLOW_DIR)/decap_148.tcl
 
 # Plain fillers close what the decap cells leave
