@@ -44,8 +44,25 @@ extra                         sg13g2_maximal.drc, every rule of the kit   not en
                                                                           after 5.8 h
 ============================  ==========================================  ==============
 
-3. Open
--------
+3. Second Run
+-------------
+
+The same run was started again on the release 1.0 base GDS (byte for byte
+the signed-off layout) at the beginning of a later session, in a detached
+checkout of commit 139cad1, on two cores beside the grade's work:
+
+.. code-block:: text
+
+   signoff run signoff/duc_drc.toml --only drc -D results=build/drc_base -j 2 --out build/signoff/drc_extra
+
+The wells, front and back parts ended within 27 minutes with no marker, as
+before. The part that holds the extra rules (``sg13g2_maximal.drc``, on one
+core) had not ended after 5.7 hours, when the run had to be stopped, and its log was still empty. A session ends at eight hours and its runs with it, and the
+release work had to land before that, so the seven hours that the part may
+need could not be given.
+
+4. Open
+--------
 
 * The extra rules' part had not ended, so no marker of it is known, and none
   could be fixed in the base. On the first layout two of that part's six

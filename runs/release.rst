@@ -1,5 +1,5 @@
 .. =============================================================================
-.. release.rst    Release 1.0 of both revisions
+.. release.rst    Releases 1.0 and 1.1 of duc
 .. =============================================================================
 
 Release 1.0
@@ -79,4 +79,106 @@ included: 2.266 ns in the base and 2.244 ns in the late change.
 
 * The extra DRC rules (runs/extra_drc.rst).
 * The static drop rests on the assumed chip TopMetal2 grid.
+* Mutant 93 survives with no port effect (doc/mutants.rst).
+
+Release 1.1
+===========
+
+4. Build
+--------
+
+Release 1.1 adds the 148.5 MHz grade and is built from commit c3ec18e.
+``make signoff`` ran in a fresh clone of that commit, with an empty build
+folder and no lock folder beside it, on eight pinned cores beside other runs.
+It rebuilt the base and the late change of release 1.0, then the grade from
+synthesis to GDS, and ran the full sign-off and the own checks of each.
+
+The whole run took 132 minutes and exited 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS duc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   own-checks: 7 passed, 0 failed
+   compare_clock_tree: identical
+   test-count-disturbed: 5 passed, 0 failed
+   test-check-floorplan-eco: 2 passed, 0 failed
+   SIGNOFF PASS duc_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS duc_148: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   test-clock-tree-report: 2 passed, 0 failed
+   test-check-floorplan: 3 passed, 0 failed
+   own-checks: 7 passed, 0 failed
+   signoff-grade: failed: none
+   signoff: failed: none
+
+Each record check passed (19, 20 and 19 figures within 2% of
+runs/signoff.csv).
+
+The base and late-change DEF files came out byte for byte equal to release
+1.0's, as the table below shows by their MD5 sums. The grade's DEF equals that
+of its recording run (run 2 of runs/grade_148.rst).
+
+========================================  ==================================
+DEF                                       MD5
+========================================  ==================================
+base, ``build/flow/results/6_final.def``  47e317dec0013640a9dfb9c4d2e6f631
+late change, ``build/eco/results/``       babe2aaa2dcab4b719b609a1568fbdaf
+``6_final.def``
+grade, ``build/g148/flow/results/``       5249a69a4a216d745221aa04fbeab81c
+``6_final.def``
+========================================  ==================================
+
+The same sums came from release 1.0's own build folder and from an earlier
+clean ``make signoff`` of commit 654e9c5 in this session, whose base and late
+change passed again (its grade part was stopped, being the first grade
+layout). Commits after c3ec18e change documents and two comments of the
+routing settings only. The grade's routing stage was run again after that
+comment change, and its DEF kept the same sum.
+
+5. Release Runs
+---------------
+
+``signoff run --release`` was run on all three configurations at commit
+c3ec18e, on the layouts of the project's own build folder, whose DEF files
+carry the sums above. The lock folder lay beside this checkout, so each count
+includes the lock check. The base and the late change passed. The grade's
+release run was started last, on three cores beside the clean rebuild, and had
+not ended when this record was committed. The eight checks that it had
+finished by then (lock, design, size, structure, placement, antenna,
+crossings and drc) had passed. Its release verdict is therefore still open, though its
+full sign-off passed twice on the same layout.
+
+.. code-block:: text
+
+   SIGNOFF PASS duc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS duc_eco: 31 passed; not applicable: rebuilt, levels, faults
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+The table below gives the main figures of the base and late-change release
+runs, and of the grade's recording run at commit 8ee6783 on the same layout.
+
+===============================  ============  ============  ============
+Figure                           Base          Late change   Grade
+===============================  ============  ============  ============
+Period (ns)                      7.27          7.27          6.734
+Setup WNS, func, slow (ns)       +0.775        +0.799        +0.419
+Hold WNS, fast (ns)              +0.041        +0.045        +0.065
+Clock-pin slew, typical (ps)     73.7          73.7          72.3
+Clock latency, slow (ns)         2.183         2.162         2.333
+Clock skew, slow (ns)            0.217         0.201         0.263
+Static drop                      0.042%        0.042%        0.047%
+Power, workload (mW)             39.0          38.6          41.3
+Disturbed cells (sign-off)       n/a           0.258%        n/a
+===============================  ============  ============  ============
+
+As in release 1.0, clock latency and skew are sign-off's own figures. The
+project's clock tree report gives 2.266, 2.244 and 2.479 ns of clk_pix
+insertion at the slow corner, over every sink.
+
+6. Open
+-------
+
+* The grade's release run had not ended.
+* The extra DRC rules (runs/extra_drc.rst) were not run on the grade, and
+  their own part has not ended on the base.
+* The static drop of all three rests on the assumed chip TopMetal2 grid.
 * Mutant 93 survives with no port effect (doc/mutants.rst).
