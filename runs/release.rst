@@ -142,9 +142,12 @@ c3ec18e, on the layouts of the project's own build folder, whose DEF files
 carry the sums above. The lock folder lay beside this checkout, so each count
 includes the lock check. The base and the late change passed. The grade's
 release run was started last, on three cores beside the clean rebuild, and had
-not ended when this record was committed. The eight checks that it had
-finished by then (lock, design, size, structure, placement, antenna,
-crossings and drc) had passed. Its release verdict is therefore still open, though its
+not ended after 80 minutes, when the work had to be committed. Every check
+that it had finished by then had passed, which is all but mutants, goals and
+record (lock, design, size, structure, placement, antenna, crossings, drc,
+routing, grid, lvs, equiv, macros, parasitics, electrical, slack, corners,
+bench, power, coverage, clocks, constrained, exceptions, sdc, ir, gatesim and
+rtl). Its release verdict is therefore still open, though its
 full sign-off passed twice on the same layout.
 
 .. code-block:: text

@@ -60,7 +60,8 @@ included (`runs/grade_148.rst`, section 5); the released fill is unchanged.
 Open:
 
 * The grade's `signoff run --release` was started at c3ec18e on three cores
-  and had not ended when this commit was made. Its full sign-off passed twice
+  and had not ended after 80 minutes, when this commit was made; every check
+  it had finished passed, all but mutants, goals and record. Its full sign-off passed twice
   on the same layout (recording run at 8ee6783 and clean `make signoff` at
   c3ec18e).
 * The KLayout extra DRC rules are left out of every full run, as a release
