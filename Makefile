@@ -385,6 +385,16 @@ clock-tree-report: final
 	done; \
 	exit $$status
 
+# The clk_pix tree's cells, levels and latest branches at the slow corner: an
+# analysis aid that judges nothing (runs/clock_insertion.rst)
+.PHONY: clock-path-trace
+clock-path-trace: final
+	mkdir -p $(CLOCK_DIR)
+	$(call clock_tree_trace,$(CLOCK_SLOW),$(RESULTS_DIR)/6_final.def,$(CLOCK_DIR)/trace_slow.log)
+	sed -n '/^design/,$$p' $(CLOCK_DIR)/trace_slow.log
+
+clock_tree_trace = env $(1) DUC_DEF=$(2) $(PINNED) $(call layout_script,$(DUC_ROOT)/scripts/clock_path_trace.tcl,$(3))
+
 # Worst ten hold endpoints of each mode at the slow and fast corners, and the
 # worst setup endpoints of func at the slow corner, timed on the sign-off's own
 # extracted parasitics of the run in ENDPOINT_SIGNOFF. The five worst of each

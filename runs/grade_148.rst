@@ -210,7 +210,64 @@ The clock is 8% faster and the power 6% higher. The decap cells add about
 0.057 mW of leakage at the typical corner by their Liberty figure (791 pW
 each), most of the grade's 0.067 mW of leakage.
 
-8. Not Done
+8. Clock Insertion
+------------------
+
+The grade's clk_pix tree inserts 0.21 ns later than the base's at the slow
+corner (2.479 against 2.266 ns, own report). The cause was traced with
+``make clock-path-trace`` and ``make GRADE=148 clock-path-trace``
+(``scripts/clock_path_trace.tcl``, an analysis aid that judges nothing), run
+on the layouts of commit 269c454, whose DEF files carry the sums of the
+release record. It extracts each layout at the slow corner, follows every
+clk_pix sink back to the port and groups the sinks by clock gate.
+
+==========================================  ============  ============
+Figure (slow corner, own extraction)        Base          Grade
+==========================================  ============  ============
+Sinks (registers and SRAM clock pins)       4,799         4,799
+Tree cells (clock gates included)           2,215         2,131
+Clock wire (um)                             171,150       168,240
+Tree cells above a sink                     23 to 28      20 to 25
+Late arrival, least (ns)                    2.064         2.224
+Late arrival, median (ns)                   2.190         2.355
+Late arrival, most (ns)                     2.266         2.479
+Latest sink behind no clock gate (ns)       2.249         2.423
+==========================================  ============  ============
+
+The whole distribution moves, by 0.16 ns at the least and median sinks, while
+the grade has three fewer levels and 84 fewer tree cells. The tree builder
+balances every branch to its slowest one, and in both layouts the slowest is
+a clock gate of the rear corrector whose registers lie along half the strip:
+
+==================================  ======  =======  =======  ======  =====
+Gate, latest sink                   Sinks   x span   Gate     Sink    Below
+                                            (um)     (ns)     (ns)    (ns)
+==================================  ======  =======  =======  ======  =====
+base, ``u_scaled_gate``             37      1,530    1.276    2.266   0.990
+grade, ``u_product_gate``           61      1,636    1.417    2.479   1.063
+grade, ``u_scaled_gate``            37      1,508    1.445    2.440   0.995
+==================================  ======  =======  =======  ======  =====
+
+In the grade the slowest gate is ``u_product_gate``, with more registers
+spread further than the base's slowest, so its own sub-tree takes 0.07 ns more
+below the gate. The trunk that reaches the gate is also slower: ten stages from
+the port take 0.93 ns against 0.64 ns in the base, with an sg13g2_inv_4 at
+the root and an inv_2 and a buf_4 on the trunk where the base has inv_8 and
+inv_16, and a detour of about 450 um west and back (read as the builder's
+delay for balancing; its log was not searched for it). The rest of the tree
+is then balanced to the later arrival.
+
+The cause is therefore placement, not the constraints: the registers behind
+one clock gate are placed along 1.5 to 1.6 mm of the strip next to the
+logic that each of them feeds, and the gate's single sub-tree has to reach
+them all. A fix would clone such gates by region or keep their registers
+together, which changes the signed-off layout; it was not made, since the
+insertion stays under the 3.0 ns bar, the skew (0.243 ns) under 0.6 ns and
+every port budget passed in sign-off. The figures of the trace are in
+``build/g148/flow/clock_tree/trace_slow.log`` and
+``build/flow/clock_tree/trace_slow.log``; they are not committed.
+
+9. Not Done
 -----------
 
 * The RTL was not changed, and no layout attempt beyond the two above was
