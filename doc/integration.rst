@@ -310,7 +310,9 @@ bound of one period of their own clock from the pin (section 5).
 
 The grade's clock trees are its own. The table below gives their insertion
 delay and skew over every register and SRAM clock pin (run record grade_148),
-which the chip's tree must allow for as for the base.
+which the chip's tree must allow for as for the base. Its clk_pix insertion is
+0.21 ns above the base's, because the tree is balanced to a clock gate whose
+registers span 1.6 mm of the strip (run record grade_148, section 8).
 
 ==========  ==========  ===============  ===========
 Clock       Corner      Insertion (ns)   Skew (ns)

@@ -137,18 +137,35 @@ comment change, and its DEF kept the same sum.
 5. Release Runs
 ---------------
 
-``signoff run --release`` was run on all three configurations at commit
+``signoff run --release`` was run on the base and the late change at commit
 c3ec18e, on the layouts of the project's own build folder, whose DEF files
 carry the sums above. The lock folder lay beside this checkout, so each count
-includes the lock check. The base and the late change passed. The grade's
-release run was started last, on three cores beside the clean rebuild, and had
-not ended after 80 minutes, when the work had to be committed. Every check
-that it had finished by then had passed, which is all but mutants, goals and
-record (lock, design, size, structure, placement, antenna, crossings, drc,
-routing, grid, lvs, equiv, macros, parasitics, electrical, slack, corners,
-bench, power, coverage, clocks, constrained, exceptions, sdc, ir, gatesim and
-rtl). Its release verdict is therefore still open, though its
-full sign-off passed twice on the same layout.
+includes the lock check. Both passed. The grade's release run was started
+there too, on three cores beside the clean rebuild, and had not ended after
+80 minutes, when that work had to be committed; every check that it had
+finished had passed, all but mutants, goals and record.
+
+The grade's release run was therefore made again in a later session, at
+commit 269c454 (documents only after c3ec18e), on eight pinned cores. Its
+layout was rebuilt there from an empty build folder by
+``make GRADE=148 final``, and its DEF carries the sum above
+(5249a69a4a216d745221aa04fbeab81c). The lock folder lay beside the checkout.
+The run took 31 minutes and passed every check, mutants, goals and record
+included (19 of 19 figures within 2% of runs/signoff.csv):
+
+.. code-block:: text
+
+   signoff run signoff/duc_148.toml --release -j 8 --out build/signoff/release_duc_148
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1589 s
+           note: survivor 93 (control): rtl/coarse_accum.sv:139: the value after 'if (column_done) begin' stuck at 1, in the logic of u_coarse_accum.memory_enable
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS duc_148: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal the recording run's: setup +0.41915 ns, hold +0.064726 ns,
+41.315 mW, 32,280 synthesized cells. The base and late-change release runs at
+c3ec18e gave:
 
 .. code-block:: text
 
@@ -157,7 +174,8 @@ full sign-off passed twice on the same layout.
    note: the kit's extra rules were not run: this is a release of over 10,000 cells
 
 The table below gives the main figures of the base and late-change release
-runs, and of the grade's recording run at commit 8ee6783 on the same layout.
+runs, and of the grade's recording run at commit 8ee6783 on the same layout
+(its release run gave the same).
 
 ===============================  ============  ============  ============
 Figure                           Base          Late change   Grade
@@ -180,7 +198,6 @@ insertion at the slow corner, over every sink.
 6. Open
 -------
 
-* The grade's release run had not ended.
 * The extra DRC rules (runs/extra_drc.rst) were not run on the grade, and
   their own part has not ended on the base.
 * The static drop of all three rests on the assumed chip TopMetal2 grid.

@@ -65,3 +65,7 @@ runs/signoff.csv.
 Release 1.0 (runs/release.rst) was built by ``make signoff`` from a clean
 checkout of commit 8bab51f, and both configurations passed again there and in
 their release runs, with the same figures on byte-identical layouts.
+Release 1.1 adds the grade, built by a clean ``make signoff`` of commit
+c3ec18e; the base and the late change passed their release runs there, and
+the grade passed its release run at commit 269c454 on a layout rebuilt with
+the same DEF (runs/release.rst, section 5).

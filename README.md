@@ -24,7 +24,7 @@ the two revisions of release 1.0, which are rebuilt unchanged:
 |---|---|---|---|
 | base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS (release), 30 passed |
 | late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | SIGNOFF PASS, 30 passed | SIGNOFF PASS (release), 31 passed |
-| grade, 148.5 MHz (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | SIGNOFF PASS, 29 passed | run started at c3ec18e, not ended at this commit (`runs/release.rst`) |
+| grade, 148.5 MHz (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS (release), 30 passed |
 
 `make signoff` ran from a clean clone of commit c3ec18e, with an empty build
 folder and no lock folder beside it, in 132 minutes. It rebuilt the base and
@@ -32,7 +32,9 @@ the late change with DEF files byte for byte equal to release 1.0's (MD5
 47e317dec0013640a9dfb9c4d2e6f631 and babe2aaa2dcab4b719b609a1568fbdaf), built
 the grade from synthesis to GDS, gave SIGNOFF PASS for all three, passed every
 own check of each and exited 0 (`signoff: failed: none`). Later commits change
-documents and comments only (`runs/release.rst`).
+documents, comments and an analysis aid only (`runs/release.rst`). The grade's
+release run was made at commit 269c454 on a layout rebuilt there, whose DEF
+carries the same MD5 as that of c3ec18e (5249a69a4a216d745221aa04fbeab81c).
 
 The pass counts include the lock check only where the lock folder of the
 specification's limits lies beside the checkout. The clean `make signoff`
@@ -59,11 +61,6 @@ included (`runs/grade_148.rst`, section 5); the released fill is unchanged.
 
 Open:
 
-* The grade's `signoff run --release` was started at c3ec18e on three cores
-  and had not ended after 80 minutes, when this commit was made; every check
-  it had finished passed, all but mutants, goals and record. Its full sign-off passed twice
-  on the same layout (recording run at 8ee6783 and clean `make signoff` at
-  c3ec18e).
 * The KLayout extra DRC rules are left out of every full run, as a release
   leaves them out above 10,000 cells. They were run on their own on the
   signed-off base GDS (`signoff/duc_drc.toml`, record `runs/extra_drc.rst`),
@@ -79,9 +76,13 @@ Open:
   equivalence was reached. Mutants 0 and 16 are proved equivalent by the
   project's own proofs, though sign-off's proof decides them in some runs only
   (`doc/mutants.rst`). The mutant bars are met.
-* The grade's clk_pix tree inserts 0.21 ns later than the base's (2.479
-  against 2.266 ns at the slow corner, within 3.0 ns); the cause was not
-  analysed.
+
+The grade's clk_pix tree inserts 0.21 ns later than the base's (2.479
+against 2.266 ns at the slow corner, within 3.0 ns). The cause was traced
+(`runs/grade_148.rst`, section 8): the tree is balanced to a clock gate of the
+rear corrector whose registers span 1.6 mm of the strip, reached later in the
+grade through a weaker trunk. It was left as it is, since a fix changes the
+signed-off layout.
 
 ## Targets and results
 
