@@ -143,7 +143,9 @@ check target takes `GRADE=148` to work on the grade (for example
 `make GRADE=148 placed-timing`). `make handoff` writes the hand-off views of
 the three designs into `build/handoff/base/`, `build/handoff/eco/` and
 `build/handoff/g148/`. `make endpoint-report` lists the worst hold endpoints
-of every mode and corner from the last sign-off's parasitics.
+of every mode and corner from the last sign-off's parasitics, and
+`make clock-path-trace` the clk_pix tree's cells, levels, clock gates and
+latest branches.
 
 The project needs the installed `signoff` command (the project's sign-off;
 only its SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`,
@@ -160,7 +162,7 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | `constraints/` | timing constraints of the func, shift and capture modes, for each clock grade |
 | `flow/` | floorplan, pin, power-grid, scan, clock-tree, routing and repair hooks, flow settings and hand-off views |
 | `eco/` | the late change: its script on the signed-off base, constraints and make include |
-| `scripts/` | the project's own checks (floorplan and scan, clock tree, reset X, scan shift, utilization, clock tree comparison, disturbed-cell count), the placed-timing and endpoint reports, the feed points and the layout picture |
+| `scripts/` | the project's own checks (floorplan and scan, clock tree, reset X, scan shift, utilization, clock tree comparison, disturbed-cell count), the placed-timing and endpoint reports, the clock path trace, the feed points and the layout picture |
 | `signoff/` | sign-off configurations of both revisions, the grade and the extra DRC run, and the locked limits |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table and records of the runs that decided something |
