@@ -61,7 +61,26 @@ core) had not ended after 5.7 hours, when the run had to be stopped, and its log
 release work had to land before that, so the seven hours that the part may
 need could not be given.
 
-4. Open
+4. Third Run, and the Grade
+---------------------------
+
+In a later session the base was rebuilt from an empty build folder at commit
+269c454 (DEF MD5 47e317dec0013640a9dfb9c4d2e6f631, release 1.0's), and the
+same run was started a third time on a copy of its GDS, on two pinned cores.
+The grade's GDS (DEF MD5 5249a69a4a216d745221aa04fbeab81c) was given the same
+configuration half an hour later, on two other cores; its die, rows and deck
+are the base's, and the run reads the layout alone:
+
+.. code-block:: text
+
+   signoff run signoff/duc_drc.toml --only drc -D results=build/drc_base -j 2 --out build/signoff/drc_extra
+   signoff run signoff/duc_drc.toml --only drc -D results=build/drc_g148 -j 2 --out build/signoff/drc_extra_g148
+
+The base's wells, front and back parts ended within 20 minutes with no
+marker, and the grade's wells part with none. The extra parts of both had not
+ended when this record was written.
+
+5. Open
 --------
 
 * The extra rules' part had not ended, so no marker of it is known, and none
