@@ -574,6 +574,29 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
               $(SRAM_DIR)/verilog/$(SRAM_NAME).v \
               $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
+# Static drop with a sparser chip TopMetal2 grid than the one that sign-off
+# assumes (one VDD and one VSS strap each 200 um): for each pitch in
+# IR_PITCHES, a copy of the configuration whose feed points come from
+# scripts/power_sources.py --pitch, judged by sign-off's ir check alone
+# (runs/ir_sensitivity.rst). It changes no committed configuration.
+IR_PITCHES ?= 400 800
+IR_DIR     := build/ir_sensitivity/$(SIGNOFF_NAME)
+
+.PHONY: ir-sensitivity
+ir-sensitivity: final
+	status=0; \
+	for pitch in $(IR_PITCHES); do \
+	    dir=$(IR_DIR)/p$$pitch; rm -rf $$dir && mkdir -p $$dir; \
+	    cp signoff/duc_common.toml $$dir/duc_common.toml; \
+	    python3 scripts/power_sources.py $(RESULTS_DIR)/6_final.def --pitch $$pitch --update $$dir/duc_common.toml; \
+	    sed 's|"signoff/duc_common.toml"|"'$$dir'/duc_common.toml"|' $(SIGNOFF_CONFIG) > $$dir/$(notdir $(SIGNOFF_CONFIG)); \
+	    grep -q "\"$$dir/duc_common.toml\"" $$dir/$(notdir $(SIGNOFF_CONFIG)); \
+	    $(PINNED) signoff run $$dir/$(notdir $(SIGNOFF_CONFIG)) --only ir -v -j $(SIGNOFF_CORES) \
+	        --out build/signoff/ir_$(SIGNOFF_NAME)_p$$pitch > $$dir/signoff.log 2>&1 || status=1; \
+	    echo "pitch $$pitch um:"; grep -E '^(PASS|FAIL|N/A) +ir|drop/|note: static|^SIGNOFF' $$dir/signoff.log || status=1; \
+	done; \
+	exit $$status
+
 .PHONY: own-checks
 own-checks:
 	passed=0; failed=0; \

@@ -192,9 +192,12 @@ VSS straps          centred at y = 150, 350 and 550 um
 With that feed the block's own drop is 0.042% on VDD and 0.041% on VSS at
 the workload's 39.0 mW (run record third_layout), against the limit of 3%. The
 drop of the chip's grid to these crossings adds to it, so the chip keeps at
-least 2.9% of the budget for its own grid. A sparser chip grid must be
-checked again by regenerating the feed points (scripts/power_sources.py) and
-running the sign-off's drop check.
+least 2.9% of the budget for its own grid. With sparser straps of the same
+kind the drop stays small: 0.061% at a 400 um pitch and 0.198% with one strap
+of each net over the block (800 um), in the sign-off's drop check on the base
+(run record ir_sensitivity, which gives the grade too). ``make
+ir-sensitivity IR_PITCHES=...`` runs it for another pitch; a chip grid of
+another kind needs its own feed points in scripts/power_sources.py.
 
 ``clk_pix`` enters on the north edge in the video window and ``ring_clk`` on
 the west edge. Video inputs enter on the north edge and video outputs leave on

@@ -55,14 +55,14 @@ def read_straps(path):
     return units, height, straps
 
 
-def feed_points(units, height, straps):
+def feed_points(units, height, straps, pitch=STRAP_PITCH_UM):
     points = {}
     for net, columns in straps.items():
         rows = []
         y = FIRST_STRAP_UM[net]
         while y + STRAP_WIDTH_UM / 2 <= height / units:
             rows.append(y)
-            y += STRAP_PITCH_UM
+            y += pitch
         points[net] = [(x / units, row) for row in rows for x in sorted(columns)]
     return points
 
@@ -81,10 +81,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--update", help="sign-off configuration whose marked block is replaced")
+    parser.add_argument("--pitch", type=float, default=STRAP_PITCH_UM,
+                        help="pitch of each net's TopMetal2 straps in um (a sparser chip grid)")
     arguments = parser.parse_args()
+    if arguments.pitch <= 0:
+        sys.exit("power_sources: the pitch must be positive")
 
     units, height, straps = read_straps(arguments.def_file)
-    points = feed_points(units, height, straps)
+    points = feed_points(units, height, straps, arguments.pitch)
     block = toml_block(points)
     for net in ("VDD", "VSS"):
         print(f"power_sources: {net} {len(straps[net])} TopMetal1 straps, {len(points[net])} feed points",

@@ -69,8 +69,10 @@ Open:
   release 1.1 work, had not ended its extra part after 5.7 hours.
 * The static drop is signed off with an assumed chip TopMetal2 grid (10 um
   straps, one each for VDD and VSS every 200 um, east to west; integration
-  notes, section 5), for all three designs. A sparser chip grid must be
-  checked again.
+  notes, section 5), for all three designs. With one strap of each net over
+  the block (800 um pitch) the sign-off's drop check still gives at most
+  0.202% (`make ir-sensitivity`, `runs/ir_sensitivity.rst`); a chip grid that
+  feeds the block only from its edges was not run.
 * Mutant 93 (an accumulator read in the first line of each coarse row)
   survives: it changes only SRAM pins, not ports, and no proof of port
   equivalence was reached. Mutants 0 and 16 are proved equivalent by the
@@ -145,7 +147,8 @@ the three designs into `build/handoff/base/`, `build/handoff/eco/` and
 `build/handoff/g148/`. `make endpoint-report` lists the worst hold endpoints
 of every mode and corner from the last sign-off's parasitics, and
 `make clock-path-trace` the clk_pix tree's cells, levels, clock gates and
-latest branches.
+latest branches. `make ir-sensitivity` runs the sign-off's drop check with
+sparser chip TopMetal2 grids (`IR_PITCHES`, default 400 and 800 um).
 
 The project needs the installed `signoff` command (the project's sign-off;
 only its SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`,
@@ -162,7 +165,7 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | `constraints/` | timing constraints of the func, shift and capture modes, for each clock grade |
 | `flow/` | floorplan, pin, power-grid, scan, clock-tree, routing and repair hooks, flow settings and hand-off views |
 | `eco/` | the late change: its script on the signed-off base, constraints and make include |
-| `scripts/` | the project's own checks (floorplan and scan, clock tree, reset X, scan shift, utilization, clock tree comparison, disturbed-cell count), the placed-timing and endpoint reports, the clock path trace, the feed points and the layout picture |
+| `scripts/` | the project's own checks (floorplan and scan, clock tree, reset X, scan shift, utilization, clock tree comparison, disturbed-cell count), the placed-timing and endpoint reports, the clock path trace, the feed points (any strap pitch) and the layout picture |
 | `signoff/` | sign-off configurations of both revisions, the grade and the extra DRC run, and the locked limits |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table and records of the runs that decided something |
