@@ -77,8 +77,9 @@ are the base's, and the run reads the layout alone:
    signoff run signoff/duc_drc.toml --only drc -D results=build/drc_g148 -j 2 --out build/signoff/drc_extra_g148
 
 The base's wells, front and back parts ended within 20 minutes with no
-marker, and the grade's wells part with none. The extra parts of both had not
-ended when this record was written.
+marker, and the grade's three within 21 minutes with none either (main rules
+502 s, wells 223 s). The extra parts of both had not ended when this record
+was written.
 
 5. Open
 --------
