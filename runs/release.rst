@@ -195,7 +195,32 @@ As in release 1.0, clock latency and skew are sign-off's own figures. The
 project's clock tree report gives 2.266, 2.244 and 2.479 ns of clk_pix
 insertion at the slow corner, over every sink.
 
-6. Open
+6. Clean Rebuild After the Release
+----------------------------------
+
+A later session added an analysis aid (``make clock-path-trace``), a drop
+study with sparser chip grids (``make ir-sensitivity``, with a ``--pitch``
+option of ``scripts/power_sources.py`` whose default output is unchanged) and
+records. ``make signoff`` was then run again in a fresh clone of commit
+bb91c2d, with an empty build folder and no lock folder beside it, on eight
+pinned cores. It took 89 minutes and ended with ``signoff: failed: none``:
+
+.. code-block:: text
+
+   SIGNOFF PASS duc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   own-checks: 7 passed, 0 failed
+   SIGNOFF PASS duc_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS duc_148: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   own-checks: 7 passed, 0 failed
+   signoff-grade: failed: none
+   signoff: failed: none
+
+The three DEF files carry the sums of section 4 again (base
+47e317dec0013640a9dfb9c4d2e6f631, late change
+babe2aaa2dcab4b719b609a1568fbdaf, grade 5249a69a4a216d745221aa04fbeab81c),
+and each record check passed (19, 20 and 19 figures).
+
+7. Open
 -------
 
 * The extra DRC rules (runs/extra_drc.rst) were not run on the grade, and

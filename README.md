@@ -35,6 +35,8 @@ own check of each and exited 0 (`signoff: failed: none`). Later commits change
 documents, comments and an analysis aid only (`runs/release.rst`). The grade's
 release run was made at commit 269c454 on a layout rebuilt there, whose DEF
 carries the same MD5 as that of c3ec18e (5249a69a4a216d745221aa04fbeab81c).
+A second clean `make signoff`, of commit bb91c2d, passed the same way in 89
+minutes with the same three DEF sums (`runs/release.rst`, section 6).
 
 The pass counts include the lock check only where the lock folder of the
 specification's limits lies beside the checkout. The clean `make signoff`
