@@ -78,12 +78,33 @@ are the base's, and the run reads the layout alone:
 
 The base's wells, front and back parts ended within 20 minutes with no
 marker, and the grade's three within 21 minutes with none either (main rules
-502 s, wells 223 s). The extra parts of both had not ended when this record
-was written.
+502 s, wells 223 s).
+
+The grade's extra part ended after 5,473 s (91 minutes, one core, flat mode)
+with no marker in any of its 292 rules, and the run passed:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   PASS  drc          3 of 3 items passed, 5682 s
+   SIGNOFF PARTIAL duc_drc (not signed off): 1 passed; not run: ...
+
+The grade is therefore clean against every rule of the kit's deck, the extra
+ones included. The configuration is the base's (``signoff/duc_drc.toml``),
+with the grade's final DEF and GDS given by ``-D results=``; the kit's deck
+reads the GDS alone.
+
+The base's extra part had not ended after three hours in the same session,
+although its GDS is of the same size (133 MB against 127 MB). The two layouts
+differ most in their filler: the base fills its empty rows with
+sg13g2_fill_2 and sg13g2_fill_1 cells, the grade mostly with 71,520
+sg13g2_decap_8 cells placed ahead of routing. Which rule takes the time
+was not found, since the deck writes its log only at the end.
 
 5. Open
 --------
 
-* The extra rules' part had not ended, so no marker of it is known, and none
-  could be fixed in the base. On the first layout two of that part's six
-  sections had not ended after two hours either.
+* On the base the extra rules' part has not ended in any run, so no marker
+  of it is known, and none could be fixed there. On the first layout two of
+  that part's six sections had not ended after two hours either.
+* On the grade the extra rules found no marker (section 4).

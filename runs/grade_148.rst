@@ -274,5 +274,7 @@ every port budget passed in sign-off. The figures of the trace are in
   needed.
 * The chip's TopMetal2 grid is the same assumption as the base's (integration
   notes, section 5).
-* The extra DRC rules were not run on the grade, as on the base
-  (``[decks] extra_rules = false``).
+* The extra DRC rules are left out of the grade's full sign-off, as of the
+  base's (``[decks] extra_rules = false``). They were run on the grade's GDS
+  in a run of their own later and found no marker (runs/extra_drc.rst,
+  section 4).

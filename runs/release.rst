@@ -223,7 +223,8 @@ and each record check passed (19, 20 and 19 figures).
 7. Open
 -------
 
-* The extra DRC rules (runs/extra_drc.rst) were not run on the grade, and
-  their own part has not ended on the base.
-* The static drop of all three rests on the assumed chip TopMetal2 grid.
+* The extra DRC rules' own part has not ended on the base; on the grade it
+  ended with no marker (runs/extra_drc.rst), outside the release runs.
+* The static drop of all three rests on the assumed chip TopMetal2 grid; a
+  sparser grid of the same kind was run (runs/ir_sensitivity.rst).
 * Mutant 93 survives with no port effect (doc/mutants.rst).

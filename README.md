@@ -68,7 +68,10 @@ Open:
   signed-off base GDS (`signoff/duc_drc.toml`, record `runs/extra_drc.rst`),
   where their own part has not ended in the time that a session allows.
   A second run on the release 1.0 base GDS, started at the beginning of the
-  release 1.1 work, had not ended its extra part after 5.7 hours.
+  release 1.1 work, had not ended its extra part after 5.7 hours. On the
+  grade's GDS the same run ended in 95 minutes with no marker in any of the
+  292 rules of the kit's full deck, extra rules included (section 4 of that
+  record).
 * The static drop is signed off with an assumed chip TopMetal2 grid (10 um
   straps, one each for VDD and VSS every 200 um, east to west; integration
   notes, section 5), for all three designs. With one strap of each net over
