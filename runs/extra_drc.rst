@@ -94,8 +94,9 @@ ones included. The configuration is the base's (``signoff/duc_drc.toml``),
 with the grade's final DEF and GDS given by ``-D results=``; the kit's deck
 reads the GDS alone.
 
-The base's extra part had not ended after three hours in the same session,
-although its GDS is of the same size (133 MB against 127 MB). The two layouts
+The base's extra part had not ended after 4 hours 40 minutes, when the work
+had to be committed and the run was left to end with the session, although
+its GDS is of the same size (133 MB against 127 MB). The two layouts
 differ most in their filler: the base fills its empty rows with
 sg13g2_fill_2 and sg13g2_fill_1 cells, the grade mostly with 71,520
 sg13g2_decap_8 cells placed ahead of routing. Which rule takes the time
