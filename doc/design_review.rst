@@ -18,11 +18,12 @@ corrected before design work began. Findings R1 to R9 come from that review. S1
 to S4 were found on the specification before the RTL was written, and each was
 fixed by the rule that the Litchfield-DUC Block Specification now states.
 Changes made to the architecture after the plan were reviewed the same way, and
-section 4 lists them as C1 to C4.
+section 4 lists them as C1 to C4. The calibration revision was reviewed the
+same way, and section 5 lists its findings as K1 to K3.
 
-Each finding is covered by a testbench run (named by its test) or by a layout
-run. Layout runs are the placement and routed runs recorded in runs/ and the
-floorplan check in CI.
+Each finding is covered by a testbench run (named by its test), by a layout
+run or by a named check. Layout runs are the placement and routed runs
+recorded in runs/ and the floorplan check in CI.
 
 2. Findings
 ===========
@@ -216,3 +217,51 @@ given instead. The table below lists the changes.
 |    | twice. The risk is a static drop in the  |          |                                          |                  |
 |    | band beyond the specification's 3%.      |          |                                          |                  |
 +----+------------------------------------------+----------+------------------------------------------+------------------+
+
+5. Calibration Revision
+=======================
+
+The calibration revision (specification section 17) was reviewed as the plan
+was, by working concrete cases through it. Three faults were shown. Commits in
+mid-stream, each reset alone and both together, dropped frames, readback and
+the unity formula ``(in * g * 16384 + 2^22) >> 23 = (in * g + 256) >> 9`` were
+worked through without a fault. The table below lists the three findings with
+their fixes and the test or run that covers each.
+
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| ID | Failing case                             | Severity | Fix or reason for none                   | Test or run                      |
++====+==========================================+==========+==========================================+==================================+
+| K1 | A front-side copy of UNITY_RATIO beside  | medium   | No front-side copy. The working bit      | commit (patched, with the cases  |
+|    | the working bit can never differ from    |          | forces the divider's stage-12 saturated  | on, off and committed in the     |
+|    | it. Commit UNITY_RATIO = 1 during rear   |          | ratio register to 16384, beside its      | rear-sof cycle), mutants of      |
+|    | frame N-1. The working bit loads at rear |          | existing 16384 case for a black area, so | ``duc_eco2``                     |
+|    | frame start N, and front frame N starts  |          | nothing is added on the ratio multiply   |                                  |
+|    | 16 lines later and ends before rear      |          | that follows (sections 6.2 and 8.3).     |                                  |
+|    | frame start N+1 (section 2.3). No legal  |          |                                          |                                  |
+|    | stream tells the two copies apart, so    |          |                                          |                                  |
+|    | the copy is a dead flop, a new clock     |          |                                          |                                  |
+|    | sink and a mutant that no run can kill.  |          |                                          |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| K2 | Each ring register has its own clock     | medium   | The ring-side bit is clocked by an       | commit (write and readback of    |
+|    | gate, enabled by its own write strobe. A |          | ungated ring_clk net, with a             | 0x09), sign-off's frozen check   |
+|    | CALIBRATION flop on the BLUR_K2 gate's   |          | write-enable multiplexer in its data     | of ``duc_eco2``,                 |
+|    | net ignores a write to 0x09 and reads    |          | path. The holding, staging and working   | ``make compare-clock-tree-eco2`` |
+|    | back 0, and a gate of its own is a new   |          | bits join their groups' existing gated   |                                  |
+|    | clock-tree cell, which the frozen tree   |          | nets. The four new flops are listed with |                                  |
+|    | forbids. Every added flop is also a new  |          | the reason as exceptions in the          |                                  |
+|    | sink, which the sign-off's frozen        |          | revision's frozen table, and the tree    |                                  |
+|    | clock-tree check and the project's tree  |          | comparison names them and still requires |                                  |
+|    | comparison count as a change.            |          | every tree cell unchanged and no other   |                                  |
+|    |                                          |          | sink added or lost. Insertion delay and  |                                  |
+|    |                                          |          | skew are measured again (section 17.2).  |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| K3 | The bench already has twelve runs, and   | medium   | The cases go into the patched copy of    | commit (patched), in the         |
+|    | the sign-off accepts at most twelve, so  |          | the existing commit run. UNITY_RATIO set | sign-off bench check of          |
+|    | a thirteenth run for UNITY_RATIO fails   |          | and committed in rear frame N-1 makes    | ``duc_eco2``                     |
+|    | the revision's design and bench checks   |          | front frame N unity. Cleared and         |                                  |
+|    | before anything else is judged.          |          | committed in the 16-line lead of frame   |                                  |
+|    |                                          |          | N, it leaves front frame N unity and     |                                  |
+|    |                                          |          | frame N+1 normal. A commit in the        |                                  |
+|    |                                          |          | rear-sof cycle itself may take either    |                                  |
+|    |                                          |          | set.                                     |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+

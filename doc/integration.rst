@@ -93,7 +93,7 @@ section 10. The two resets may be released in either order. Software then
 brings each instance up as follows:
 
 1. Read ID (address 0x00) through the ring with the instance's hop count and
-   check for 0xDC01.
+   check for 0xDC01, or for 0xDC02 in the calibration revision (section 8).
 2. Write FRAME_LINES, REAR_MIN, REAR_MAX and BLUR_K0 to BLUR_K2.
 3. Write CONTROL with COMMIT and CLEAR_STATUS set (0x0003).
 4. Read STATUS until BUSY (bit 8) is 0, then check that CFG_LOADED (bit 6)
@@ -135,8 +135,9 @@ RING_FRAMING.
 Both revisions are delivered. The base is signed off at the 2.9 ns port
 budgets, and the late change at its raised budgets (section 6). ``make
 handoff`` writes the base views to ``build/handoff/base/``, those of the
-late change to ``build/handoff/eco/`` and those of the 148.5 MHz grade
-(section 7) to ``build/handoff/g148/``, from each design's final database.
+late change to ``build/handoff/eco/``, those of the 148.5 MHz grade
+(section 7) to ``build/handoff/g148/`` and those of the calibration revision
+(section 8) to ``build/handoff/eco2/``, from each design's final database.
 The table below lists the views of each design.
 
 ==========  ==================================================================
@@ -332,3 +333,83 @@ space that the logic leaves. With the chip grid assumed in section 5 its own
 drop is 0.047% on VDD and 0.041% on VSS. ``make handoff-148`` writes its views
 (section 4) into ``build/handoff/g148/``, from the constraints
 ``constraints/duc_148.sdc``.
+
+8. Calibration Revision
+=======================
+
+The calibration revision ``duc_eco2`` adds one configuration bit, UNITY_RATIO
+in register CALIBRATION (address 0x09), that holds the front path's ratio at
+exactly 1.0. Panel calibration measures the front layer's gain map with the
+rear layer held uniform, and the diffuser compensation must then be off. With
+the bit in use each front channel leaves as
+``min(4095, (in_ch * gain_ch + 256) >> 9)``, and the rear output, the coarse
+sums and the blur are unchanged (specification section 6). The revision is a
+functional change made on the late change's routed database (specification
+section 17). The base, the late change and the grade keep their function and
+their ID of 0xDC01.
+
+8.1 Chip integration
+--------------------
+
+Nothing physical changes against the late change, as the table below gives.
+
+==================================  ================================================
+Item                                Calibration revision
+==================================  ================================================
+Die, core and slot                  those of the late change
+Pins                                those of the late change, with the coefficient
+                                    pins on the north edge (section 6)
+Supply pins                         the late change's TopMetal1 straps (section 5)
+SRAMs                               in the late change's places
+Clocks                              clk_pix at 137.5 MHz, ring_clk at 25 MHz
+Port budgets                        those of the late change: video 3.6 ns,
+                                    coefficients 4.0 ns, ring 16 ns (section 5)
+Clock trees                         the late change's tree cells, with four added
+                                    sinks (specification section 17.2)
+==================================  ================================================
+
+The revision's own routed run gives its clock insertion delay and skew, its
+drop and power, its count of disturbed cells and its clock-tree comparison.
+None of these figures is repeated here. See runs/calibration_revision.rst for
+measured figures. ``make handoff`` writes the revision's views (section 4) to
+``build/handoff/eco2/``. A chip that takes the calibration revision uses its
+netlist, SPEF and Liberty models in place of the late change's.
+
+8.2 Software
+------------
+
+Software tells the revision by its ID. 0xDC02 marks ``duc_eco2``, and 0xDC01
+the base, the late change and the grade, where address 0x09 reads 0 and
+ignores writes. CALIBRATION resets to 0, so bring-up (section 3.1) leaves an
+instance in normal correction. UNITY_RATIO does not touch the rear path, so
+the rear stream and the rear coefficients that the calibration sends must hold
+the rear layer uniform themselves.
+
+Calibration is entered on an instance as follows:
+
+1. Read ID and check for 0xDC02.
+2. Write CALIBRATION with 0x0001. The response carries bit 0 of the written
+   data.
+3. Write CONTROL with COMMIT (0x0001). Read STATUS until BUSY (bit 8) is 0,
+   then check that CFG_LOADED (bit 6) is set.
+4. The next rear frame start applies the bit. The front frame that follows it
+   is the first at unity, and every front frame runs wholly in one mode.
+5. Read CALIBRATION back. It returns the ring-side register and not the bit in
+   use, which cannot be read.
+
+Calibration is left in the same way, by writing CALIBRATION with 0x0000 and
+committing, and the next rear frame start applies it. The resets of one domain
+act as follows:
+
+* A ring reset alone does not leave calibration. CALIBRATION then reads 0,
+  while the front path stays at unity. Software writes every register again
+  (section 3.2) and commits with CALIBRATION at 0 to leave.
+* A pixel-domain reset alone leaves calibration at once, because it clears the
+  bit in use. CALIBRATION keeps 1, so the COMMIT that follows the reset
+  (section 3.2) brings calibration back unless CALIBRATION is written with 0
+  first.
+
+The four instances are committed one after another (section 1.2). Every
+quarter is at unity from the front frame that follows the first rear frame
+start after the last instance's BUSY has returned to 0. A frame before it can
+show some quarters calibrated and others not.

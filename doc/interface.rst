@@ -20,6 +20,10 @@ This document gives what is seen at the ports and registers. The function
 behind them is defined in the Litchfield-DUC Block Specification, and section
 numbers below refer to it.
 
+The calibration revision ``duc_eco2`` has the ports, pins and budgets of the
+late change. It differs at the registers alone, where it adds CALIBRATION
+(section 5.5 below) and its ID reads 0xDC02.
+
 2. Ports
 ========
 
@@ -261,16 +265,19 @@ into a chain is executed by the node ``k`` places downstream of the first.
 5.2 Registers
 -------------
 
-Registers are 16 bits wide. The table below gives the register map. Addresses
-0x09 to 0xFF read 0 and ignore writes, and so do the bits of a register that the
-table does not list. The response to a request carries the register's value
-after the access, so a write to a read-only register returns its current value
-and any access to CONTROL returns 0.
+Registers are 16 bits wide. The table below gives the register map.
+Addresses 0x0A to 0xFF read 0 and ignore writes, and so do the bits of a
+register that the table does not list. Address 0x09 holds CALIBRATION in
+``duc_eco2`` only, and in the base, the late change and the 148.5 MHz grade it
+reads 0 and ignores writes like the other unlisted addresses. The response to
+a request carries the register's value after the access, so a write to a
+read-only register returns its current value, any access to CONTROL returns 0
+and a write to CALIBRATION returns bit 0 of the written data.
 
 =======  ===========  ======  ======  ====  =============================================
 Address  Name         Access  Reset   Bits  Content
 =======  ===========  ======  ======  ====  =============================================
-0x00     ID           R       0xDC01  15:0  block identifier
+0x00     ID           R       0xDC01  15:0  block identifier, 0xDC02 in ``duc_eco2``
 0x01     CONTROL      W       0x0000  1:0   bit 0 COMMIT, bit 1 CLEAR_STATUS, reads 0
 0x02     STATUS       R       0x0000  8:0   status bits (section 5.3 below)
 0x03     FRAME_LINES  RW      0x0870  11:0  active lines a frame, 2160 after reset
@@ -280,13 +287,19 @@ Address  Name         Access  Reset   Bits  Content
 0x07     BLUR_K1      RW      0x0400  11:0  first side tap, 1024 after reset
 0x08     BLUR_K2      RW      0x0000  11:0  second side tap, 0 after reset, unused at
                                             three taps
+0x09     CALIBRATION  RW      0x0000  0     bit 0 UNITY_RATIO, ``duc_eco2`` only
 =======  ===========  ======  ======  ====  =============================================
 
 The reset values of BLUR_K0 to BLUR_K2 give unit gain at either tap count
 (2048 + 2 x 1024 = 4096, and BLUR_K2 adds nothing at five taps). FRAME_LINES
 must be a multiple of 4 from 16 to 2160 (specification section 2.3), and any
-other value gives unspecified correction. The registers FRAME_LINES to BLUR_K2 act on the
-pixel path only through a commit (section 5.4 below).
+other value gives unspecified correction. The registers FRAME_LINES to BLUR_K2,
+and CALIBRATION in ``duc_eco2``, act on the pixel path only through a commit
+(section 5.4 below).
+
+ID is 0xDC01 in the base (``duc``), the late change (``duc_eco``) and the
+148.5 MHz grade (``duc_148``), and 0xDC02 in the calibration revision
+(``duc_eco2``). Software tells the revisions apart by it.
 
 5.3 Status
 ----------
@@ -319,13 +332,14 @@ gain until the first packets are committed.
 --------------------
 
 Writing CONTROL with COMMIT or CLEAR_STATUS set copies FRAME_LINES to BLUR_K2
-and both bits into a holding copy, sets BUSY, and one ring_clk cycle later
-raises a request to the clk_pix domain. On COMMIT the clk_pix domain loads its
-staging registers from the holding copy and sets CFG_LOADED. On CLEAR_STATUS it
-clears its sticky bits, while RING_FRAMING is cleared at once in the ring
-domain. The clk_pix domain then acknowledges, and BUSY returns to 0 once the
-handshake has ended. A write with both bits set does both in one transfer. A
-write with neither bit set has no effect.
+(with CALIBRATION in ``duc_eco2``) and both bits into a holding copy, sets
+BUSY, and one ring_clk cycle later raises a request to the clk_pix domain. On
+COMMIT the clk_pix domain loads its staging registers from the holding copy
+and sets CFG_LOADED. On CLEAR_STATUS it clears its sticky bits, while
+RING_FRAMING is cleared at once in the ring domain. The clk_pix domain then
+acknowledges, and BUSY returns to 0 once the handshake has ended. A write with
+both bits set does both in one transfer. A write with neither bit set has no
+effect.
 
 The working registers, which every unit uses, are loaded from staging in the
 cycle in which an accepted rear pixel with ``rear_in_sof`` is in the input
@@ -340,6 +354,47 @@ write during BUSY is remembered and carried out when the transfer in progress
 has ended, with the register values of that moment. Only one is remembered, and
 the COMMIT and CLEAR_STATUS bits of several such writes are combined. A read of
 STATUS after BUSY has returned to 0 shows the effect of a CLEAR_STATUS.
+
+5.5 Calibration
+---------------
+
+In ``duc_eco2`` the bit UNITY_RATIO of CALIBRATION holds the front path's ratio
+at exactly 1.0 (specification section 6.2). Every front frame that runs with
+UNITY_RATIO set in its working set leaves with each channel at
+
+.. code-block:: text
+
+   out_ch = min(4095, (in_ch * gain_ch + 256) >> 9)
+
+where ``gain_ch`` is the front gain of the packet that serves the line, or 512
+on a line without coefficients. The rear output, the latency of both paths,
+the coefficient stream and the status bits are the same in either mode.
+
+UNITY_RATIO is committed with the other registers (section 5.4). Front frame
+``N``, which follows rear frame start ``N`` by 16 lines, runs at unity exactly
+when the working set loaded at rear frame start ``N`` has UNITY_RATIO set. It
+keeps that mode to its last pixel, because it ends before the next rear frame
+starts. The table below gives the outcome by the time at which the pixel
+domain loads its staging registers with the commit.
+
+=============================================  ==================================
+Staging load                                   Outcome
+=============================================  ==================================
+UNITY_RATIO 1, during rear frame ``N - 1``     front frame ``N`` and the ones
+                                               after it run at unity, until 0
+                                               is committed
+UNITY_RATIO 0, while at unity, after rear      front frame ``N`` still runs at
+frame start ``N`` and before front frame       unity, and front frame ``N + 1``
+``N`` starts                                   is corrected normally
+either value, in the cycle of rear frame       frame ``N`` uses the old or the
+start ``N``                                    new set (section 7)
+=============================================  ==================================
+
+A read of CALIBRATION returns the ring-side register, not the bit in use,
+which cannot be read. The two differ between a write and the rear frame start
+that applies its commit, and after a reset of one domain alone (section 6
+below). In the base, the late change and the grade, CALIBRATION does not exist
+and the ratio always follows the blurred levels.
 
 6. Resets
 =========
@@ -391,6 +446,14 @@ Pixel domain         runs on with its staging and        unchanged
 
 A packet that was leaving on ``ring_out_*`` when the reset asserted is cut
 short, so the next node drops it and sets its own RING_FRAMING.
+
+In ``duc_eco2`` the two resets act on calibration differently. A ring reset
+alone clears CALIBRATION, which then reads 0, but not the bit in use, so a
+front path at unity stays at unity until a commit made after the reset is
+loaded at a rear frame start. A
+pixel-domain reset alone clears UNITY_RATIO in use, so the front frames that
+follow it are corrected normally, while CALIBRATION keeps its value and the
+next COMMIT applies it again.
 
 7. Concurrent Requests
 ======================

@@ -286,6 +286,16 @@ nothing to make up and gets a ratio of exactly 1.0.
      r     = T[i] - (((T[i] - T[i+1]) * t) >> 9)
      ratio = min(65535, (Lq * r) >> (17 - s))
 
+In ``duc_eco2``, while UNITY_RATIO (register CALIBRATION) is set in the working
+configuration, the ratio is exactly 16384 for every pixel, whatever the
+blurred levels. Panel calibration needs this, because it measures the front
+layer's gain map with the rear layer held uniform, and the diffuser
+compensation must then be off. The bit forces the saturated ratio register of
+stage 12 (section 6.4) to 16384, beside its existing 16384 case for a black
+area, so the ratio multiply that follows carries no added logic. The divider
+still reads and interpolates the blurred rows, so the rear output, the coarse
+sums, the blur and the SRAM traffic are the same in either mode.
+
 6.3 Front output
 ----------------
 
@@ -295,6 +305,13 @@ is scaled by its gain (g/512) and the ratio:
 .. code-block:: text
 
    out_ch = min(4095, (in_ch * gain_ch * ratio + 2^22) >> 23)
+
+With UNITY_RATIO set in ``duc_eco2`` the ratio is 2^14, and the same formula
+reduces exactly to
+
+.. code-block:: text
+
+   out_ch = min(4095, (in_ch * gain_ch + 256) >> 9)
 
 6.4 Pipeline and latency
 ------------------------
@@ -460,7 +477,7 @@ gives unspecified correction.
 =======  ===========  ======  =======  ============================================
 Address  Name         Access  Reset    Content
 =======  ===========  ======  =======  ============================================
-0x00     ID           R       0xDC01   block identifier
+0x00     ID           R       0xDC01   block identifier, 0xDC02 in ``duc_eco2``
 0x01     CONTROL      W       0        bit 0 COMMIT, bit 1 CLEAR_STATUS; reads 0
 0x02     STATUS       R       0        status bits, table below
 0x03     FRAME_LINES  RW      2160     bits 11:0
@@ -469,7 +486,24 @@ Address  Name         Access  Reset    Content
 0x06     BLUR_K0      RW      2048     bits 11:0
 0x07     BLUR_K1      RW      1024     bits 11:0
 0x08     BLUR_K2      RW      0        bits 11:0
+0x09     CALIBRATION  RW      0        bit 0 UNITY_RATIO, ``duc_eco2`` only
 =======  ===========  ======  =======  ============================================
+
+CALIBRATION exists in the calibration revision ``duc_eco2`` alone (section 17).
+In the base, the late change and the 148.5 MHz grade, address 0x09 is unlisted,
+reads 0 and ignores writes. UNITY_RATIO holds the front path's ratio at 1.0
+(section 6.2), and bits 15:1 read 0 and ignore writes. A write's response
+carries bit 0 of the written data, which is the register's new value. ID tells
+the revisions apart, as the table below gives.
+
+====================  ============  ======
+Revision              Design        ID
+====================  ============  ======
+base                  ``duc``       0xDC01
+late change           ``duc_eco``   0xDC01
+148.5 MHz grade       ``duc_148``   0xDC01
+calibration revision  ``duc_eco2``  0xDC02
+====================  ============  ======
 
 The status bits are listed below. Sticky bits are cleared by CLEAR_STATUS.
 
@@ -495,20 +529,28 @@ dropped and set RING_FRAMING.
 8.3 Commit
 ----------
 
-The configuration registers FRAME_LINES to BLUR_K2 are written one at a time
-but take effect together. Writing CONTROL with COMMIT or CLEAR_STATUS set copies
-the registers and both bits into ring-side holding registers, which
-``ring_rst_n`` does not clear, and one ring_clk cycle later raises a request to
-the clk_pix domain. The holding copy stays unchanged until the request has been
-acknowledged and the acknowledge has fallen again. The clk_pix domain takes the
-copy into its staging registers when it sees the request (COMMIT), clears its
-sticky bits (CLEAR_STATUS), and then acknowledges.
+The configuration registers FRAME_LINES to BLUR_K2, and CALIBRATION in
+``duc_eco2``, are written one at a time but take effect together. Writing
+CONTROL with COMMIT or CLEAR_STATUS set copies the registers and both bits into
+ring-side holding registers, which ``ring_rst_n`` does not clear, and one
+ring_clk cycle later raises a request to the clk_pix domain. The holding copy
+stays unchanged until the request has been acknowledged and the acknowledge has
+fallen again. The clk_pix domain takes the copy into its staging registers when
+it sees the request (COMMIT), clears its sticky bits (CLEAR_STATUS), and then
+acknowledges.
 
 The working registers, which every unit uses, are loaded from staging in the
 cycle in which an accepted rear pixel with ``rear_in_sof`` is in the input
 register. Every frame therefore uses one complete set, and the first pixel of
 the first frame that starts after the copy uses the new one. Where staging takes
 a copy in that same cycle, the frame uses either the old or the new set.
+
+CALIBRATION is committed like the other six, through the holding copy, staging
+and working registers. The divider takes UNITY_RATIO from the working
+registers, and it has no front-side copy. The front frame that belongs to a
+rear frame ends before the next rear frame starts (section 2.3), so the
+working set loaded at a rear frame start decides the whole of its front frame,
+and every front frame runs in one mode.
 
 A CONTROL write that arrives while BUSY is set is remembered and carried out
 once the current transfer has ended, with the registers as they are then. Only
@@ -583,6 +625,14 @@ A reset of one domain alone affects the other as follows.
   of an earlier one has fallen, and BUSY reads 1 until then. A remembered
   CONTROL write is lost.
 
+In ``duc_eco2`` these rules decide how calibration ends. A pixel-domain reset
+alone clears UNITY_RATIO in staging and working, so the front path leaves
+calibration at once, while CALIBRATION keeps its value and the next commit
+brings calibration back. A ring reset alone clears CALIBRATION to 0 but not
+the working bit, so the front path stays in calibration, although CALIBRATION
+reads 0, until a commit made after the reset is loaded at a rear frame start
+or the pixel domain is reset.
+
 11. Clocks and Modes
 ====================
 
@@ -650,8 +700,8 @@ below gives.
 | commit request                 | ring to pixel | two-flop synchronizer (``sync_2ff``)         |
 +--------------------------------+---------------+----------------------------------------------+
 | holding copy (six registers,   | ring to pixel | held unchanged from one ring_clk cycle       |
-| COMMIT, CLEAR_STATUS)          |               | before the request until the acknowledge has |
-|                                |               | fallen, and sampled once the synchronized    |
+| CALIBRATION in ``duc_eco2``,   |               | before the request until the acknowledge has |
+| COMMIT, CLEAR_STATUS)          |               | fallen, and sampled once the synchronized    |
 |                                |               | request is seen                              |
 +--------------------------------+---------------+----------------------------------------------+
 | acknowledge                    | pixel to ring | two-flop synchronizer                        |
@@ -679,6 +729,9 @@ are clocked through ``clock_gate``, which holds the latch-based gate
 ``sg13g2_slgcp_1``. Its test enable is ``scan_en``, so every gated register
 clocks while the chains shift. The gates are part of the clock tree and are
 counted in its insertion delay.
+
+The ring-side CALIBRATION register of ``duc_eco2`` is the one configuration
+register without a gate of its own (section 17.2).
 
 11.5 Cycle budgets
 ------------------
@@ -1080,3 +1133,55 @@ disturbed. That is 35 x 3 = 105 to 35 x 7 = 245 instances, 10% to 22% of the
 allowance at the first placement's cell count. The video port registers sit at their pins, so the video change
 leaves 3.45 ns for paths of wire and buffering only. The disturbed count is to
 be measured on the late change's routed run.
+
+17. Calibration Revision
+========================
+
+17.1 Change
+-----------
+
+The calibration revision ``duc_eco2`` adds register CALIBRATION (section 8.2),
+whose bit UNITY_RATIO holds the front path's ratio at 1.0 (section 6.2), and
+its ID reads 0xDC02. It is a functional change made on the late change's
+routed database, at 137.5 MHz, in the same die slot and with the same pins and
+port budgets as the late change (section 16.1). The base, the late change and
+the 148.5 MHz grade are not changed.
+
+The RTL change is a patch that the build applies to a copy of the RTL, so the
+frozen RTL and the late change's scripts stay as they are. The revision's own
+script works on the late change's final database. Its netlist must be proven
+equivalent to the patched RTL, and it has its own sign-off configuration with
+the base limits, the late change's port budgets and a frozen table.
+
+17.2 Limits
+-----------
+
+The clock tree stays frozen, so no tree cell (buffer, inverter or clock gate)
+is added, moved or resized. The SRAMs and every pin stay where they are. The
+disturbed standard cells (added, removed, resized or moved) are at most 1% of
+the late change's cell count, and the count against the base, the late
+change's own included, stays within the 3% of section 16.2.
+
+The change adds four registers, each a new sink of an existing clock net, as
+the table below gives. Each ring register has its own clock gate, enabled by
+its own write strobe, so no existing gated net is enabled by a write to 0x09,
+and a gate of its own would be a new tree cell. The ring-side bit is therefore
+clocked by ``ring_clk`` without a gate and keeps its value through a
+write-enable multiplexer in its data path.
+
+==========================  ========  ============================================
+Register                    Domain    Clock net
+==========================  ========  ============================================
+CALIBRATION, ring side      ring_clk  ``ring_clk`` without a gate, with a
+                                      write-enable multiplexer
+UNITY_RATIO, holding copy   ring_clk  the holding copy's gate (``u_holding_gate``)
+UNITY_RATIO, staging        clk_pix   the staging gate (``u_staging_gate``)
+UNITY_RATIO, working        clk_pix   the working gate (``u_working_gate``)
+==========================  ========  ============================================
+
+Each new register is a scan flop stitched into a chain of its own clock domain
+(section 15). The four are listed as exceptions in the revision's frozen
+table, with the reason, and the clock-tree comparison passes only when every
+tree cell is unchanged and no other sink is added or lost. Insertion delay and
+skew must be measured again on the revision's routed database, against the
+limits of section 14.

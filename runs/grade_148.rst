@@ -178,8 +178,8 @@ ring_clk   fast    0.533       0.018       0.535       0.018
 
 The worst clock pin has 73.2 ps (run 1) and 72.3 ps (run 2) at the typical
 corner, against 150 ps, with the base's SRAM leaf drivers. clk_pix inserts
-0.21 ns later than in the base (2.266 ns) over the same 5,017 clock pins. The
-cause was not analysed, and the figure stays within the 3.0 ns bound.
+0.21 ns later than in the base (2.266 ns) over the same 5,017 clock pins,
+within the 3.0 ns bound. Section 8 traces the cause.
 
 7. Before and After
 -------------------
