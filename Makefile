@@ -8,6 +8,7 @@ export DUC_ROOT
 
 include tools/tools.mk
 include eco/eco.mk
+include eco/eco2/eco2.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -234,10 +235,11 @@ include $(DUC_ROOT)/flow/handoff.mk
 # ------------------------------------------------------------------------------
 
 # Continuous integration: the bench and its lock first, the grade's lock and
-# design description, then the flow through placement with its gates, the
-# equivalence proof and the early sign-off
+# design description, the calibration revision's patched sources with its
+# lock and design description, then the flow through placement with its
+# gates, the equivalence proof and the early sign-off
 .PHONY: ci ci-layout
-ci: signoff-bench signoff-grade-lock ci-layout signoff-early
+ci: signoff-bench signoff-grade-lock eco2-sources signoff-eco2-lock ci-layout signoff-early
 ci-layout: ci-flow test-ci-flow-gate check-floorplan test-check-floorplan equivalence
 
 SLOW_LIBS := $(SLOW_CELL_LIB) $(SLOW_SRAM_LIB)
@@ -508,11 +510,12 @@ signoff-grade-lock:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(DEF_DIR)/3_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# The whole sign-off of the base, the late change and the grade, each built
-# from this checkout, then the project's own checks on each. Every part runs,
-# and the target fails if any part failed.
+# The whole sign-off of the base, the late change, the calibration revision
+# and the grade, each built from this checkout, then the project's own checks
+# on each. Every part runs, and the target fails if any part failed.
 SIGNOFF_LOG       := $(DUC_ROOT)/build/signoff/duc.log
 SIGNOFF_ECO_LOG   := $(DUC_ROOT)/build/signoff/duc_eco.log
+SIGNOFF_ECO2_LOG  := $(DUC_ROOT)/build/signoff/duc_eco2.log
 SIGNOFF_GRADE_LOG := $(DUC_ROOT)/build/signoff/duc_148.log
 
 BASE_CHECKS  := clock-tree-report check-floorplan-final own-checks endpoint-report
@@ -536,8 +539,11 @@ signoff: final eco
 	for target in $(ECO_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \
+	$(MAKE) --no-print-directory signoff-eco2-full || { status=1; failed="$$failed duc_eco2"; }; \
 	$(MAKE) --no-print-directory GRADE=148 signoff-grade || { status=1; failed="$$failed duc_148"; }; \
-	for log in $(SIGNOFF_LOG) $(SIGNOFF_ECO_LOG) $(SIGNOFF_GRADE_LOG); do tail -n 1 $$log; done; \
+	for log in $(SIGNOFF_LOG) $(SIGNOFF_ECO_LOG) $(SIGNOFF_ECO2_LOG) $(SIGNOFF_GRADE_LOG); do \
+	    tail -n 1 $$log 2>/dev/null || echo "$$log: missing"; \
+	done; \
 	echo "signoff: failed:$${failed:- none}"; \
 	exit $$status
 

@@ -1,11 +1,13 @@
 # ==============================================================================
-# handoff.mk    Hand-off views of both revisions and the grade
+# handoff.mk    Hand-off views of every revision and the grade
 # ==============================================================================
 
 HANDOFF              ?= $(DUC_ROOT)/build/handoff
 HANDOFF_BASE_RESULTS ?= $(DUC_ROOT)/build/flow/results
 HANDOFF_ECO_RESULTS  ?= $(DUC_ROOT)/build/eco/results
 HANDOFF_ECO_SDC      ?= $(DUC_ROOT)/eco/duc_eco.sdc
+HANDOFF_ECO2_RESULTS ?= $(DUC_ROOT)/build/eco2/results
+HANDOFF_ECO2_SDC     ?= $(DUC_ROOT)/eco/duc_eco.sdc
 HANDOFF_148_RESULTS  ?= $(DUC_ROOT)/build/g148/flow/results
 HANDOFF_148_SDC      ?= $(DUC_ROOT)/constraints/duc_148.sdc
 
@@ -84,16 +86,21 @@ endef
 # Revisions
 # ------------------------------------------------------------------------------
 
-.PHONY: handoff handoff-base handoff-eco handoff-148
-handoff: handoff-base handoff-eco handoff-148
+.PHONY: handoff handoff-base handoff-eco handoff-eco2 handoff-148
+handoff: handoff-base handoff-eco handoff-eco2 handoff-148
 
 # Each revision's final GDS is its prerequisite, so that the flow's final
-# stage and the late change's build run first when they are out of date
+# stage and the builds of the late change and the calibration revision run
+# first when they are out of date
 handoff-base: $(HANDOFF_BASE_RESULTS)/6_final.gds
 	$(call handoff_views,$(HANDOFF_BASE_RESULTS),$(DUC_ROOT)/constraints/duc.sdc,$(HANDOFF)/base)
 
 handoff-eco: $(HANDOFF_ECO_RESULTS)/6_final.gds
 	$(call handoff_views,$(HANDOFF_ECO_RESULTS),$(HANDOFF_ECO_SDC),$(HANDOFF)/eco)
+
+# The calibration revision keeps the late change's constraints
+handoff-eco2: $(HANDOFF_ECO2_RESULTS)/6_final.gds
+	$(call handoff_views,$(HANDOFF_ECO2_RESULTS),$(HANDOFF_ECO2_SDC),$(HANDOFF)/eco2)
 
 # The grade's layout is built in a make of its own, with GRADE=148
 handoff-148:

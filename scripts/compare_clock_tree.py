@@ -8,6 +8,7 @@ import hashlib
 import re
 import sys
 from collections import Counter
+from types import SimpleNamespace
 
 CLOCK_PORTS = ("clk_pix", "ring_clk")
 
@@ -170,6 +171,7 @@ def tree_cell(master):
 def trace(path):
     """Clock cells and sinks reached from the clock ports through the nets."""
     units, components, nets, uses, wiring = read_def(path)
+    drivers = {}
 
     net_of = {}
     for net, connections in nets.items():
@@ -189,6 +191,7 @@ def trace(path):
             if net in reached:
                 raise Unreadable(f"{path}: net {net} is reached twice ({reached[net]}, {port})")
             reached[net] = port
+            drivers[net] = driver
             for instance, pin in nets[net]:
                 if (instance, pin) == driver:
                     continue
@@ -219,7 +222,78 @@ def trace(path):
     if stray:
         raise Unreadable(f"{path}: {len(stray)} clock gates off the traced trees, first {stray[0]}")
     unreached = sorted(net for net, use in uses.items() if use == "CLOCK" and net not in reached)
-    return units, cells, sinks, unreached, {net: wiring[net] for net in reached}
+    layout = SimpleNamespace(components=components, net_of=net_of, drivers=drivers)
+    return units, cells, sinks, unreached, {net: wiring[net] for net in reached}, layout
+
+
+# ------------------------------------------------------------------------------
+# Named new sinks
+# ------------------------------------------------------------------------------
+
+# Names are compared without the DEF's escapes, and * is the only wildcard
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+def name_pattern(text):
+    return re.compile("".join(".*" if char == "*" else re.escape(char) for char in plain_name(text)) + "$")
+
+
+def parse_new_sink(text):
+    """NAME or NAME@GATE, where GATE is the nearest clock gate above the sink,
+    or its clock port where no gate is."""
+    name, _, gate = text.partition("@")
+    if not name:
+        raise ValueError(f"new sink '{text}' has no name")
+    return SimpleNamespace(text=text, name=name_pattern(name), gate=name_pattern(gate) if gate else None)
+
+
+def path_to_port(net, cells, layout):
+    """Driver of the sink's net, and the nearest clock gate above it or the port."""
+    driver = layout.drivers[net]
+    first = driver
+    for _ in range(len(cells) + 1):
+        if driver[0] == "PIN":
+            return first, driver[1], False
+        entry = cells[driver[0]]
+        if CLOCK_GATE.match(entry[1]):
+            return first, driver[0], True
+        driver = layout.drivers[entry[5]]
+    raise Unreadable(f"clock path above net {net} does not end")
+
+
+def judge_new_sinks(specs, added, eco_sinks, eco_cells, layout):
+    """Listing lines, and faults as (named sink, text), for the named sinks
+    among the added ones."""
+    lines = []
+    faults = []
+    for spec in specs:
+        matched = [name for name in added if spec.name.match(plain_name(name.rpartition("/")[0]))]
+        if not matched:
+            placed = [name for name in layout.components if spec.name.match(plain_name(name))]
+            if not placed:
+                faults.append((spec.text, "no such instance"))
+                continue
+            for instance in placed[:LISTED_PER_KIND]:
+                clock_nets = sorted({net for (owner, pin), net in layout.net_of.items()
+                                     if owner == instance and pin in ("CLK", "A_CLK")})
+                on = ", ".join(clock_nets) if clock_nets else "no net"
+                faults.append((spec.text, f"{instance} is placed but not a new sink of a clock tree (clock pin on {on})"))
+            continue
+        for name in matched:
+            port, net, kind, master = eco_sinks[name][:4]
+            driver, gate, gated = path_to_port(net, eco_cells, layout)
+            source = f"port {driver[1]}" if driver[0] == "PIN" else f"{driver[0]} {eco_cells[driver[0]][1]}"
+            neighbours = sum(1 for entry in eco_sinks.values() if entry[1] == net) - 1
+            lines.append(f"  new      sink {name}\n"
+                         f"           {port} {kind} {master} on {net} ({neighbours} other sink{'' if neighbours == 1 else 's'}), "
+                         f"driven by {source}, "
+                         f"{'gate ' + gate if gated else 'ungated from ' + gate}")
+            if kind not in ("register", "sram"):
+                faults.append((spec.text, f"{name} is on {net} but is no register or SRAM clock pin"))
+            elif spec.gate and not spec.gate.match(plain_name(gate)):
+                faults.append((spec.text, f"{name} is {'behind ' + gate if gated else 'ungated from ' + gate}"))
+    return lines, faults
 
 
 # ------------------------------------------------------------------------------
@@ -261,7 +335,7 @@ def show(entry):
     return "-" if entry is None else " ".join(entry)
 
 
-def write_listing(path, base_cells, eco_cells, base_sinks, eco_sinks):
+def write_listing(path, base_cells, eco_cells, base_sinks, eco_sinks, new_sinks=()):
     with open(path, "w") as handle:
         for title, base, eco, columns in (
             ("Clock cells", base_cells, eco_cells, "clock master x y orientation input output"),
@@ -271,7 +345,7 @@ def write_listing(path, base_cells, eco_cells, base_sinks, eco_sinks):
             for name in sorted(base.keys() | eco.keys()):
                 before = base.get(name)
                 after = eco.get(name)
-                result = "same" if before == after else "DIFFERS"
+                result = "same" if before == after else "NEW" if name in new_sinks else "DIFFERS"
                 handle.write(f"{result:<8} {name}\n         base {show(before)}\n         eco  {show(after)}\n")
 
 
@@ -280,11 +354,20 @@ def main():
     parser.add_argument("base")
     parser.add_argument("eco")
     parser.add_argument("--list", help="file for the listing of every clock cell and sink of both layouts")
+    parser.add_argument("--new-sinks", nargs="+", metavar="NAME[@GATE]", default=[],
+                        help="instances that the second layout may add as sinks, each optionally with its nearest "
+                             "clock gate, or its clock port where it is ungated")
     arguments = parser.parse_args()
 
     try:
-        base_units, base_cells, base_sinks, base_unreached, base_wiring = trace(arguments.base)
-        eco_units, eco_cells, eco_sinks, eco_unreached, eco_wiring = trace(arguments.eco)
+        specs = [parse_new_sink(text) for text in arguments.new_sinks]
+    except ValueError as error:
+        print(f"FAIL arguments: {error}")
+        return 1
+
+    try:
+        base_units, base_cells, base_sinks, base_unreached, base_wiring, _ = trace(arguments.base)
+        eco_units, eco_cells, eco_sinks, eco_unreached, eco_wiring, eco_layout = trace(arguments.eco)
     except Unreadable as error:
         print(f"FAIL unreadable: {error}")
         return 1
@@ -292,17 +375,43 @@ def main():
         print(f"FAIL unreadable: DEF units differ ({base_units} and {eco_units})")
         return 1
 
+    # Named sinks that the second layout adds are taken out of the sink
+    # comparison and judged on their own
+    added = sorted(name for name in eco_sinks.keys() - base_sinks.keys()
+                   if any(spec.name.match(plain_name(name.rpartition("/")[0])) for spec in specs))
+    try:
+        new_lines, new_faults = judge_new_sinks(specs, added, eco_sinks, eco_cells, eco_layout)
+    except Unreadable as error:
+        print(f"FAIL unreadable: {arguments.eco}: {error}")
+        return 1
+    judged_sinks = {name: entry for name, entry in eco_sinks.items() if name not in added}
+
     summary(f"base {arguments.base}", base_cells, base_sinks, base_unreached)
     summary(f"eco  {arguments.eco}", eco_cells, eco_sinks, eco_unreached)
     if arguments.list:
-        write_listing(arguments.list, base_cells, eco_cells, base_sinks, eco_sinks)
+        write_listing(arguments.list, base_cells, eco_cells, base_sinks, eco_sinks, set(added))
         print(f"listing: {arguments.list}")
 
     failed = False
-    for label, base, eco in (("clock cell", base_cells, eco_cells), ("sink", base_sinks, eco_sinks)):
+    if specs:
+        print(f"new sinks: {len(specs)} named, {len(added)} added")
+        for line in new_lines:
+            print(line)
+        if new_faults:
+            failed = True
+            print(f"FAIL new sinks: {len({spec for spec, _ in new_faults})} of {len(specs)} named not as given")
+            for spec, fault in new_faults:
+                print(f"  {spec}: {fault}")
+        else:
+            print(f"pass new sinks: {len(added)} added, every named one on its clock tree")
+
+    for label, base, eco in (("clock cell", base_cells, eco_cells), ("sink", base_sinks, judged_sinks)):
         differences = compare(base, eco)
         if not differences:
-            print(f"pass {label}s: {len(base)} identical")
+            if label == "sink" and added:
+                print(f"pass {label}s: {len(base)} identical, none added or lost but the named ones")
+            else:
+                print(f"pass {label}s: {len(base)} identical")
             continue
         failed = True
         print(f"FAIL {label}s: {len(differences)} differ")
@@ -323,7 +432,12 @@ def main():
     else:
         print(f"note clock wiring: {len(shared)} clock nets wired identically")
 
-    print("compare_clock_tree: " + ("clock trees differ" if failed else "identical"))
+    if failed:
+        print("compare_clock_tree: clock trees differ")
+    elif added:
+        print(f"compare_clock_tree: identical but for {len(added)} named new sinks")
+    else:
+        print("compare_clock_tree: identical")
     return 1 if failed else 0
 
 

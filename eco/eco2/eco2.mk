@@ -116,6 +116,12 @@ $(ECO2_RESULTS)/6_final.gds: $(ECO2_STAMPS)/layout.sha
 	grep 'Number of violations' $(ECO2_LOGS)/eco2.log | tail -1
 	$(ECO2_FLOW) do-gds
 
+# The revision's picture, drawn as the other layouts are
+.PHONY: picture-eco2
+picture-eco2: eco2
+	$(PICTURE_ENV) DUC_DEF=$(ECO2_RESULTS)/6_final.def DUC_PNG=$(ECO2_BUILD)/routed.png DUC_LAYERS=Metal4 \
+	    $(PINNED) openroad -exit -no_splash $(DUC_ROOT)/scripts/layout_picture.tcl > $(ECO2_BUILD)/picture.log 2>&1
+
 # ------------------------------------------------------------------------------
 # Bench and design description
 # ------------------------------------------------------------------------------
@@ -128,5 +134,8 @@ signoff-eco2-bench: eco2-sources
 
 signoff-eco2-lock: eco2-sources
 	signoff run signoff/duc_eco2.toml --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/lock_eco2
+
+# The revision's own checks and comparisons
+include $(ECO2_DIR)/checks.mk
 
 .DEFAULT_GOAL := $(eco2_default_goal)
