@@ -75,14 +75,15 @@ $(ECO2_SYNTH_NETLIST): $(ECO2_STAMPS)/synth.sha
 # ------------------------------------------------------------------------------
 
 # The late change's routed database is the start, unless ECO2_START names
-# another folder that holds 6_final.odb
+# another folder that holds 6_final.odb. The stamp holds the script's
+# settings as given, so that edits elsewhere in this file rebuild nothing.
 ECO2_START   ?= $(DUC_ROOT)/build/eco/results
 ECO2_RESULTS := $(ECO2_BUILD)/results
 ECO2_LOGS    := $(ECO2_BUILD)/logs
 ECO2_REPORTS := $(ECO2_BUILD)/reports
 ECO2_OBJECTS := $(ECO2_BUILD)/objects
 
-ECO2_FILES := $(addprefix $(ECO2_DIR)/,eco2.tcl eco2.mk) $(addprefix $(DUC_ROOT)/eco/,timing.tcl duc_eco.sdc) \
+ECO2_FILES := $(ECO2_DIR)/eco2.tcl $(addprefix $(DUC_ROOT)/eco/,timing.tcl duc_eco.sdc) \
               $(addprefix $(DUC_ROOT)/flow/,fastroute.tcl route.mk) $(DUC_ROOT)/constraints/duc.sdc
 
 ifeq ($(abspath $(ECO2_START)),$(abspath $(DUC_ROOT)/build/eco/results))
@@ -106,7 +107,7 @@ eco2: $(ECO2_RESULTS)/6_final.gds
 
 $(ECO2_STAMPS)/layout.sha: private STAMPS := $(ECO2_STAMPS)
 $(ECO2_STAMPS)/layout.sha: $(ECO2_START_BUILT) FORCE
-	$(call stamp,layout,$(ECO2_START)/6_final.odb $(ECO2_FILES) $(KIT_FILES),$(TOOL_VERSIONS) $(NUM_CORES) $(ECO2_START))
+	$(call stamp,layout,$(ECO2_START)/6_final.odb $(ECO2_FILES) $(KIT_FILES),$(TOOL_VERSIONS) $(ECO2_ENV))
 
 $(ECO2_RESULTS)/6_final.gds: $(ECO2_STAMPS)/layout.sha
 	rm -rf $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_REPORTS) $(ECO2_OBJECTS)

@@ -243,9 +243,16 @@ proc nearest_leaf {root point} {
     lindex $best 0
 }
 
+# Netlist readers refuse a cell and a net of one name
+# New registers stand at their leaf's driver, where the tree's own sinks are
+# closest to it
+proc leaf_point {leaf} {
+    [[$leaf getFirstOutput] getInst] getOrigin
+}
+
 proc new_net {name} {
-    if {[$::block findNet $name] ne "NULL"} {
-        error "eco2: net $name exists already"
+    if {[$::block findNet $name] ne "NULL" || [$::block findInst $name] ne "NULL"} {
+        error "eco2: the name $name is taken"
     }
     odb::dbNet_create $::block $name
 }
@@ -253,6 +260,9 @@ proc new_net {name} {
 # A new cell with its pins on the given nets, put at a point for the
 # legalizer to move
 proc add_cell {master name connections point} {
+    if {[$::block findNet $name] ne "NULL"} {
+        error "eco2: the name $name is taken by a net"
+    }
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
     if {$inst eq "NULL"} {
         error "eco2: $name could not be created"
@@ -424,15 +434,17 @@ set ring_point     [centre [list $rest_8 $rest_9 {*}[registers_like {u_ring_node
 set ring_clock  [[$block findBTerm ring_clk] getNet]
 set calibration_q [new_net {u_ring_node.calibration}]
 set calibration_d [new_net eco2_calibration_next]
+set calibration_leaf  [nearest_leaf $ring_clock $ring_point]
+set calibration_point [leaf_point $calibration_leaf]
 set calibration [add_cell sg13g2_sdfrbpq_1 {u_ring_node.calibration$_DFFE_PN0P_} \
-    [dict create CLK [nearest_leaf $ring_clock $ring_point] D $calibration_d Q $calibration_q \
-         RESET_B [spare_net $ring_registers RESET_B $ring_point]] $ring_point]
+    [dict create CLK $calibration_leaf D $calibration_d Q $calibration_q \
+         RESET_B [spare_net $ring_registers RESET_B $calibration_point]] $calibration_point]
 lappend new_registers $calibration
 
 # Decode of an executed access to 0x09 and to 0x00
 foreach name {high_zero low_clear address_9 address_0_low address_0 hop_low hop_high framing execute_part execute
               access_9 access_0 write_9} {
-    set signal($name) [new_net eco2_$name]
+    set signal($name) [new_net eco2_net_$name]
 }
 lassign $address a0 a1 a2 a3 a4 a5 a6 a7
 lassign $header h0 h1 h2 h3 h4 h5 h6 h7
@@ -461,7 +473,7 @@ foreach {flop name} [list $rest_8 rest_8 $rest_9 rest_9] {
     set signal($name) [new_net eco2_${name}_next]
     [$flop findITerm D] connect $signal($name)
 }
-set signal(rest_8_id) [new_net eco2_rest_8_id]
+set signal(rest_8_id) [new_net eco2_net_rest_8_id]
 add_cell sg13g2_nor2b_1 eco2_rest_8_id  [dict create A $signal(access_0) B_N $old(rest_8) Y $signal(rest_8_id)] [$rest_8 getOrigin]
 add_cell sg13g2_mux2_1  eco2_rest_8_mux [dict create A0 $signal(rest_8_id) A1 $calibration_d S $signal(access_9) X $signal(rest_8)] \
     [$rest_8 getOrigin]
@@ -470,12 +482,13 @@ add_cell sg13g2_or2_1   eco2_rest_9_id  [dict create A $old(rest_9) B $signal(ac
 # Holding bit on a leaf of the holding gate, with its reset tied off like
 # the rest of the holding copy
 set holding_gate  [[$block findInst u_cfg_sync.u_holding_gate.u_cell] findITerm GCLK]
-set holding_point [$calibration getOrigin]
+set holding_leaf  [nearest_leaf [$holding_gate getNet] [$calibration getOrigin]]
+set holding_point [leaf_point $holding_leaf]
 set holding_q     [new_net {u_cfg_sync.holding_config\[72\]}]
-set holding_tie   [new_net eco2_holding_tie]
+set holding_tie   [new_net eco2_net_holding_tie]
 add_cell sg13g2_tiehi eco2_holding_tie [dict create L_HI $holding_tie] $holding_point
 set holding [add_cell sg13g2_sdfrbpq_1 {u_cfg_sync.holding_config\[72\]$_DFF_P_} \
-    [dict create CLK [nearest_leaf [$holding_gate getNet] $holding_point] D $calibration_q Q $holding_q RESET_B $holding_tie] \
+    [dict create CLK $holding_leaf D $calibration_q Q $holding_q RESET_B $holding_tie] \
     $holding_point]
 lappend new_registers $holding
 
@@ -483,11 +496,12 @@ lappend new_registers $holding
 # a commit
 set staging_gate      [[$block findInst u_cfg_sync.u_staging_gate.u_cell] findITerm GCLK]
 set staging_registers [registers_like {u_cfg_sync.staging_config*}]
-set staging_point     [centre [list [[$commit_held getFirstOutput] getInst] $holding]]
+set staging_leaf      [nearest_leaf [$staging_gate getNet] [centre [list [[$commit_held getFirstOutput] getInst] $holding]]]
+set staging_point     [leaf_point $staging_leaf]
 set staging_q         [new_net {u_cfg_sync.staging_config\[72\]}]
 set staging_d         [new_net eco2_staging_next]
 set staging [add_cell sg13g2_sdfrbpq_1 {u_cfg_sync.staging_config\[72\]$_DFFE_PN0P_} \
-    [dict create CLK [nearest_leaf [$staging_gate getNet] $staging_point] D $staging_d Q $staging_q \
+    [dict create CLK $staging_leaf D $staging_d Q $staging_q \
          RESET_B [spare_net $staging_registers RESET_B $staging_point]] $staging_point]
 add_cell sg13g2_mux2_1 eco2_staging_mux [dict create A0 $staging_q A1 $holding_q S $commit_held X $staging_d] $staging_point
 lappend new_registers $staging
@@ -498,8 +512,7 @@ set ratio_registers [registers_like {u_residual_divider.ratio\\\[*}]
 set ratio_point     [centre $ratio_registers]
 set working_gate    [[$block findInst u_cfg_sync.u_working_gate.u_cell] findITerm GCLK]
 set working_leaf    [nearest_leaf [$working_gate getNet] $ratio_point]
-set working_point   [[$working_leaf getFirstOutput] getInst]
-set working_point   [$working_point getOrigin]
+set working_point   [leaf_point $working_leaf]
 set working_q       [new_net {u_cfg_sync.working_config\[72\]}]
 set working [add_cell sg13g2_sdfrbpq_1 {u_cfg_sync.working_config\[72\]$_DFF_PN0_} \
     [dict create CLK $working_leaf D $staging_q Q $working_q \
