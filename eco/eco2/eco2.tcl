@@ -356,8 +356,9 @@ proc scan_chains {} {
     return $chains
 }
 
-# A new scan flop joins the shortest chain of its clock domain, ahead of that
-# chain's flop nearest to it, so that the clk_pix chains stay balanced
+# A new scan flop joins the chain of its clock domain whose flop lies
+# nearest, ahead of that flop. Only chains at most one flop longer than the
+# shortest take it, so that the clk_pix chains stay within two of each other.
 proc stitch {inst} {
     set domain [clock_domain $inst]
     set point  [$inst getOrigin]
@@ -370,7 +371,7 @@ proc stitch {inst} {
     set shortest [tcl::mathfunc::min {*}[lmap flops [dict values $chains] {llength $flops}]]
     set best ""
     dict for {index flops} $chains {
-        if {[llength $flops] != $shortest} {
+        if {[llength $flops] > $shortest + 1} {
             continue
         }
         foreach other [lrange $flops 1 end] {
@@ -390,7 +391,8 @@ proc stitch {inst} {
     [$next findITerm SCD] connect [pin_net $inst Q]
     set module [string range [$next getName] 0 [string first . [$next getName]]]
     [$inst findITerm SCE] connect [spare_net [list $next {*}[registers_like $module*]] SCE $point]
-    puts "eco2: [$inst getName] joins chain $index ($domain, [expr {$shortest + 1}] flops) ahead of [$next getName]"
+    puts [format "eco2: %s joins chain %d (%s, %d flops) ahead of %s, %.1f um away" [$inst getName] $index $domain \
+        [expr {[llength [dict get $chains $index]] + 1}] [$next getName] [expr {$span / double([$::block getDbUnitsPerMicron])}]]
 }
 
 # ------------------------------------------------------------------------------
@@ -577,13 +579,17 @@ foreach corner {slow fast} {
 # The repair works on the patch alone: every cell of the late change, every
 # net without a new cell, the clock tree and every register are held
 set frozen {}
+set patch  [dict create]
+foreach name $added_cells {
+    dict set patch $name 1
+}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set patched 0
     foreach iterm [$net getITerms] {
-        if {![dict exists $start_places [[$iterm getInst] getName]]} {
+        if {[dict exists $patch [[$iterm getInst] getName]]} {
             set patched 1
         }
     }
@@ -592,7 +598,7 @@ foreach net [$block getNets] {
     }
 }
 foreach inst [$block getInsts] {
-    if {[dict exists $start_places [$inst getName]] || [[$inst getMaster] isSequential]} {
+    if {![dict exists $patch [$inst getName]] || [[$inst getMaster] isSequential]} {
         lappend frozen $inst
     }
 }
