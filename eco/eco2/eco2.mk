@@ -136,6 +136,15 @@ signoff-eco2-bench: eco2-sources
 signoff-eco2-lock: eco2-sources
 	signoff run signoff/duc_eco2.toml --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/lock_eco2
 
+# Worst endpoints of the revision, on the parasitics of its last full
+# sign-off, or of the run whose folder ECO2_ENDPOINT_SIGNOFF names
+ECO2_ENDPOINT_SIGNOFF ?= $(DUC_ROOT)/build/signoff/duc_eco2
+
+.PHONY: endpoint-report-eco2
+endpoint-report-eco2:
+	$(MAKE) --no-print-directory endpoint-report ENDPOINT_SIGNOFF=$(ECO2_ENDPOINT_SIGNOFF) \
+	    ENDPOINT_DEF=$(ECO2_RESULTS)/6_final.def ENDPOINT_SDC=$(ECO_SDC) ENDPOINT_DIR=$(ECO2_BUILD)/endpoint_report
+
 # The revision's own checks and comparisons
 include $(ECO2_DIR)/checks.mk
 
