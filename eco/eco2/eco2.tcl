@@ -557,6 +557,17 @@ puts "eco2: round 1 adds [llength $added_cells] cells, [llength $new_registers] 
 
 global_connect
 legalize_changed $places
+
+# Timing of the placed patch, on wires estimated from placement
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    foreach side {max min} check {setup hold} {
+        lassign [slack_summary $side $corner $reports/${check}_${corner}_placed] worst count total
+        puts [format "eco2: placed, %s at %s: worst %.3f ns, %d endpoints failing, total %.3f ns" \
+            $check $corner $worst $count $total]
+    }
+}
+
 route_touched $signatures 1
 
 # ------------------------------------------------------------------------------
