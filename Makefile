@@ -388,7 +388,7 @@ clock-tree-report: final
 	exit $$status
 
 # The clk_pix tree's cells, levels and latest branches at the slow corner: an
-# analysis aid that judges nothing (runs/clock_insertion.rst)
+# analysis aid that judges nothing (runs/grade_148.rst, section 8)
 .PHONY: clock-path-trace
 clock-path-trace: final
 	mkdir -p $(CLOCK_DIR)
