@@ -241,7 +241,37 @@ mutant 104 was set aside in the second layout's run and proved equivalent in
 the later two. Sign-off gives each proof about a minute, so a verdict near that
 bound can differ between runs.
 
-7. Open Points
+7. Calibration Revision
+=======================
+
+The calibration revision's sign-off draws its mutants from the patched RTL,
+so its draw differs from the base's. Its first draw left mutant 12 alive, a
+stuck-at-0 of bit 3 of a forwarded header in the ring node, because no packet
+of the bench passed on a header with that bit set. The patched commit run now
+passes on two such packets, which catch it. The revision's recording run then
+caught 30 of 30 mutants over all modules and 19 of 20 in control logic, with
+mutant 93 surviving as in the base and mutant 104 set aside by rule.
+
+No mutant of that draw fell in the new logic, so eight faults were planted
+there by hand in scratch copies of the patched RTL, as the table below gives.
+
+==================================================  =========
+Fault                                               Result
+==================================================  =========
+divider ignores UNITY_RATIO                         caught
+ratio taken from staging instead of working         caught
+staging bit not cleared by the pixel-domain reset   caught
+write response not reduced to bit 0                 caught
+ring reset does not clear CALIBRATION               caught
+any data bit sets UNITY_RATIO                       caught
+bit left out of the holding copy                    caught
+working bit resets to 1                             survives
+==================================================  =========
+
+The survivor cannot be seen at the ports, because the working copy loads from
+staging at the rear frame start before any front pixel is corrected.
+
+8. Open Points
 ==============
 
 * Mutant 93 is a survivor with no port effect. It cannot be caught by a bench
@@ -254,3 +284,5 @@ bound can differ between runs.
 * Every run other than ``tall_frame`` uses an even line period. A fault that
   shows only at one parity of the line period is seen by ``tall_frame`` alone.
 * The bench takes a third longer than before (section 5).
+* In the calibration revision, a working UNITY_RATIO bit that resets to 1 is
+  not caught (section 7).

@@ -12,29 +12,35 @@ flow's own, with both corners in one session and parasitics estimated; the
 others are sign-off's, extracted, one corner a session. Area is the
 standard-cell area without fillers; utilization counts the SRAMs.
 
-================  ==========  ==========  =====  ==========  =========  =====  ==========  =====
-Record            Stage       WNS (ns)    TNS    Hold (ns)   Overflow   DRC    Area (um2)  Util.
-================  ==========  ==========  =====  ==========  =========  =====  ==========  =====
-tap_count         synthesis   met (est.)  0      n/a         n/a        n/a    504,111     n/a
-clock_tree        trial CTS   n/a         n/a    n/a         n/a        n/a    n/a         n/a
-first_layout      placement   +0.38       0      n/a         n/a        n/a    617,530     54%
-                  (flow)
-first_layout      CTS (flow)  +0.567      0      +0.100      n/a        n/a    639,221     55%
-first_layout      GRT (flow)  +0.82       0      +0.100      1 edge     n/a    648,218     55%
-first_layout      sign-off    +0.783      0      +0.025      n/a        0 (1)  648,518     55.2%
-second_layout     sign-off    +0.698      0      +0.035      n/a        0 (2)  653,385     55.4%
-third_layout      sign-off    +0.775      0      +0.041      n/a        0 (2)  649,474     55.2%
-late_change       precheck    +0.489      0      +0.040      n/a        n/a    649,474     55.2%
-                  (3)
-late_change       ECO (flow)  +0.709      0      +0.030      n/a        0      649,098     55.2%
-late_change       sign-off    +0.799      0      +0.045      n/a        0 (2)  649,098     55.2%
-grade_148 (4)     placement   +0.451      0      n/a         n/a        n/a    n/a         n/a
-                  (5)
-grade_148 (4)     sign-off,   +0.511      0      +0.038      n/a        0 (2)  646,108     55.0%
-                  run 1
-grade_148 (4)     sign-off,   +0.419      0      +0.065      n/a        0 (2)  654,244     55.4%
-                  run 2
-================  ==========  ==========  =====  ==========  =========  =====  ==========  =====
+====================  ==========  ==========  =====  ==========  =========  =====  ==========  =====
+Record                Stage       WNS (ns)    TNS    Hold (ns)   Overflow   DRC    Area (um2)  Util.
+====================  ==========  ==========  =====  ==========  =========  =====  ==========  =====
+tap_count             synthesis   met (est.)  0      n/a         n/a        n/a    504,111     n/a
+clock_tree            trial CTS   n/a         n/a    n/a         n/a        n/a    n/a         n/a
+first_layout          placement   +0.38       0      n/a         n/a        n/a    617,530     54%
+                      (flow)
+first_layout          CTS (flow)  +0.567      0      +0.100      n/a        n/a    639,221     55%
+first_layout          GRT (flow)  +0.82       0      +0.100      1 edge     n/a    648,218     55%
+first_layout          sign-off    +0.783      0      +0.025      n/a        0 (1)  648,518     55.2%
+second_layout         sign-off    +0.698      0      +0.035      n/a        0 (2)  653,385     55.4%
+third_layout          sign-off    +0.775      0      +0.041      n/a        0 (2)  649,474     55.2%
+late_change           precheck    +0.489      0      +0.040      n/a        n/a    649,474     55.2%
+                      (3)
+late_change           ECO (flow)  +0.709      0      +0.030      n/a        0      649,098     55.2%
+late_change           sign-off    +0.799      0      +0.045      n/a        0 (2)  649,098     55.2%
+grade_148 (4)         placement   +0.451      0      n/a         n/a        n/a    n/a         n/a
+                      (5)
+grade_148 (4)         sign-off,   +0.511      0      +0.038      n/a        0 (2)  646,108     55.0%
+                      run 1
+grade_148 (4)         sign-off,   +0.419      0      +0.065      n/a        0 (2)  654,244     55.4%
+                      run 2
+calibration_revision  placed      +0.655      0      +0.043      n/a        n/a    n/a         n/a
+(6)                   (flow)
+calibration_revision  ECO (flow)  +0.709      0      +0.030      n/a        0      649,740     55.2%
+(6)
+calibration_revision  sign-off    +0.799      0      +0.045      n/a        0 (2)  649,740     55.2%
+(6)
+====================  ==========  ==========  =====  ==========  =========  =====  ==========  =====
 
 (1) The router's checker and KLayout's main and well rules; two of the six
 parts of the extra rules had not finished.
@@ -48,6 +54,10 @@ were left out ([decks] extra_rules = false).
 
 (5) Ideal clocks and wires estimated from placement, slow corner, func mode
 (``make GRADE=148 placed-timing``).
+
+(6) The calibration revision on the late change. Placed is the patch
+legalized before routing, with propagated clocks and wires estimated from
+placement for every net.
 
 The third layout's figures come from the full sign-off at commit cb5d4ab,
 which gave SIGNOFF PASS. Its recording run, just before, wrote
@@ -69,3 +79,7 @@ Release 1.1 adds the grade, built by a clean ``make signoff`` of commit
 c3ec18e; the base and the late change passed their release runs there, and
 the grade passed its release run at commit 269c454 on a layout rebuilt with
 the same DEF (runs/release.rst, section 5).
+
+The calibration revision's sign-off figures come from its recording run at
+commit bad8f92, which passed every check and wrote the revision's rows of
+runs/signoff.csv.
