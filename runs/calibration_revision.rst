@@ -27,6 +27,15 @@ recording run          ``signoff run signoff/duc_eco2.toml --record`` on the
 own checks             the revision's own checks (section 6) on the revision run
 =====================  =================================================================
 
+The revision starts from the late change as release 1.1 built it. A clean
+``make signoff`` of commit e064f80 (empty build folder, no lock folder beside
+it) exited 0 in 69 minutes with SIGNOFF PASS for the base, the late change and
+the grade, and its ``6_final.def`` files carried the MD5 sums of release 1.1:
+base 47e317dec0013640a9dfb9c4d2e6f631, late change
+babe2aaa2dcab4b719b609a1568fbdaf and grade 5249a69a4a216d745221aa04fbeab81c.
+The revision run's ``6_final.def`` has the sum
+0416c1af33043fb80bb2af0ce74e37de.
+
 The script's own figures time both corners in one session, on parasitics
 extracted with the kit's rules and scaled by 1.12 (slow) and 0.88 (fast) as
 sign-off scales them.
