@@ -1,5 +1,5 @@
 .. =============================================================================
-.. release.rst    Releases 1.0 and 1.1 of duc
+.. release.rst    Releases 1.0, 1.1 and 1.2 of duc
 .. =============================================================================
 
 Release 1.0
@@ -228,3 +228,86 @@ and each record check passed (19, 20 and 19 figures).
 * The static drop of all three rests on the assumed chip TopMetal2 grid; a
   sparser grid of the same kind was run (runs/ir_sensitivity.rst).
 * Mutant 93 survives with no port effect (doc/mutants.rst).
+
+Release 1.2
+===========
+
+8. Build
+--------
+
+Release 1.2 adds the calibration revision ``duc_eco2``
+(runs/calibration_revision.rst) and is verified from commit 2c48204.
+``make signoff`` ran in a fresh clone of that commit, with an empty build
+folder and no lock folder beside it, on eight pinned cores beside the release
+runs below. It rebuilt the base and the late change of release 1.0, built the
+calibration revision on the late change, then the grade from synthesis to
+GDS, and ran the full sign-off and the own checks of each.
+
+The whole run took 120 minutes and exited 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS duc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   own-checks: 7 passed, 0 failed
+   SIGNOFF PASS duc_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   compare_clock_tree: identical
+   SIGNOFF PASS duc_eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+   compare_clock_tree: identical but for 4 named new sinks
+   test-compare-clock-tree-eco2: 8 passed, 0 failed
+   signoff-eco2-full: failed: none
+   SIGNOFF PASS duc_148: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   own-checks: 7 passed, 0 failed
+   signoff-grade: failed: none
+   signoff: failed: none
+
+Each record check passed (19, 20, 20 and 19 figures within 2% of
+runs/signoff.csv), and every own check of the calibration revision passed
+with its failing case. The three released DEF files came out byte for byte
+equal to release 1.1's, and the revision's equal to its recording run's, as
+the table below shows.
+
+===========================================  ==================================
+DEF                                          MD5
+===========================================  ==================================
+base, ``build/flow/results/6_final.def``     47e317dec0013640a9dfb9c4d2e6f631
+late change, ``build/eco/results/``          babe2aaa2dcab4b719b609a1568fbdaf
+``6_final.def``
+calibration revision, ``build/eco2/``        0416c1af33043fb80bb2af0ce74e37de
+``results/6_final.def``
+grade, ``build/g148/flow/results/``          5249a69a4a216d745221aa04fbeab81c
+``6_final.def``
+===========================================  ==================================
+
+A clean ``make signoff`` of commit e064f80, before the revision, had exited 0
+in 69 minutes with the same three released sums.
+
+9. Release Runs
+---------------
+
+``signoff run --release`` was run on each configuration in the project's own
+checkout, with the lock folder beside it, on seven pinned cores, at commits
+2c48204 (calibration revision) and 07de6f5 (base, late change and grade;
+documents only after 2c48204). The layouts of that build folder carry the same
+DEF sums as the clean build above.
+
+Each passed every check, mutants, goals and record included:
+
+.. code-block:: text
+
+   SIGNOFF PASS duc_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS duc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS duc_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS duc_148: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The calibration revision's release run gave the figures of its recording run
+(setup +0.79946 ns, hold +0.045277 ns, 38.644 mW, 0.10695% disturbed), and
+the other three those of release 1.1.
+
+10. Open
+--------
+
+* The extra DRC rules were not run on the calibration revision; their own part
+  has not ended on the base (runs/extra_drc.rst).
+* The static drop of all four rests on the assumed chip TopMetal2 grid.
+* Mutant 93 survives with no port effect, and in the calibration revision a
+  working UNITY_RATIO bit that resets to 1 is not caught (doc/mutants.rst).

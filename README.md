@@ -17,31 +17,32 @@ the same die slot, with the revised chip floorplan's pins.
 
 ## Status
 
-**Release 1.2** adds the calibration revision `duc_eco2` to the three designs
-of release 1.1, which are rebuilt unchanged. The revision is a functional
-change on the late change's routed database: register CALIBRATION (0x09),
-whose bit UNITY_RATIO holds the front path's ratio at 1.0 for panel
-calibration, and ID 0xDC02 (specification, sections 8.2 and 17). Release 1.2
-is verified from commit 2c48204; the state of that verification is given
-below, and later commits change documents only.
+**Release 1.2** is built from commit 2c48204. It adds the calibration revision
+`duc_eco2` to the three designs of release 1.1, which are rebuilt unchanged.
+The revision is a functional change on the late change's routed database:
+register CALIBRATION (0x09), whose bit UNITY_RATIO holds the front path's
+ratio at 1.0 for panel calibration, and ID 0xDC02 (specification, sections 8.2
+and 17).
 
-| Design | Configuration | Verdict |
-|---|---|---|
-| base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | SIGNOFF PASS, release 1.1 (`make signoff` and `--release`) |
-| late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | SIGNOFF PASS, release 1.1 (`make signoff` and `--release`) |
-| grade, 148.5 MHz (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | SIGNOFF PASS, release 1.1 (`make signoff` and `--release`) |
-| calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | SIGNOFF PASS, 30 passed (recording run at commit bad8f92) |
+| Design | Configuration | `make signoff` from a clean checkout | `signoff run --release` |
+|---|---|---|---|
+| base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS (release), 30 passed |
+| late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | SIGNOFF PASS, 30 passed | SIGNOFF PASS (release), 31 passed |
+| calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | SIGNOFF PASS, 30 passed | SIGNOFF PASS (release), 31 passed |
+| grade, 148.5 MHz (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS (release), 30 passed |
 
-The clean `make signoff` of commit 2c48204 (empty build folder, no lock folder
-beside it) and the release runs of release 1.2 are not yet recorded here.
-
-A clean `make signoff` of commit e064f80 (empty build folder, no lock folder
-beside it) exited 0 in 69 minutes with SIGNOFF PASS for the base, the late
-change and the grade, and gave DEF files equal to release 1.1's: base
-47e317dec0013640a9dfb9c4d2e6f631, late change
-babe2aaa2dcab4b719b609a1568fbdaf, grade 5249a69a4a216d745221aa04fbeab81c
-(MD5 of `6_final.def`). Release 1.1 was built from commit c3ec18e, whose clean
-`make signoff` and release runs are recorded in `runs/release.rst`.
+`make signoff` ran from a clean clone of commit 2c48204, with an empty build
+folder and no lock folder beside it, in 120 minutes. It rebuilt the base, the
+late change and the grade with DEF files byte for byte equal to release 1.1's
+(MD5 47e317dec0013640a9dfb9c4d2e6f631, babe2aaa2dcab4b719b609a1568fbdaf and
+5249a69a4a216d745221aa04fbeab81c), built the calibration revision with the DEF
+of its recording run (0416c1af33043fb80bb2af0ce74e37de), gave SIGNOFF PASS for
+all four, passed every own check of each and exited 0 (`signoff: failed:
+none`). The release runs were made in the project's checkout with the lock
+folder beside it, at commit 2c48204 (calibration revision) and 07de6f5 (the
+other three); later commits change documents only (`runs/release.rst`,
+sections 8 and 9). A clean `make signoff` of commit e064f80, before the
+revision, had exited 0 in 69 minutes with the same three released sums.
 
 The pass counts include the lock check only where the lock folder of the
 specification's limits lies beside the checkout. A clean `make signoff` runs
@@ -51,7 +52,8 @@ applicable; a release run has it and counts one more check.
 The records are `runs/third_layout.rst` (base), `runs/late_change.rst` (late
 change), `runs/grade_148.rst` (grade), `runs/calibration_revision.rst`
 (calibration revision) and `runs/release.rst` (the releases), and
-`tb/pending` is empty. Release 1.0 was built from commit 8bab51f.
+`tb/pending` is empty. Release 1.1 was built from commit c3ec18e and release
+1.0 from commit 8bab51f.
 
 The RTL is frozen at commit bbd61a2, and the late change leaves it as it is.
 Frozen size: 31,360 logic cells (32,222 synthesized) and 13 SRAMs, 40,263
