@@ -71,7 +71,9 @@ check (files.synth).
 corners and the late change's constraints in the flow's mode, and works in two
 rounds as the late change's script does. Each round locks every unchanged cell
 around the legalizer, takes the wires off the nets whose pins or cells
-changed, routes those nets alone and repeats the antenna repair.
+changed, routes those nets alone and repeats the antenna repair. These round
+steps repeat those of ``eco/eco.tcl`` rather than share them, because the late
+change's script stays as it is, so that its database rebuilds byte for byte.
 
 No tool computes a functional patch, and a copy of the resynthesised cones
 would have brought the whole read multiplexer of the ring node with it. The
