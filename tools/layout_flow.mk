@@ -6,7 +6,10 @@
 # unbounded, the first clk_pix tree spread its registers over 1.18 ns. The
 # bound holds the tree's own skew and a reserve for routing, against the
 # specification's 0.6 ns.
-CTS_TOOL_ARGS := -max_skew 0.3
+# The grade's power recovery (POWER_RECOVERY) widens it to let the tree
+# balance with fewer buffers.
+CTS_TOOL_ARGS = -max_skew $(if $(filter 1,$(POWER_RECOVERY)),$(CTS_RECOVERY_SKEW),0.3)
+CTS_RECOVERY_SKEW := 0.45
 
 # Handed to the flow on its command line
-LAYOUT_FLOW_VARS := CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+LAYOUT_FLOW_VARS = CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"

@@ -21,9 +21,13 @@ read_lef $::env(SRAM_LEF)
 read_liberty $::env(SLOW_CELL_LIB)
 read_liberty $::env(SLOW_SRAM_LIB)
 
+# The 148.5 MHz grade's power recovery (DUC_POWER_RECOVERY, set by its build
+# alone) frees the scan clock gate for gating by synthesis
+set power_recovery [expr {[info exists ::env(DUC_POWER_RECOVERY)] && $::env(DUC_POWER_RECOVERY) eq "1"}]
+
 # Scan flops come in by the swap after the floorplan, and latches only
-# inside the instantiated clock gates
-set_dont_use {
+# inside the clock gates
+set barred {
     sg13g2_sdf*
     sg13g2_dlh*
     sg13g2_dll*
@@ -33,6 +37,10 @@ set_dont_use {
     sg13g2_dfrbp_2
     sg13g2_antennanp
 }
+if {$power_recovery} {
+    set barred [lsearch -all -inline -not -exact $barred sg13g2_slgcp_1]
+}
+set_dont_use $barred
 
 # ------------------------------------------------------------------------------
 # Registers
@@ -57,12 +65,37 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set_dont_touch [get_cells -hierarchical *.u_cell]
 set_dont_touch [get_cells -hierarchical *.u_bypass]
 
+# Clock gates on the load enables of free-running registers, but for the
+# registers listed in DUC_UNGATED, whose gates would cost power at the
+# product's duty
+if {$power_recovery} {
+    set ungated {}
+    if {[info exists ::env(DUC_UNGATED)] && $::env(DUC_UNGATED) ne ""} {
+        set list [open $::env(DUC_UNGATED)]
+        foreach line [split [read $list] \n] {
+            set line [string trim [regsub {#.*} $line {}]]
+            if {$line ne ""} {
+                lappend ungated $line
+            }
+        }
+        close $list
+    }
+    if {[llength $ungated]} {
+        set_clock_gating -cells sg13g2_slgcp_1 -min_bits 2 -not_behind_gates -except $ungated
+    } else {
+        set_clock_gating -cells sg13g2_slgcp_1 -min_bits 2 -not_behind_gates
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
 file mkdir $stages_dir $report_dir
 synthesize -stages $stages_dir
+if {$power_recovery} {
+    write_hints $stages_dir
+}
 
 report_results                  > $report_dir/results.rpt
 report_cell_usage               > $report_dir/cell_usage.rpt

@@ -46,7 +46,8 @@ equivalence_reference = $(SYNTHESIS_EXE) ref --top duc --lib $(SLOW_CELL_LIB) --
 # Both resets are held for four cycles, so that the netlist starts from the
 # states the RTL can reach. An x that the reference's findings name may take
 # any value (golden_x dont_care), as the reference writer asks; without such
-# a finding every x must agree.
+# a finding every x must agree. Keys that the hints ask for (clock gates of
+# the grade's synthesis) are added.
 define equivalence_job
 { \
   echo "input_paths:"; \
@@ -64,6 +65,7 @@ define equivalence_job
   echo "control_rule: off"; \
   echo "constants: {scan_en: 0}"; \
   echo "hints: ['$(4)']"; \
+  sed -n 's/^# the job needs \([a-z_]*\): \(.*\)$$/\1: \2/p' $(4)/hints.lec; \
   echo "report_json: '$(5)'"; \
   echo "budget_wall_s: 1800"; \
 } > $(1)
