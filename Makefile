@@ -28,24 +28,36 @@ BUILD_ROOT  := $(DUC_ROOT)/build
 FLOW_CONFIG := $(DUC_ROOT)/flow/config.mk
 GRADE_SDC   := $(DUC_ROOT)/constraints/duc.sdc
 GRADE_FLOORPLAN_FILES :=
+GRADE_PLACE_FILES     :=
 GRADE_CTS_FILES       :=
 GRADE_ROUTE_FILES     :=
 SIGNOFF_CONFIG        := signoff/duc.toml
 SIGNOFF_NAME          := duc
 FLOORPLAN_REVISION    := base
+POWER_RECOVERY        := 0
+GRADE_SYNTH_FILES     :=
 else ifeq ($(GRADE),148)
 BUILD_ROOT  := $(DUC_ROOT)/build/g148
 FLOW_CONFIG := $(DUC_ROOT)/flow/config_148.mk
 GRADE_SDC   := $(DUC_ROOT)/constraints/duc_148.sdc
-GRADE_FLOORPLAN_FILES := $(addprefix $(DUC_ROOT)/flow/,config_148.mk pin_place_148.tcl)
-GRADE_CTS_FILES       := $(addprefix $(DUC_ROOT)/flow/,cts_148.mk)
+GRADE_FLOORPLAN_FILES := $(addprefix $(DUC_ROOT)/flow/,config_148.mk pin_place_148.tcl scan_swap_148.tcl)
+GRADE_PLACE_FILES     :=
+GRADE_CTS_FILES       := $(addprefix $(DUC_ROOT)/flow/,cts_148.mk cts_setup_148.tcl gate_clones_148.tcl cts_repair_148.tcl)
 GRADE_ROUTE_FILES     := $(addprefix $(DUC_ROOT)/flow/,route_148.mk decap_148.tcl)
 SIGNOFF_CONFIG        := signoff/duc_148.toml
 SIGNOFF_NAME          := duc_148
 FLOORPLAN_REVISION    := eco
+POWER_RECOVERY        := 1
+GRADE_SYNTH_FILES     := $(DUC_ROOT)/flow/ungated_148.txt
 else
 $(error GRADE is base or 148, not $(GRADE))
 endif
+
+# The grade's power recovery is switched by this one variable: clock gating
+# and its constraints mode in synthesis, the gate cell, and the settings of
+# the grade's own flow files that read it
+SYNTH_SDC_MODE := $(if $(filter 1,$(POWER_RECOVERY)),synth,flow)
+export DUC_POWER_RECOVERY := $(POWER_RECOVERY)
 
 BUILD     := $(BUILD_ROOT)/flow
 STAMPS    := $(BUILD)/stamps
@@ -80,7 +92,7 @@ export RTL_FILES SDC_FILE
 # Flow settings and hook scripts by the stage that reads them
 FLOORPLAN_FILES := $(addprefix $(DUC_ROOT)/flow/,config.mk tracks.tcl fastroute.tcl rc.tcl scan_swap.tcl macro_place.tcl \
                        pin_place.tcl rows.tcl pdn.tcl pdn_check.tcl write_def.tcl) $(GRADE_FLOORPLAN_FILES)
-PLACE_FILES     := $(addprefix $(DUC_ROOT)/flow/,region.tcl scan_chains.tcl)
+PLACE_FILES     := $(addprefix $(DUC_ROOT)/flow/,region.tcl scan_chains.tcl) $(GRADE_PLACE_FILES)
 CTS_FILES       := $(addprefix $(DUC_ROOT)/flow/,cts.mk cts_setup.tcl cts_sram_attach.tcl cts_repair.tcl) $(DUC_ROOT)/tools/layout_flow.mk \
                    $(GRADE_CTS_FILES)
 GRT_FILES       := $(addprefix $(DUC_ROOT)/flow/,route.mk)
@@ -123,7 +135,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/duc.v
 synth: $(SYNTH_NETLIST)
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,synth,$(RTL_FILES) $(SDC_FILE) $(SYNTHESIS_SCRIPT) $(KIT_FILES),$(TOOL_VERSIONS) $(NUM_CORES))
+	$(call stamp,synth,$(RTL_FILES) $(SDC_FILE) $(SYNTHESIS_SCRIPT) $(KIT_FILES) $(GRADE_SYNTH_FILES),$(TOOL_VERSIONS) $(NUM_CORES))
 
 # Synthesis reads a copy of the RTL, which the equivalence proof reads too,
 # so that both see the same text while the sources are being edited
@@ -132,7 +144,7 @@ SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
-	cd $(SYNTH_DIR) && DUC_SDC_MODE=flow RTL_FILES="$(SYNTH_RTL)" $(PINNED) \
+	cd $(SYNTH_DIR) && DUC_SDC_MODE=$(SYNTH_SDC_MODE) DUC_UNGATED="$(GRADE_SYNTH_FILES)" RTL_FILES="$(SYNTH_RTL)" $(PINNED) \
 	    $(call synthesize,$(SYNTH_DIR)/duc.tmp.v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/reports,$(SYNTH_DIR)/synth.log)
 	! grep -n -e '$(SYNTHESIS_SDC_FAULTS)' $(SYNTH_DIR)/synth.log
 	mv $(SYNTH_DIR)/duc.tmp.v $@
@@ -239,8 +251,14 @@ include $(DUC_ROOT)/flow/handoff.mk
 # lock and design description, then the flow through placement with its
 # gates, the equivalence proof and the early sign-off
 .PHONY: ci ci-layout
-ci: signoff-bench signoff-grade-lock eco2-sources signoff-eco2-lock ci-layout signoff-early
+ci: signoff-bench signoff-grade-lock eco2-sources signoff-eco2-lock ci-layout signoff-early ci-grade
 ci-layout: ci-flow test-ci-flow-gate check-floorplan test-check-floorplan equivalence
+
+# The grade's clock gating, test enables and scan through placement, with its
+# equivalence proof
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=148 ci-flow check-floorplan test-check-floorplan equivalence
 
 SLOW_LIBS := $(SLOW_CELL_LIB) $(SLOW_SRAM_LIB)
 GATE_LOG  := $(BUILD)/gate_checks.log
@@ -303,7 +321,12 @@ test-check-floorplan: check-floorplan
 	! $(CHECK_ENV) DUC_DEF=$(CHECK_TEST)/swapped_chains.def $(call layout_script,$(DUC_ROOT)/scripts/check_floorplan.tcl,$(CHECK_TEST)/swapped_chains.log)
 	grep -E '^FAIL chain_0: .* [1-9][0-9]* not on clk_pix' $(CHECK_TEST)/swapped_chains.log
 	grep -E '^FAIL chain_7: .* [1-9][0-9]* not on ring_clk' $(CHECK_TEST)/swapped_chains.log
-	@echo "test-check-floorplan: 3 passed, 0 failed"
+	awk '$(TIE_GATE_ENABLE)' $(DEF_DIR)/3_place.def > $(CHECK_TEST)/tied_gate.def
+	! cmp -s $(DEF_DIR)/3_place.def $(CHECK_TEST)/tied_gate.def
+	! $(CHECK_ENV) DUC_DEF=$(CHECK_TEST)/tied_gate.def $(call layout_script,$(DUC_ROOT)/scripts/check_floorplan.tcl,$(CHECK_TEST)/tied_gate.log)
+	grep -E '^FAIL gate_test_enable: [0-9]+ clock gates, 1 whose SCE is not on scan_en \(u_cfg_sync.u_holding_gate.u_cell\)' $(CHECK_TEST)/tied_gate.log
+	grep -E '^check_floorplan: 1 checks failed' $(CHECK_TEST)/tied_gate.log
+	@echo "test-check-floorplan: 4 passed, 0 failed"
 
 # Swaps the first flops of chains 0 and 7 in a DEF, so that each chain
 # starts in the other clock domain
@@ -314,6 +337,13 @@ SWAP_CHAIN_HEADS = \
         at = index($$0, "( " own " SCD )"); \
         $$0 = substr($$0, 1, at - 1) "( " other " SCD )" substr($$0, at + length("( " own " SCD )")) \
     } \
+    { print }
+
+# Moves the holding gate's test enable from its net to the first tie-low
+# net, as synthesis leaves an inferred gate
+TIE_GATE_ENABLE = \
+    { gsub(/ \( u_cfg_sync\.u_holding_gate\.u_cell SCE \)/, "") } \
+    !tied && / L_LO \) / { sub(/ L_LO \)/, " L_LO ) ( u_cfg_sync.u_holding_gate.u_cell SCE )"); tied = 1 } \
     { print }
 
 # The floorplan and scan check on the final layout
@@ -357,6 +387,89 @@ placed-timing: place
 	    SETRC=$(PLATFORM_DIR)/setRC.tcl DUC_REPORT=$(PLACED_TIMING_DIR)/place \
 	    $(PINNED) $(call layout_script,$(DUC_ROOT)/scripts/placed_timing.tcl,$(PLACED_TIMING_DIR)/placed_timing.log)
 	grep -E '^placed_timing: ' $(PLACED_TIMING_DIR)/placed_timing.log
+
+# ------------------------------------------------------------------------------
+# Power estimate
+# ------------------------------------------------------------------------------
+
+# Workload power of the global-routed layout at the typical corner, with the
+# activity of a sign-off run (POWER_ACTIVITY), where attempts are judged
+# before routing. Its bias against sign-off's figure is in the grade's power
+# record.
+TYP_CELL_LIB   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TYP_SRAM_LIB   := $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+POWER_ACTIVITY ?= $(DUC_ROOT)/build/signoff/$(SIGNOFF_NAME)/activity/activity.tcl
+POWER_STAGE    ?= 5_1_grt
+POWER_DIR      := $(BUILD)/power_estimate
+
+.PHONY: power-estimate
+power-estimate:
+	mkdir -p $(POWER_DIR)
+	DUC_ODB=$(RESULTS_DIR)/$(POWER_STAGE).odb DUC_ACTIVITY=$(POWER_ACTIVITY) DUC_SDC_FILE=$(SDC_FILE) \
+	    DUC_PARASITICS=$(if $(filter 5_%,$(POWER_STAGE)),global_routing,placement) DUC_REPORT=$(POWER_DIR)/$(POWER_STAGE) \
+	    TYP_CELL_LIB=$(TYP_CELL_LIB) TYP_SRAM_LIB=$(TYP_SRAM_LIB) SETRC=$(PLATFORM_DIR)/setRC.tcl \
+	    $(PINNED) $(call layout_script,$(DUC_ROOT)/scripts/power_estimate.tcl,$(POWER_DIR)/$(POWER_STAGE).log) \
+	    || { tail -3 $(POWER_DIR)/$(POWER_STAGE).log; exit 1; }
+	grep -E '^power_estimate: ' $(POWER_DIR)/$(POWER_STAGE).log
+
+# Sign-off's power figure split by class, with the clock gate table, and the
+# repair's hold against sign-off's on the port and SRAM data endpoints
+POWER_SPLIT_RUN  := build/signoff/$(SIGNOFF_NAME)
+POWER_SPLIT_DIR  := $(BUILD)/power_split
+POWER_SPLIT_TEST := $(BUILD)/power_split_test
+power_split = taskset -c $(CPU_SET) python3 $(DUC_ROOT)/scripts/power_split.py $(1) $(2)
+
+.PHONY: power-split test-power-split
+power-split:
+	rm -rf $(POWER_SPLIT_DIR) && mkdir -p $(POWER_SPLIT_DIR)
+	$(call power_split,$(POWER_SPLIT_RUN),$(RESULTS_DIR)/6_final.def) --csv $(POWER_SPLIT_DIR)/classes.csv \
+	    --losing-gates $(POWER_SPLIT_DIR)/losing_gates.txt | tee $(POWER_SPLIT_DIR)/power_split.log
+
+# The split must fail on a power report that has lost an SRAM's row, and on
+# a DEF cut off inside its nets
+test-power-split:
+	rm -rf $(POWER_SPLIT_TEST) && mkdir -p $(POWER_SPLIT_TEST)/run/power $(POWER_SPLIT_TEST)/run/activity
+	ln -s $(abspath $(POWER_SPLIT_RUN))/report.json $(POWER_SPLIT_TEST)/run/report.json
+	ln -s $(abspath $(POWER_SPLIT_RUN))/activity/activity.tcl $(POWER_SPLIT_TEST)/run/activity/activity.tcl
+	awk -F'\t' '!dropped && $$2 ~ /^RM_IHPSG13_/ { dropped = 1; next } { print }' \
+	    $(POWER_SPLIT_RUN)/power/instances.tsv > $(POWER_SPLIT_TEST)/run/power/instances.tsv
+	! cmp -s $(POWER_SPLIT_RUN)/power/instances.tsv $(POWER_SPLIT_TEST)/run/power/instances.tsv
+	! $(call power_split,$(POWER_SPLIT_TEST)/run,$(RESULTS_DIR)/6_final.def) > $(POWER_SPLIT_TEST)/dropped_row.log
+	grep -E '^FAIL reconcile: classes sum to [0-9.]+ mW, sign-off.s power_mw is [0-9.]+ mW' $(POWER_SPLIT_TEST)/dropped_row.log
+	awk '/^NETS / { nets = NR } !nets || NR < nets + 1000' $(RESULTS_DIR)/6_final.def > $(POWER_SPLIT_TEST)/truncated.def
+	! cmp -s $(RESULTS_DIR)/6_final.def $(POWER_SPLIT_TEST)/truncated.def
+	! $(call power_split,$(POWER_SPLIT_RUN),$(POWER_SPLIT_TEST)/truncated.def) > $(POWER_SPLIT_TEST)/truncated.log
+	grep -E '^FAIL unreadable: .*truncated.def: file ends inside the NETS section' $(POWER_SPLIT_TEST)/truncated.log
+	@echo "test-power-split: 2 passed, 0 failed"
+
+HOLD_STAGE   ?= 5_1_grt
+HOLD_SIGNOFF ?= $(DUC_ROOT)/build/signoff/$(SIGNOFF_NAME)
+HOLD_DIR     ?= $(BUILD)/hold_compare
+HOLD_TEST    ?= $(BUILD)/hold_compare_test
+
+HOLD_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DUC_SDC_FILE=$(GRADE_SDC) DUC_RC_FILE=$(DUC_ROOT)/flow/rc.tcl \
+           SLOW_CELL_LIB=$(SLOW_CELL_LIB) SLOW_SRAM_LIB=$(SLOW_SRAM_LIB) \
+           FAST_CELL_LIB=$(FAST_CELL_LIB) FAST_SRAM_LIB=$(FAST_SRAM_LIB) DUC_ESTIMATE=global_routing
+
+# $(call hold_compare,STAGE,SIGNOFF,FOLDER)
+hold_compare = env $(HOLD_ENV) DUC_ODB=$(RESULTS_DIR)/$(1).odb DUC_REPAIR_SDC=$(RESULTS_DIR)/$(1).sdc \
+    DUC_SIGNOFF=$(2) DUC_HOLD_DIR=$(3) $(PINNED) $(call layout_script,$(DUC_ROOT)/scripts/hold_compare.tcl,$(3)/hold_compare.log)
+
+.PHONY: hold-compare test-hold-compare
+hold-compare:
+	rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	$(call hold_compare,$(HOLD_STAGE),$(HOLD_SIGNOFF),$(HOLD_DIR)) || { grep -E '^FAIL ' $(HOLD_DIR)/hold_compare.log; exit 1; }
+	grep -E '^(largest|agreement) ' $(HOLD_DIR)/hold_compare.log
+
+# The comparison must fail without the sign-off's parasitics, and on a port
+# that has no hold path (the pixel reset, whose hold is a false path)
+test-hold-compare:
+	rm -rf $(HOLD_TEST) && mkdir -p $(HOLD_TEST)/no_signoff $(HOLD_TEST)/untimed
+	! $(call hold_compare,$(HOLD_STAGE),$(HOLD_TEST)/no_signoff,$(HOLD_TEST)/no_signoff)
+	grep -E '^FAIL setup: sign-off parasitics .* are not readable' $(HOLD_TEST)/no_signoff/hold_compare.log
+	! DUC_HOLD_PORTS='front_in_data[0] pix_rst_n' $(call hold_compare,$(HOLD_STAGE),$(HOLD_SIGNOFF),$(HOLD_TEST)/untimed)
+	grep -E '^FAIL untimed: pix_rst_n has no hold path' $(HOLD_TEST)/untimed/hold_compare.log
+	@echo "test-hold-compare: 2 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 # Clock trees
@@ -523,7 +636,7 @@ ECO_CHECKS   := equivalence-eco compare-clock-tree test-compare-clock-tree count
                 clock-tree-report-eco clock-tree-compare check-floorplan-eco test-check-floorplan-eco \
                 check-scan-eco check-reset-x-eco
 GRADE_CHECKS := clock-tree-report test-clock-tree-report check-floorplan-final test-check-floorplan \
-                own-checks endpoint-report
+                own-checks endpoint-report power-split test-power-split hold-compare test-hold-compare
 
 .PHONY: signoff signoff-148 signoff-grade
 signoff: final eco

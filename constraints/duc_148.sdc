@@ -17,7 +17,8 @@
 
 # Sign-off names the mode in SIGNOFF_MODE. Synthesis and layout use the mode
 # flow, which is func with scan_en and test_mode left free, so that shift paths
-# get hold repair.
+# get hold repair. Synthesis with clock gating reads the mode synth, which is
+# flow with test_mode and the reset pins timed as inputs (see Resets).
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -27,8 +28,12 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
     error "duc_148.sdc: no mode given (SIGNOFF_MODE or DUC_SDC_MODE)"
 }
-if {$mode ni {func shift capture flow}} {
+if {$mode ni {func shift capture flow synth}} {
     error "duc_148.sdc: unknown mode $mode"
+}
+set gating_synthesis [expr {$mode eq "synth"}]
+if {$gating_synthesis} {
+    set mode flow
 }
 
 if {$mode in {func flow}} {
@@ -179,7 +184,7 @@ set_input_delay {*}$pix_edge -min 0.0         [get_ports scan_en]
 # between modes. Its paths reach every register's reset through the bypass
 # muxes, so the flow bounds them from the pin to one ring_clk period (40 ns)
 # instead of the 4.0 ns that a clk_pix input budget would leave.
-if {$mode eq "flow"} {
+if {$mode eq "flow" && !$gating_synthesis} {
     set_max_delay $ring_period -ignore_clock_latency -from [get_ports test_mode]
     set_false_path -hold -from [get_ports test_mode]
 } else {
@@ -195,12 +200,21 @@ if {$mode eq "flow"} {
 # (or, under test_mode, act on every register directly), so each gets a bound
 # of one period of its own clock from the pin instead of a port budget. Hold
 # is not checked, because the pin has no clock to hold against.
-set_max_delay $pix_period -ignore_clock_latency -from [get_ports pix_rst_n]
-set_false_path -hold -from [get_ports pix_rst_n]
+#
+# Synthesis keeps the enable multiplexer of every register whose clear an
+# exception reaches. For clock gating the pins are timed as inputs of zero
+# delay instead, which gives them the same bound, and test_mode as in func.
+if {$gating_synthesis} {
+    set_input_delay 0.0 -clock clk_pix  [get_ports pix_rst_n]
+    set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
+} else {
+    set_max_delay $pix_period -ignore_clock_latency -from [get_ports pix_rst_n]
+    set_false_path -hold -from [get_ports pix_rst_n]
 
-# Same bound for the ring reset, one ring_clk period
-set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]
+    # Same bound for the ring reset, one ring_clk period
+    set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+    set_false_path -hold -from [get_ports ring_rst_n]
+}
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings

@@ -404,6 +404,21 @@ foreach inst $scan_flops {
 result [expr {$plain == 0 && [llength $scan_flops] > 0}] scan_flops "[llength $scan_flops] scan flops, $plain plain flops"
 result [expr {$loose == 0}] scan_enable "$loose scan flops whose SCE is not on scan_en"
 
+# Every clock gate, inferred ones too, takes scan_en on its test enable, or
+# its registers hold during shift and the chain drops bits
+set gates 0
+set tied  {}
+foreach inst $cells {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        incr gates
+        if {![info exists enabled([$inst getName])]} {
+            lappend tied [$inst getName]
+        }
+    }
+}
+result [expr {[llength $tied] == 0}] gate_test_enable \
+    "$gates clock gates, [llength $tied] whose SCE is not on scan_en[expr {[llength $tied] ? " ([join [lrange $tied 0 4] {, }])" : ""}]"
+
 # Chains from scan_in[i] to scan_out[i] through SCD and Q
 proc next_in_chain {net current} {
     set next {}

@@ -112,6 +112,11 @@ max    = 18
 figure = "bench_rear_latency_cycles"
 max    = 6
 
+# Power on the workload, 5% below the first release of the grade (41.32 mW)
+[[goal]]
+figure = "power_mw"
+max    = 39.25
+
 # ------------------------------------------------------------------------------
 # Outline, the slot of the 137.5 MHz block
 # ------------------------------------------------------------------------------
