@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
     set xs   [lsort -integer $xs]
     set span [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
     puts [format "gate_clones: %-50s %4d sinks over %7.1f um" [$inst getName] [llength $sinks] $span]
-    if {$span > $span_limit} {
+    if {$span > $span_limit && [llength $sinks] >= 8} {
         lappend wide [list $inst $sinks $span]
     }
 }
@@ -51,59 +51,63 @@ foreach inst [$block getInsts] {
 # Copies
 # ------------------------------------------------------------------------------
 
-# Sinks are ordered west to east and cut into runs of equal count, one a copy
+# The span is cut into windows of equal width, one a copy, and each copy
+# takes the registers of its window. The gate itself keeps the westmost.
 set copies 0
 foreach entry $wide {
     lassign $entry gate sinks span
     set parts [expr {int(ceil($span / $span_limit))}]
-    set ordered [lsort -command {apply {{a b} {
-        expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
-    }}} $sinks]
-    set size [expr {int(ceil([llength $ordered] / double($parts)))}]
+    set xs {}
+    foreach iterm $sinks {
+        lappend xs [lindex [[$iterm getInst] getLocation] 0]
+    }
+    set west  [tcl::mathfunc::min {*}$xs]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - $west) / double($parts) + 1}]
+    set windows [lrepeat $parts {}]
+    foreach iterm $sinks x $xs {
+        set part [expr {int(($x - $west) / $width)}]
+        lset windows $part [concat [lindex $windows $part] [list $iterm]]
+    }
 
     set inputs {}
     foreach pin {CLK GATE SCE} {
         dict set inputs $pin [[$gate findITerm $pin] getNet]
     }
     set name [$gate getName]
-
-    # The gate itself keeps the westmost run
-    set x 0
-    set y 0
-    set first [lrange $ordered 0 [expr {$size - 1}]]
-    foreach iterm $first {
-        lassign [[$iterm getInst] getLocation] sink_x sink_y
-        set x [expr {$x + $sink_x}]
-        set y [expr {$y + $sink_y}]
-    }
-    $gate setLocation [expr {$x / [llength $first]}] [expr {$y / [llength $first]}]
-
-    for {set part 1} {$part < $parts} {incr part} {
-        set group [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    set copy_number 0
+    for {set part 0} {$part < $parts} {incr part} {
+        set group [lindex $windows $part]
         if {![llength $group]} {
             continue
         }
-        set copy [odb::dbInst_create $block [$gate getMaster] "${name}_region$part"]
-        dict for {pin net} $inputs {
-            [$copy findITerm $pin] connect $net
+        if {$copy_number == 0} {
+            set driver $gate
+        } else {
+            set driver [odb::dbInst_create $block [$gate getMaster] "${name}_region$copy_number"]
+            dict for {pin net} $inputs {
+                [$driver findITerm $pin] connect $net
+            }
+            set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_region$copy_number"]
+            [$driver findITerm GCLK] connect $net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr copies
         }
-        set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_region$part"]
-        [$copy findITerm GCLK] connect $net
 
-        # The copy goes to the middle of its registers
+        # Each driver goes to the middle of its registers
         set x 0
         set y 0
         foreach iterm $group {
             lassign [[$iterm getInst] getLocation] sink_x sink_y
             set x [expr {$x + $sink_x}]
             set y [expr {$y + $sink_y}]
-            $iterm disconnect
-            $iterm connect $net
         }
-        $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-        $copy setPlacementStatus PLACED
-        incr copies
-        puts [format "gate_clones: %s_region%d drives %d registers" $name $part [llength $group]]
+        $driver setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $driver setPlacementStatus PLACED
+        puts [format "gate_clones: %s drives %d registers" [$driver getName] [llength $group]]
+        incr copy_number
     }
 }
 puts "gate_clones: [llength $wide] gates over $span_limit um, $copies copies"
