@@ -11,5 +11,9 @@
 CTS_TOOL_ARGS = -max_skew $(if $(filter 1,$(POWER_RECOVERY)),$(CTS_RECOVERY_SKEW),0.3)
 CTS_RECOVERY_SKEW := 0.45
 
+# laypnr's repair after the tree sizes every cell for slack and area once any
+# endpoint fails. Under power recovery -few_cells keeps it to failing paths.
+CTS_REPAIR_TOOL_ARGS = $(if $(filter 1,$(POWER_RECOVERY)),-few_cells,)
+
 # Handed to the flow on its command line
-LAYOUT_FLOW_VARS = CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+LAYOUT_FLOW_VARS = CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" CTS_REPAIR_TOOL_ARGS="$(CTS_REPAIR_TOOL_ARGS)"
