@@ -23,14 +23,10 @@ estimate_parasitics -placement
 # Repair
 # ------------------------------------------------------------------------------
 
-# The repair sizes every cell for slack and area once any endpoint fails: 29
-# failing endpoints took 3,348 cells up on the first grade layout. With power
-# recovery only cells on failing paths change.
-if {$::env(DUC_POWER_RECOVERY) eq "1"} {
-    repair_timing_helper -few_cells
-} else {
-    repair_timing_helper
-}
+# With power recovery only cells on failing paths change: 29 failing
+# endpoints took 3,348 cells up on the first grade layout. The option that
+# does it comes with the layout tool's settings (CTS_REPAIR_TOOL_ARGS).
+repair_timing_helper {*}$::env(CTS_REPAIR_TOOL_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
