@@ -536,7 +536,9 @@ endpoint-report:
 	exit $$status
 
 # The report must fail on a tightened skew limit and on a tree whose SRAM
-# clock pin has been cut off its leaf
+# clock pin has been cut off its leaf. It reads the tree stage's placement
+# estimates, on which the grade's clk_pix insertion (3.05 ns) also fails, so
+# both skew failures are required and any further failure is allowed.
 CLOCK_TEST := $(BUILD)/clock_tree_test
 
 .PHONY: test-clock-tree-report
@@ -546,7 +548,8 @@ test-clock-tree-report: cts
 	! cmp -s $(DEF_DIR)/4_cts.def $(CLOCK_TEST)/cut_sink.def
 	! DUC_MAX_SKEW=0.010 $(call clock_tree_report,$(CLOCK_SLOW),$(DEF_DIR)/4_cts.def,$(CLOCK_TEST)/tight_skew.log)
 	grep -E '^FAIL clk_pix_skew: ' $(CLOCK_TEST)/tight_skew.log
-	grep -E '^clock_tree_report: 2 checks failed' $(CLOCK_TEST)/tight_skew.log
+	grep -E '^FAIL ring_clk_skew: ' $(CLOCK_TEST)/tight_skew.log
+	grep -E '^clock_tree_report: [2-9] checks failed' $(CLOCK_TEST)/tight_skew.log
 	! $(call clock_tree_report,$(CLOCK_SLOW),$(CLOCK_TEST)/cut_sink.def,$(CLOCK_TEST)/cut_sink.log)
 	grep -E '^FAIL arrivals: 1 sinks without a clock arrival u_blur_engine.u_coarse_line_0.u_macro/A_CLK' $(CLOCK_TEST)/cut_sink.log
 	@echo "test-clock-tree-report: 2 passed, 0 failed"
