@@ -265,3 +265,56 @@ their fixes and the test or run that covers each.
 |    |                                          |          | rear-sof cycle itself may take either    |                                  |
 |    |                                          |          | set.                                     |                                  |
 +----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+
+6. Power Recovery of the Grade
+==============================
+
+The power recovery of the 148.5 MHz grade (specification section 18) was
+reviewed by working cases through the plan of the recovery. Five faults were
+shown. The goal's arithmetic, the proof of gated netlists, sign-off's
+acceptance of inferred and cloned gates, the enable path left at 6.734 ns
+(about 4.8 ns) and the insertion with a gate at the farthest sinks (about
+2.76 ns) were worked through without a fault. The table below lists the
+findings with their fixes and the test or run that covers each.
+
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| ID | Failing case                             | Severity | Fix or reason for none                   | Test or run                      |
++====+==========================================+==========+==========================================+==================================+
+| P1 | The base and the grade share the         | high     | ``POWER_RECOVERY``, set by ``make        | Clean ``make signoff`` with the  |
+|    | synthesis script, the flow include that  |          | GRADE=148`` alone, switches the freed    | DEF MD5 of the base, the late    |
+|    | sets the tree's skew bound and the       |          | gate cell, gating and its constraints    | change and the calibration       |
+|    | repair's settings. Gating or new hold    |          | mode, the skew bound and every grade     | revision equal to release 1.2's  |
+|    | settings for the grade change the base's |          | flow file's recovery setting. The        | (README, release 1.3), and the   |
+|    | netlist, and the late change and the     |          | grade's repair step and clone step are   | base's synthesized netlist       |
+|    | calibration revision with it.            |          | copies that only ``flow/config_148.mk``  | rebuilt byte for byte            |
+|    |                                          |          | names.                                   | (runs/power_recovery.rst)        |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| P2 | Synthesis ties the test enable of an     | high     | ``flow/scan_swap_148.tcl`` joins the     | ``make GRADE=148 check-scan``    |
+|    | inferred gate, and the scan swap joins   |          | test enable of every clock gate to       | through all eight chains of the  |
+|    | only flops, so in shift a gate whose     |          | ``scan_en`` after the scan swap and      | routed netlist; the CI floorplan |
+|    | enable reads 0 holds its registers and   |          | removes the tie cells. The CI floorplan  | check and its test case          |
+|    | the chain drops bits. Equivalence holds  |          | check requires it of every clock gate.   | ``tied_gate`` in                 |
+|    | scan_en at 0 and cannot see it.          |          |                                          | ``test-check-floorplan``         |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| P3 | The levers did not add up to a 10% goal, | medium   | Goal at 5% (39.25 mW). Each lever was    | Budget and measured split,       |
+|    | and the tree and sizing had no figure.   |          | budgeted in mW from release 1.1's split  | runs/power_recovery.rst,         |
+|    |                                          |          | before layout, with the setup repair     | sections 2 and 4                 |
+|    |                                          |          | buffers as a lever, and the shortfall    |                                  |
+|    |                                          |          | (0.17 mW) was stated.                    |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| P4 | A gate on a valid enable pays from about | medium   | A gate is kept only if it pays at the    | Gate table of                    |
+|    | 4 registers on the workload but from     |          | workload's duty and at the product's.    | ``make GRADE=148 power-split``,  |
+|    | about 18 at the product's 92% duty, so a |          | The first synthesis gave 9 such gates on | runs/power_recovery.rst,         |
+|    | 14-register group lowers the workload's  |          | valid (3 to 5 registers each); their     | section 5                        |
+|    | figure and raises the product's.         |          | registers are listed in                  |                                  |
+|    |                                          |          | ``flow/ungated_148.txt``. The record     |                                  |
+|    |                                          |          | gives the product's estimate beside      |                                  |
+|    |                                          |          | every workload figure.                   |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| P5 | The first grade run lowered nothing and  | low      | The repair's hold was compared with      | ``make GRADE=148 hold-compare``, |
+|    | signed off at +0.038 ns; a margin        |          | sign-off's on the port paths and SRAM    | runs/power_recovery.rst,         |
+|    | lowered before the gap is shown gone     |          | data inputs. The gap comes from the      | section 8                        |
+|    | would miss the +0.04 ns kept.            |          | repair's wire estimate, and no grade     |                                  |
+|    |                                          |          | setting brought it within 5 ps, so the   |                                  |
+|    |                                          |          | margin stays 0.15 ns.                    |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+

@@ -313,26 +313,28 @@ Each budget is rounded up to the next picosecond. The resets keep their
 bound of one period of their own clock from the pin (section 5).
 
 The grade's clock trees are its own. The table below gives their insertion
-delay and skew over every register and SRAM clock pin (run record grade_148),
-which the chip's tree must allow for as for the base. Its clk_pix insertion is
-0.21 ns above the base's, because the tree is balanced to a clock gate whose
-registers span 1.6 mm of the strip (run record grade_148, section 8).
+delay and skew over every register and SRAM clock pin (run record
+power_recovery, section 6), which the chip's tree must allow for as for the
+base. Its clk_pix insertion is 0.50 ns above the base's, because the grade
+aims the tree's leaves at a slower edge to save power (specification
+section 18.3).
 
 ==========  ==========  ===============  ===========
 Clock       Corner      Insertion (ns)   Skew (ns)
 ==========  ==========  ===============  ===========
-clk_pix     slow        2.479            0.243
-clk_pix     fast        1.043            0.103
-ring_clk    slow        1.240            0.032
-ring_clk    fast        0.535            0.018
+clk_pix     slow        2.765            0.238
+clk_pix     fast        1.185            0.102
+ring_clk    slow        1.328            0.032
+ring_clk    fast        0.566            0.014
 ==========  ==========  ===============  ===========
 
-The grade draws 41.3 mW on the workload at the typical corner, against 39.0 mW
-for the base, and its rows hold 71,520 decap cells (sg13g2_decap_8) in the
-space that the logic leaves. With the chip grid assumed in section 5 its own
-drop is 0.047% on VDD and 0.041% on VSS. ``make handoff-148`` writes its views
-(section 4) into ``build/handoff/g148/``, from the constraints
-``constraints/duc_148.sdc``.
+The grade draws 38.9 mW on the workload at the typical corner, against 39.0 mW
+for the base, after the power recovery of release 1.3 (41.3 mW before). Its
+rows hold decap cells (sg13g2_decap_8) in the space that the logic leaves.
+With the chip grid assumed in section 5 its own drop is 0.069% on VDD and
+0.057% on VSS.
+``make handoff-148`` writes its views (section 4) into
+``build/handoff/g148/``, from the constraints ``constraints/duc_148.sdc``.
 
 8. Calibration Revision
 =======================

@@ -733,6 +733,12 @@ counted in its insertion delay.
 The ring-side CALIBRATION register of ``duc_eco2`` is the one configuration
 register without a gate of its own (section 17.2).
 
+In the 148.5 MHz grade, synthesis also gates the registers of the
+free-running clocks that load on an enable (section 18.2). These gates are
+``sg13g2_slgcp_1`` too, with their test enable joined to ``scan_en`` after the
+scan swap, and a group is gated only where the gate saves power both on the
+workload and at the product's duty.
+
 11.5 Cycle budgets
 ------------------
 
@@ -1045,6 +1051,12 @@ tree runs in runs/.
 the ring node and the ring side of the configuration crossing, all in the west
 group. The same limits apply.
 
+In the 148.5 MHz grade, a clock gate of eight registers or more whose
+registers span more than 700 um of the strip is copied before the tree is
+built, one copy for each window of at most 700 um, and each copy drives the
+registers of its window, so that no gate's sub-tree has to reach along the
+strip (section 18.3).
+
 15. Test
 ========
 
@@ -1185,3 +1197,63 @@ table, with the reason, and the clock-tree comparison passes only when every
 tree cell is unchanged and no other sink is added or lost. Insertion delay and
 skew must be measured again on the revision's routed database, against the
 limits of section 14.
+
+18. 148.5 MHz Grade
+===================
+
+18.1 Grade
+----------
+
+The grade ``duc_148`` is the frozen RTL laid out anew for a clk_pix period of
+6.734 ns, in the late change's slot and pin plan (integration notes,
+section 7). Its power on the locked bench's workload (two 32-line frames,
+valid on about 60% of cycles, typical corner, extracted) is at most
+39.25 mW, 5% below its first release's 41.32 mW. Every other limit is the
+grade's: period, uncertainty and port budgets, slot and outline, insertion at
+most 3.0 ns and skew at most 0.6 ns, static drop, DRC and LVS, eight scan
+chains with the clk_pix chains within two flops, and at sign-off at least
++0.10 ns of setup and +0.04 ns of hold in every mode and corner.
+
+The savings come from synthesis and layout alone. Each setting that makes them
+is switched by ``POWER_RECOVERY``, which only the grade's build sets, so the
+base, the late change and the calibration revision are built as released.
+
+18.2 Clock gating
+-----------------
+
+Synthesis gates registers of the free-running clocks that load on an enable,
+with ``sg13g2_slgcp_1`` and at least two registers a gate, but not registers
+behind the RTL's own gates. Synthesis keeps the multiplexer of any register
+whose clear an exception reaches, so it reads the constraints in the mode
+synth, with the reset pins as inputs of zero delay and test_mode as in func.
+The kit's fanout limit of eight holds at each gate's output.
+
+A gate of width n on an enable of duty d saves power when
+n >= (0.022 + 0.015 d) / (0.026 (1 - d)), from a clock pin's 0.026 pJ a cycle
+and the gate's 0.022 pJ a cycle plus 0.015 pJ in each open cycle. A group is
+gated only when this holds at its duty on the workload and at the product's,
+taken as the workload's duty times 0.920 / 0.596 (2160 of 2222 lines of 976
+pixels in 1031 cycles, against the workload's valid). Enables on valid fail
+at the product with eight registers or fewer, so the pixel counts and the rear
+corrector's output registers keep their multiplexers.
+
+The gates' test enables are joined to ``scan_en`` after the scan swap, so every
+gated register shifts with its chain. The gated netlist must be proved equal
+to the RTL with scan_en held at 0 and the gates taken as enables.
+
+18.3 Clock tree
+---------------
+
+Gates whose registers span more than 700 um are copied by span before the
+tree is built (section 14). The leaves are aimed at 0.30 ns at the slow
+corner, which keeps the clock pins near 110 ps at the typical corner against
+the 150 ps allowed, and the tree builder's skew bound is 0.45 ns, within the
+0.6 ns limit.
+
+18.4 Repair
+-----------
+
+The repair after the tree changes only cells on failing paths. The hold
+margin of the repair stays 0.15 ns, because the repair's own hold reads the
+port paths and SRAM inputs up to 0.1 ns better than sign-off's and no grade
+setting brought the two within 5 ps.

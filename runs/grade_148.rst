@@ -10,7 +10,9 @@ period of 6.734 ns, in the die, core, rows, SRAM slots and power grid of the
 base, with the late change's pin plan built in from the floorplan. It is
 built by ``make GRADE=148`` into ``build/g148`` and signed off by
 ``signoff/duc_148.toml``. Two layouts were made; the second is the one
-signed off and recorded.
+signed off and recorded in release 1.1. Release 1.3 replaces it with the
+power-recovered layout of run record power_recovery, and the figures below
+are those of release 1.1.
 
 1. Runs
 -------

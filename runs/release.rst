@@ -311,3 +311,100 @@ the other three those of release 1.1.
 * The static drop of all four rests on the assumed chip TopMetal2 grid.
 * Mutant 93 survives with no port effect, and in the calibration revision a
   working UNITY_RATIO bit that resets to 1 is not caught (doc/mutants.rst).
+
+Release 1.3
+===========
+
+11. Build
+---------
+
+Release 1.3 replaces the 148.5 MHz grade with its power-recovered layout
+(runs/power_recovery.rst) and is verified from commit 87d8606. ``make
+signoff`` ran in a fresh clone of that commit, with an empty build folder and
+no lock folder beside it, on eight pinned cores beside the grade's release
+run. It rebuilt the base, the late change and the calibration revision, then
+the grade from synthesis to GDS, and ran the full sign-off and the own checks
+of each, the grade's power split and hold comparison with their tests
+included.
+
+The whole run took 120 minutes and exited 2, with one own test failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS duc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   own-checks: 7 passed, 0 failed
+   SIGNOFF PASS duc_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS duc_eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+   signoff-eco2-full: failed: none
+   SIGNOFF PASS duc_148: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   own-checks: 7 passed, 0 failed
+   test-power-split: 2 passed, 0 failed
+   agreement 73 of 647 endpoints within 5.0 ps
+   test-hold-compare: 2 passed, 0 failed
+   signoff-grade: failed: test-clock-tree-report
+   signoff: failed: duc_148
+
+Each record and goal check passed (19, 20, 20 and 19 figures within 2% of
+runs/signoff.csv). The failed test times the tree stage's database on
+placement estimates with the skew limit cut to 0.010 ns, and required exactly
+two failures, the two skews. On the grade the estimated clk_pix insertion
+(3.046 ns) failed as well, so the count was three. Commit 15af820 requires both
+skew failures and allows more; rerun in the same clone at that commit the
+test passed (``test-clock-tree-report: 2 passed, 0 failed``). The extracted
+insertion of the routed grade is 2.765 ns (own report) and sign-off's clock
+check passed.
+
+The DEF files came out as the table below shows: the three released designs
+byte for byte equal to release 1.2's, and the grade equal to its recording
+run's.
+
+===========================================  ==================================
+DEF                                          MD5
+===========================================  ==================================
+base, ``build/flow/results/6_final.def``     47e317dec0013640a9dfb9c4d2e6f631
+late change, ``build/eco/results/``          babe2aaa2dcab4b719b609a1568fbdaf
+``6_final.def``
+calibration revision, ``build/eco2/``        0416c1af33043fb80bb2af0ce74e37de
+``results/6_final.def``
+grade, ``build/g148/flow/results/``          1d91abadde425d99edf1680982dca426
+``6_final.def``
+===========================================  ==================================
+
+12. Release Run
+---------------
+
+``signoff run signoff/duc_148.toml --release`` was run in the project's own
+checkout at commit 87d8606, with the lock folder beside it, on three pinned
+cores, after the recording run of commit 7f801c6 (the same layout, DEF MD5
+1d91abadde425d99edf1680982dca426). It passed every check, the power goal,
+mutants and record included:
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed
+   PASS  record       19 of 19 items passed
+   figures: ... power_mw=38.94 period_ns=6.734 setup_slack_ns=0.54667 hold_slack_ns=0.060801 ...
+   SIGNOFF PASS duc_148: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The base, the late change and the calibration revision keep the release runs
+of release 1.2, whose DEF files the clean build above reproduced byte for byte.
+
+Later commits change documents, move one option of the grade's repair into
+the layout tool's settings (commits d250907 and 518a1a0) and widen the clock
+tree report's test (15af820). The grade was rebuilt at 518a1a0 in a scratch
+folder, and at 15af820 in the clean clone above, to the same DEF. The base,
+the late change and the revision were not rebuilt after 87d8606; their flow
+does not read the moved option.
+
+13. Open
+--------
+
+* The hold margin of the grade's repair was not lowered, because the repair's
+  hold did not agree with sign-off's within 5 ps (runs/power_recovery.rst,
+  section 8).
+* The extra DRC rules: the new grade passed the full deck with no marker
+  (runs/extra_drc.rst, section 6); on the base the latch-up group does not
+  end within 3 hours, and LU.c1 has never run there (section 5).
+* The static drop of all four rests on the assumed chip TopMetal2 grid.
+* Mutant 93 survives with no port effect, and in the calibration revision a
+  working UNITY_RATIO bit that resets to 1 is not caught (doc/mutants.rst).

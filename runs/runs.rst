@@ -34,6 +34,11 @@ grade_148 (4)         sign-off,   +0.511      0      +0.038      n/a        0 (2
                       run 1
 grade_148 (4)         sign-off,   +0.419      0      +0.065      n/a        0 (2)  654,244     55.4%
                       run 2
+power_recovery (7)    GRT (flow)  +0.232      0      +0.150      n/a        n/a    n/a         n/a
+power_recovery (7)    sign-off,   +0.188      0      +0.071      n/a        0 (2)  653,792     n/a
+                      A5
+power_recovery (7)    sign-off,   +0.547      0      +0.061      n/a        0 (2)  648,640     n/a
+                      A10
 calibration_revision  placed      +0.655      0      +0.043      n/a        n/a    n/a         n/a
 (6)                   (flow)
 calibration_revision  ECO (flow)  +0.709      0      +0.030      n/a        0      649,740     55.2%
@@ -83,3 +88,7 @@ the same DEF (runs/release.rst, section 5).
 The calibration revision's sign-off figures come from its recording run at
 commit bad8f92, which passed every check and wrote the revision's rows of
 runs/signoff.csv.
+
+(7) The 148.5 MHz grade with its power recovery, at 6.734 ns. A5 was
+recorded at commit 0806d8d and A10, the release, at 7f801c6. The flow's
+figure is A10's repair at global route.

@@ -6,8 +6,10 @@
 # Usage: drc_split.sh GDS TOP_CELL OUT_DIR [GROUP ...]
 #
 # Groups run in the order given (all of them by default), one per core of
-# CORES, each under a wall limit of LIMIT. OUT_DIR must lie outside the
-# repository, because it receives copies of the kit's deck.
+# CORES, each under a wall limit of LIMIT. The groups named in BY_RULE also
+# get one deck per rule, named after the rule (LU.a), which can be run in
+# place of a group. OUT_DIR must lie outside the repository, because it
+# receives copies of the kit's deck.
 
 set -u
 
@@ -23,8 +25,8 @@ klayout=${KLAYOUT:-klayout}
 deck=${DECK:-$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc}
 repo=$(cd "$(dirname "$0")/.." && pwd)
 
-all_groups="activ metalfiller pad slit sealring devices resistor thickgateox
-            wells unread gatpoly npn implant metal cont latchup"
+all_groups="metalfiller sealring pad slit devices resistor thickgateox npn
+            wells unread gatpoly metal cont implant activ latchup"
 groups=(${@:-$all_groups})
 
 # Inputs
@@ -50,7 +52,7 @@ out=$(realpath "$out")
 # still computes. Before every statement a line with the time and memory is
 # written to the group's marks file, because KLayout holds back the log
 # until the run ends.
-"$python" - "$deck" "$out" <<'PYTHON' || { echo "deck split failed" >&2; exit 1; }
+"$python" - "$deck" "$out" "${BY_RULE:-}" <<'PYTHON' || { echo "deck split failed" >&2; exit 1; }
 import re
 import sys
 from pathlib import Path
@@ -83,7 +85,7 @@ def split_mark(what)
 end
 '''
 
-deck, out = Path(sys.argv[1]), Path(sys.argv[2])
+deck, out, by_rule = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3].split()
 lines = deck.read_text().splitlines()
 
 # Sections
@@ -156,10 +158,7 @@ read = set().union(*(closure(entry[4]) for entry in blocks))
 unread = [name for name in order if name not in read]
 
 # Decks
-listing = []
-for group in list(GROUPS) + ["unread"]:
-    mine = [entry for entry in blocks if entry[0] == group]
-    need = closure(set().union(*(entry[4] for entry in mine)) if mine else set(unread))
+def write(deck_name, mine, need):
     body = lines[:start] + [MARK, lines[start]] + inputs
     for name in order:
         if name in need:
@@ -167,9 +166,17 @@ for group in list(GROUPS) + ["unread"]:
     for _, rules, held, statements, _ in mine:
         body += held + [f'split_mark("rule {" ".join(rules)}")'] + statements + ["end"] * len(held)
     body += ['split_mark("end")'] + lines[footer:]
-    (out / f"{group}.drc").write_text("\n".join(body) + "\n")
+    (out / f"{deck_name}.drc").write_text("\n".join(body) + "\n")
     rules = list(dict.fromkeys(rule for entry in mine for rule in entry[1]))
-    listing.append(f"{group}\t{len(rules)}\t{len(need)}\t{' '.join(rules)}")
+    listing.append(f"{deck_name}\t{len(rules)}\t{len(need)}\t{' '.join(rules)}")
+
+listing = []
+for group in list(GROUPS) + ["unread"]:
+    mine = [entry for entry in blocks if entry[0] == group]
+    write(group, mine, closure(set().union(*(entry[4] for entry in mine)) if mine else set(unread)))
+    if group in by_rule:
+        for entry in mine:
+            write(entry[1][0], [entry], closure(entry[4]))
 (out / "groups.tsv").write_text("\n".join(listing) + "\n")
 print(f"{len(blocks)} rule blocks, {len(order)} derived layers, {len(unread)} of them read by no rule")
 PYTHON
@@ -213,7 +220,10 @@ wait
 # Summary
 # A group that timed out is reported with the statement it was in. KLayout
 # can ignore the limit's first signal inside one operation, so a run that
-# had to be killed counts as not ended too.
+# had to be killed counts as not ended too. Its peak memory is taken from
+# the marks, because /usr/bin/time loses it with the run. The exit status is
+# 1 when a group did not start or its log cannot be read, and 2 when one did
+# not end.
 status=0
 printf "%-12s %8s %8s %8s  %s\n" group wall_s peak_MB markers state | tee "$out/summary.txt"
 for group in "${groups[@]}"; do
@@ -239,6 +249,7 @@ for group in "${groups[@]}"; do
         0)   state=ended ;;
         124|137)
              state="not ended, in: $(tail -n 1 "$out/$group.marks" | cut -c 24-)"
+             peak=$(awk '$3 > peak { peak = $3 } END { print peak }' "$out/$group.marks")
              (( status == 0 )) && status=2 ;;
         *)   state="exit $rc"
              (( status == 0 )) && status=2 ;;

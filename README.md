@@ -17,32 +17,51 @@ the same die slot, with the revised chip floorplan's pins.
 
 ## Status
 
-**Release 1.2** is built from commit 2c48204. It adds the calibration revision
-`duc_eco2` to the three designs of release 1.1, which are rebuilt unchanged.
-The revision is a functional change on the late change's routed database:
-register CALIBRATION (0x09), whose bit UNITY_RATIO holds the front path's
-ratio at 1.0 for panel calibration, and ID 0xDC02 (specification, sections 8.2
-and 17).
+**Release 1.3** is built from commit 87d8606. It recovers the power of the
+148.5 MHz grade `duc_148`: on the locked bench's workload it now draws
+38.94 mW against 41.32 mW in release 1.1 and 1.2, under its goal of 39.25 mW
+(5% below), with every other limit of the grade kept. The base, the late
+change and the calibration revision are rebuilt unchanged. The savings come
+from synthesis and layout alone: clock gating of load-enable registers by
+synthesis, where a gate pays on the workload and at the product's duty,
+clock gates cloned by region, a slower leaf aim of the clock tree and a repair
+after the tree kept to failing paths, all switched by one variable that only
+the grade's build sets (specification section 18, record
+`runs/power_recovery.rst`).
 
 | Design | Configuration | `make signoff` from a clean checkout | `signoff run --release` |
 |---|---|---|---|
-| base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS (release), 30 passed |
-| late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | SIGNOFF PASS, 30 passed | SIGNOFF PASS (release), 31 passed |
-| calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | SIGNOFF PASS, 30 passed | SIGNOFF PASS (release), 31 passed |
-| grade, 148.5 MHz (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS (release), 30 passed |
+| base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS (release), 30 passed (release 1.2, same DEF) |
+| late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | SIGNOFF PASS, 30 passed | SIGNOFF PASS (release), 31 passed (release 1.2, same DEF) |
+| calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | SIGNOFF PASS, 30 passed | SIGNOFF PASS (release), 31 passed (release 1.2, same DEF) |
+| grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | SIGNOFF PASS, 29 passed (one own test failed, fixed at 15af820, see below) | SIGNOFF PASS (release), 30 passed, goal met |
 
-`make signoff` ran from a clean clone of commit 2c48204, with an empty build
+`make signoff` ran from a clean clone of commit 87d8606, with an empty build
 folder and no lock folder beside it, in 120 minutes. It rebuilt the base, the
-late change and the grade with DEF files byte for byte equal to release 1.1's
-(MD5 47e317dec0013640a9dfb9c4d2e6f631, babe2aaa2dcab4b719b609a1568fbdaf and
-5249a69a4a216d745221aa04fbeab81c), built the calibration revision with the DEF
-of its recording run (0416c1af33043fb80bb2af0ce74e37de), gave SIGNOFF PASS for
-all four, passed every own check of each and exited 0 (`signoff: failed:
-none`). The release runs were made in the project's checkout with the lock
-folder beside it, at commit 2c48204 (calibration revision) and 07de6f5 (the
-other three); later commits change documents only (`runs/release.rst`,
-sections 8 and 9). A clean `make signoff` of commit e064f80, before the
-revision, had exited 0 in 69 minutes with the same three released sums.
+late change and the calibration revision with DEF files byte for byte equal to
+release 1.2's (MD5 47e317dec0013640a9dfb9c4d2e6f631,
+babe2aaa2dcab4b719b609a1568fbdaf and 0416c1af33043fb80bb2af0ce74e37de), built
+the grade with the DEF of its recording run (1d91abadde425d99edf1680982dca426),
+and gave SIGNOFF PASS for all four with every record and goal check passed.
+Every own check passed but one: the grade's test of the clock tree report
+expected exactly two failures on a tightened skew limit and got three, because
+the grade's tree-stage estimate of clk_pix insertion (3.05 ns, placement
+wires) also fails the 3.0 ns limit, so the run exited 2 (`signoff: failed:
+duc_148`). The test now requires both skew failures and allows more (commit
+15af820); rerun in the same clone it passes (2 passed), and the grade rebuilt
+there at that commit gives the same DEF. The routed, extracted insertion is
+2.765 ns. The grade's release run at commit 87d8606 passed with the lock
+folder beside the checkout. Later commits change documents, the clock tree
+test and where one option of the grade's repair is set (`runs/release.rst`,
+sections 11 to 13).
+
+The grade's recording run at commit 7f801c6 gave SIGNOFF PASS (29 passed):
+power 38.94 mW, setup +0.547 ns, hold +0.061 ns, clock-pin slew 108 ps at the
+typical corner. Split by class, the registers that load on an enable fell from
+2.70 to 0.93 mW with 84 inferred gates over 356 registers, the clock tree from
+7.12 to 6.45 mW and the hold buffers from 0.59 to 0.37 mW, while the gates rose
+from 0.25 to 0.49 mW (`runs/power_recovery.rst`, section 4). At the product's
+duty of 92% valid the estimate falls from 57.6 to 55.0 mW.
 
 The pass counts include the lock check only where the lock folder of the
 specification's limits lies beside the checkout. A clean `make signoff` runs
@@ -50,10 +69,11 @@ without it, as continuous integration does, so its lock check is not
 applicable; a release run has it and counts one more check.
 
 The records are `runs/third_layout.rst` (base), `runs/late_change.rst` (late
-change), `runs/grade_148.rst` (grade), `runs/calibration_revision.rst`
-(calibration revision) and `runs/release.rst` (the releases), and
-`tb/pending` is empty. Release 1.1 was built from commit c3ec18e and release
-1.0 from commit 8bab51f.
+change), `runs/grade_148.rst` (grade, release 1.1), `runs/power_recovery.rst`
+(grade, release 1.3), `runs/calibration_revision.rst` (calibration revision)
+and `runs/release.rst` (the releases); `tb/pending` is empty and there is no
+`signoff/pending`. Release 1.2 was built from commit 2c48204, release 1.1
+from commit c3ec18e and release 1.0 from commit 8bab51f.
 
 The RTL is frozen at commit bbd61a2, and the late change leaves it as it is.
 Frozen size: 31,360 logic cells (32,222 synthesized) and 13 SRAMs, 40,263
@@ -62,10 +82,10 @@ diodes. The die is 3443.52 x 706.86 um (2,434,087 um2) and the core
 3423.36 x 684.18 um (aspect 5.004). The late change adds 36 cells and removes
 94, 130 of 40,263 (0.32%, 0.26% by sign-off's count, which leaves diodes out),
 and keeps every clock-tree cell, sink and clock wire of the base. The grade
-is synthesized anew at 6.734 ns (32,280 cells by sign-off's count) and placed
-and routed anew in the same die, core, rows, SRAM slots and power grid: 41,186
-placed standard cells, and 71,520 decap cells placed ahead of detailed
-routing, with DRC and LVS clean. A trial fill of the routed base with decap
+is synthesized anew at 6.734 ns with clock gating (31,770 cells by sign-off's
+count) and placed and routed anew in the same die, core, rows, SRAM slots and
+power grid: 40,126 placed standard cells, and 71,953 decap cells placed ahead
+of detailed routing, with DRC and LVS clean. A trial fill of the routed base with decap
 cells after detailed routing also passed the sign-off's DRC, rule M1.b
 included (`runs/grade_148.rst`, section 5); the released fill is unchanged.
 
@@ -80,14 +100,18 @@ clock-tree cell is unchanged, and the only new sinks are the four registers
 Open:
 
 * The KLayout extra DRC rules are left out of every full run, as a release
-  leaves them out above 10,000 cells. They were run on their own on the
-  signed-off base GDS (`signoff/duc_drc.toml`, record `runs/extra_drc.rst`),
-  where their own part has not ended in the time that a session allows.
-  A second run on the release 1.0 base GDS, started at the beginning of the
-  release 1.1 work, had not ended its extra part after 5.7 hours. On the
-  grade's GDS the same run ended in 95 minutes with no marker in any of the
-  292 rules of the kit's full deck, extra rules included (section 4 of that
-  record).
+  leaves them out above 10,000 cells. Run on their own
+  (`signoff/duc_drc.toml`, record `runs/extra_drc.rst`), the full deck passed
+  with no marker on the release 1.3 grade (6,419 s on one core) and on the
+  release 1.1 grade. On the base its extra part has never ended: split by rule
+  group, 15 of 16 groups ended with no marker, and the latch-up group did not
+  end in 3 hours, so rule LU.c1 has never run on the base (section 5 of that
+  record; the base's many narrow fill cells are the likely cause).
+* The grade's hold margin of the repair stays 0.15 ns: the repair's hold did
+  not agree with sign-off's within the 5 ps that a lower margin needs
+  (`runs/power_recovery.rst`, section 8). The setup repair buffers were not
+  reduced (section 7), and the grade's tree-stage estimate of insertion reads
+  3.05 ns against 2.765 ns extracted after routing.
 * The static drop is signed off with an assumed chip TopMetal2 grid (10 um
   straps, one each for VDD and VSS every 200 um, east to west; integration
   notes, section 5), for all four designs. With one strap of each net over
@@ -105,12 +129,11 @@ Open:
   section 7). The commit run's case of a commit in the rear frame start's
   cycle is timed to this RTL's crossing latency (17 and 18 cycles ahead).
 
-The grade's clk_pix tree inserts 0.21 ns later than the base's (2.479
-against 2.266 ns at the slow corner, within 3.0 ns). The cause was traced
-(`runs/grade_148.rst`, section 8): the tree is balanced to a clock gate of the
-rear corrector whose registers span 1.6 mm of the strip, reached later in the
-grade through a weaker trunk. It was left as it is, since a fix changes the
-signed-off layout.
+The grade's clk_pix tree inserts 0.50 ns later than the base's (2.765
+against 2.266 ns at the slow corner, within 3.0 ns), 0.29 ns of it from the
+slower leaf aim that saves 0.67 mW in the tree; clock gates whose registers
+spanned the strip, the cause in release 1.1 (`runs/grade_148.rst`,
+section 8), are now cloned by region (`runs/power_recovery.rst`, section 6).
 
 ## Targets and results
 
@@ -118,7 +141,7 @@ Timing is extracted, with 5% derates and the specification's uncertainties.
 Base figures come from the full sign-off at commit cb5d4ab
 (`runs/third_layout.rst`), late-change figures from its recording run at commit
 3edeb29 (`runs/late_change.rst`) and grade figures from its recording run at
-commit 8ee6783 (`runs/grade_148.rst`, run 2) and calibration-revision
+commit 7f801c6 (`runs/power_recovery.rst`, release 1.3) and calibration-revision
 figures from its recording run at commit bad8f92
 (`runs/calibration_revision.rst`), unless a row names another source. The sign-offs of `make signoff` and the release runs at commit 8bab51f
 (base, late change) and c3ec18e (base and late change, release runs; all
@@ -126,14 +149,14 @@ three, `make signoff`) gave the same figures on the same layouts.
 
 | Target | Specification | Base | Late change | 148.5 MHz grade | Calibration revision |
 |---|---|---|---|---|---|
-| clk_pix setup, slow 1.08 V 125 C, func | base 7.27 ns, grade 6.734 ns, WNS >= 0 | +0.775 ns, TNS 0 | +0.799 ns, TNS 0 | +0.419 ns, TNS 0 | +0.799 ns, TNS 0 |
-| Placed setup, slow, ideal clocks | grade within about 5% of the period | n/a | n/a | +0.451 ns (`make GRADE=148 placed-timing`) | +0.655 ns, patch placed, propagated clocks (script) |
-| Hold, slow and fast, every mode | >= 0; grade >= +0.041 ns | +0.041 ns (func, fast) | +0.045 ns (func, fast) | +0.065 ns (func and capture, fast) | +0.045 ns (every mode, fast) |
+| clk_pix setup, slow 1.08 V 125 C, func | base 7.27 ns, grade 6.734 ns, WNS >= 0 | +0.775 ns, TNS 0 | +0.799 ns, TNS 0 | +0.547 ns, TNS 0 (>= +0.10 kept) | +0.799 ns, TNS 0 |
+| Placed setup, slow, ideal clocks | grade within about 5% of the period | n/a | n/a | release 1.1: +0.451 ns (`make GRADE=148 placed-timing`) | +0.655 ns, patch placed, propagated clocks (script) |
+| Hold, slow and fast, every mode | >= 0; grade >= +0.041 ns | +0.041 ns (func, fast) | +0.045 ns (func, fast) | +0.061 ns (every mode, fast; >= +0.04 kept) | +0.045 ns (every mode, fast) |
 | ring_clk, shift and capture | 40 ns, 50 ns | met (WNS above +22 ns) | met (WNS above +22 ns) | met (shift and capture setup +28.2 ns and more) | met (shift and capture setup +28.3 ns and more) |
 | Port budgets, func | base 2.9 ns; late change video 3.6, coefficients 4.0 ns; grade coefficients 55%, video 50%, other ports 40% of their clock; ring 16 ns | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass (3.704, 3.367, 2.694 ns) | sdc and slack checks pass (late change's budgets) |
-| Clock insertion delay, clk_pix (slow) | <= 3.0 ns | 2.266 ns | 2.244 ns (clock tree report, `make clock-tree-compare`) | 2.479 ns (`make GRADE=148 clock-tree-report`) | 2.250 ns (`make clock-tree-compare-eco2`) |
-| Clock skew, clk_pix (slow) | <= 0.6 ns | 0.193 ns | 0.182 ns (same) | 0.243 ns (same) | 0.188 ns (same) |
-| Clock-pin slew, typical | <= 150 ps | 73.7 ps | 73.7 ps | 72.3 ps | 73.7 ps |
+| Clock insertion delay, clk_pix (slow) | <= 3.0 ns | 2.266 ns | 2.244 ns (clock tree report, `make clock-tree-compare`) | 2.765 ns (`make GRADE=148 clock-tree-report`) | 2.250 ns (`make clock-tree-compare-eco2`) |
+| Clock skew, clk_pix (slow) | <= 0.6 ns | 0.193 ns | 0.182 ns (same) | 0.238 ns (same) | 0.188 ns (same) |
+| Clock-pin slew, typical | <= 150 ps | 73.7 ps | 73.7 ps | 108.2 ps | 73.7 ps |
 | Clock tree | frozen in the late change and the revision | n/a | 2,344 tree cells and 5,017 sinks identical (`make compare-clock-tree`) | built anew | 2,344 tree cells and 5,017 sinks identical to the late change, 4 named new sinks (`make compare-clock-tree-eco2`) |
 | Disturbed standard cells | <= 3% in the late change; revision <= 1% of the late change, <= 3% of the base | n/a | 0.32% (`make count-disturbed`), 0.258% (sign-off) | n/a | 0.107% of the late change (`make count-disturbed-eco2` and sign-off), 0.430% of the base |
 | Equivalence to the RTL | proved | sign-off equiv and rtl pass | sign-off equiv and rtl pass; `make equivalence-eco` exit 0 | sign-off equiv and rtl pass | sign-off equiv and rtl pass against the patched RTL; `make equivalence-eco2` exit 0 |
@@ -141,11 +164,11 @@ three, `make signoff`) gave the same figures on the same layouts.
 | Rear latency | <= 6 cycles | 5 (bench workload) | 5 | 5 | 5 |
 | Throughput | 1 pixel per clock | 1.000 (bench workload) | 1.000 | 1.000 | 1.000 |
 | Outline | die <= 2,434,100 um2, core 4.9 to 5.1:1 | 2,434,087 um2, 5.004:1 | unchanged | unchanged | unchanged |
-| Starting utilization | 52% | 52.5% of the floorplan (check-utilization); 55.2% final | 55.2% final | 52.5%; 55.4% final | 55.2% final |
+| Starting utilization | 52% | 52.5% of the floorplan (check-utilization); 55.2% final | 55.2% final | 52.4%; 55.2% final | 55.2% final |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | routing check passes | routing check passes | routing check passes | routing check passes |
-| Static IR drop | <= 3% per rail | 0.042% VDD, 0.041% VSS (assumed TopMetal2 feed) | 0.042% VDD, 0.041% VSS | 0.047% VDD, 0.041% VSS | 0.042% VDD, 0.041% VSS |
+| Static IR drop | <= 3% per rail | 0.042% VDD, 0.041% VSS (assumed TopMetal2 feed) | 0.042% VDD, 0.041% VSS | 0.069% VDD, 0.057% VSS | 0.042% VDD, 0.041% VSS |
 | DRC, LVS | clean | 0 markers (main and well rules), LVS clean | 0 markers, LVS clean | 0 markers, LVS clean, with decap cells | 0 markers, LVS clean |
-| Power on the workload | none | 39.0 mW | 38.6 mW | 41.3 mW | 38.6 mW |
+| Power on the workload | grade <= 39.25 mW | 39.0 mW | 38.6 mW | 38.94 mW (41.32 mW in release 1.1) | 38.6 mW |
 
 ## Building and testing
 
