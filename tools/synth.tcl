@@ -59,7 +59,7 @@ set_design_rules -same_polarity
 read_rtl -top duc {*}$::env(RTL_FILES)
 link_design
 
-read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+read_sdc -read_dir /opt/signoff -read_dir $::env(DUC_ROOT)/constraints $::env(SDC_FILE)
 
 # Instantiated clock gates stay, also one whose enable the design ties on
 set_dont_touch [get_cells -hierarchical *.u_cell]
