@@ -9,6 +9,7 @@ export DUC_ROOT
 include tools/tools.mk
 include eco/eco.mk
 include eco/eco2/eco2.mk
+include five_tap/five_tap.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -21,7 +22,9 @@ export NUM_CORES
 
 # GRADE picks the implementation: base is release 1.0's 137.5 MHz layout (the
 # late change starts from it), 148 the 148.5 MHz grade, a layout of its own
-# from the same RTL in a build folder of its own
+# from the same RTL in a build folder of its own, and 5tap the five-tap
+# derivative duc_5tap, a layout of its own from the patched copy of the RTL
+# (five_tap/five_tap.mk)
 GRADE ?= base
 ifeq ($(GRADE),base)
 BUILD_ROOT  := $(DUC_ROOT)/build
@@ -36,6 +39,9 @@ SIGNOFF_NAME          := duc
 FLOORPLAN_REVISION    := base
 POWER_RECOVERY        := 0
 GRADE_SYNTH_FILES     :=
+GRADE_SOURCES         :=
+GRADE_SDC_DEPS        :=
+GRADE_DESIGN          := design.json
 else ifeq ($(GRADE),148)
 BUILD_ROOT  := $(DUC_ROOT)/build/g148
 FLOW_CONFIG := $(DUC_ROOT)/flow/config_148.mk
@@ -49,8 +55,27 @@ SIGNOFF_NAME          := duc_148
 FLOORPLAN_REVISION    := eco
 POWER_RECOVERY        := 1
 GRADE_SYNTH_FILES     := $(DUC_ROOT)/flow/ungated_148.txt
+GRADE_SOURCES         :=
+GRADE_SDC_DEPS        :=
+GRADE_DESIGN          := design.json
+else ifeq ($(GRADE),5tap)
+BUILD_ROOT  := $(FIVE_TAP_BUILD)
+FLOW_CONFIG := $(DUC_ROOT)/flow/config_5tap.mk
+GRADE_SDC   := $(DUC_ROOT)/eco/duc_eco.sdc
+GRADE_FLOORPLAN_FILES := $(addprefix $(DUC_ROOT)/flow/,config_5tap.mk rc_5tap.tcl pin_place_148.tcl)
+GRADE_PLACE_FILES     :=
+GRADE_CTS_FILES       :=
+GRADE_ROUTE_FILES     :=
+SIGNOFF_CONFIG        := signoff/duc_5tap.toml
+SIGNOFF_NAME          := duc_5tap
+FLOORPLAN_REVISION    := eco
+POWER_RECOVERY        := 0
+GRADE_SYNTH_FILES     :=
+GRADE_SOURCES         := $(FIVE_TAP_SRC)/applied
+GRADE_SDC_DEPS        := $(DUC_ROOT)/constraints/duc.sdc
+GRADE_DESIGN          := five_tap/design.json
 else
-$(error GRADE is base or 148, not $(GRADE))
+$(error GRADE is base, 148 or 5tap, not $(GRADE))
 endif
 
 # The grade's power recovery is switched by this one variable: clock gating
@@ -83,18 +108,20 @@ KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(SLOW_CELL_LIB) $(SLOW_SRAM_LIB)
 # Sources
 # ------------------------------------------------------------------------------
 
-# Packages are read first
-RTL_FILES := $(sort $(wildcard $(DUC_ROOT)/rtl/*_pkg.sv)) \
-             $(sort $(filter-out %_pkg.sv,$(wildcard $(DUC_ROOT)/rtl/*.sv)))
+# Packages are read first. The derivative reads the same files from its
+# patched copy.
+BASE_RTL_FILES := $(sort $(wildcard $(DUC_ROOT)/rtl/*_pkg.sv)) \
+                  $(sort $(filter-out %_pkg.sv,$(wildcard $(DUC_ROOT)/rtl/*.sv)))
+RTL_FILES := $(if $(GRADE_SOURCES),$(addprefix $(FIVE_TAP_SRC)/rtl/,$(notdir $(BASE_RTL_FILES))),$(BASE_RTL_FILES))
 SDC_FILE  := $(GRADE_SDC)
 export RTL_FILES SDC_FILE
 
 # Flow settings and hook scripts by the stage that reads them
 FLOORPLAN_FILES := $(addprefix $(DUC_ROOT)/flow/,config.mk tracks.tcl fastroute.tcl rc.tcl scan_swap.tcl macro_place.tcl \
-                       pin_place.tcl rows.tcl pdn.tcl pdn_check.tcl write_def.tcl) $(GRADE_FLOORPLAN_FILES)
+                       pin_place.tcl rows.tcl pdn.tcl pdn_check.tcl write_def.tcl) $(GRADE_FLOORPLAN_FILES) $(GRADE_SDC_DEPS)
 PLACE_FILES     := $(addprefix $(DUC_ROOT)/flow/,region.tcl scan_chains.tcl) $(GRADE_PLACE_FILES)
 CTS_FILES       := $(addprefix $(DUC_ROOT)/flow/,cts.mk cts_setup.tcl cts_sram_attach.tcl cts_repair.tcl) $(DUC_ROOT)/tools/layout_flow.mk \
-                   $(GRADE_CTS_FILES)
+                   $(GRADE_CTS_FILES) $(GRADE_SDC_DEPS)
 GRT_FILES       := $(addprefix $(DUC_ROOT)/flow/,route.mk)
 ROUTE_FILES     := $(addprefix $(DUC_ROOT)/flow/,route.mk) $(GRADE_ROUTE_FILES)
 FINAL_FILES     := $(addprefix $(DUC_ROOT)/flow/,final.mk)
@@ -134,8 +161,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/duc.v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(STAMPS)/synth.sha: FORCE
-	$(call stamp,synth,$(RTL_FILES) $(SDC_FILE) $(SYNTHESIS_SCRIPT) $(KIT_FILES) $(GRADE_SYNTH_FILES),$(TOOL_VERSIONS) $(NUM_CORES))
+$(STAMPS)/synth.sha: $(GRADE_SOURCES) FORCE
+	$(call stamp,synth,$(RTL_FILES) $(SDC_FILE) $(GRADE_SDC_DEPS) $(SYNTHESIS_SCRIPT) $(KIT_FILES) $(GRADE_SYNTH_FILES),$(TOOL_VERSIONS) $(NUM_CORES))
 
 # Synthesis reads a copy of the RTL, which the equivalence proof reads too,
 # so that both see the same text while the sources are being edited
@@ -247,11 +274,13 @@ include $(DUC_ROOT)/flow/handoff.mk
 # ------------------------------------------------------------------------------
 
 # Continuous integration: the bench and its lock first, the grade's lock and
-# design description, the calibration revision's patched sources with its
-# lock and design description, then the flow through placement with its
-# gates, the equivalence proof and the early sign-off
+# design description, the calibration revision's and the derivative's patched
+# sources with their locks and design descriptions, then the flow through
+# placement with its gates, the equivalence proof and the early sign-off, and
+# the same for the grade and the derivative
 .PHONY: ci ci-layout
-ci: signoff-bench signoff-grade-lock eco2-sources signoff-eco2-lock ci-layout signoff-early ci-grade
+ci: signoff-bench signoff-grade-lock eco2-sources signoff-eco2-lock five-tap-sources signoff-5tap-lock \
+    ci-layout signoff-early ci-grade ci-5tap
 ci-layout: ci-flow test-ci-flow-gate check-floorplan test-check-floorplan equivalence
 
 # The grade's clock gating, test enables and scan through placement, with its
@@ -259,6 +288,12 @@ ci-layout: ci-flow test-ci-flow-gate check-floorplan test-check-floorplan equiva
 .PHONY: ci-grade
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=148 ci-flow check-floorplan test-check-floorplan equivalence
+
+# The derivative's outline, SRAM slots, pin plan and scan through placement,
+# with its equivalence proof at five taps
+.PHONY: ci-5tap
+ci-5tap:
+	$(MAKE) --no-print-directory GRADE=5tap ci-flow check-floorplan test-check-floorplan equivalence
 
 SLOW_LIBS := $(SLOW_CELL_LIB) $(SLOW_SRAM_LIB)
 GATE_LOG  := $(BUILD)/gate_checks.log
@@ -558,19 +593,26 @@ test-clock-tree-report: cts
 # Equivalence
 # ------------------------------------------------------------------------------
 
-# The placed netlist against the RTL, macros at their pins, scan_en held at 0
-EQ_DIR := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence
+# The placed netlist against the RTL, macros at their pins, scan_en held at 0.
+# EQ_STAGE=6_final proves the final netlist in the same way, in a folder of
+# its own (equivalence-final).
+EQ_STAGE ?= 3_place
+EQ_NAME  := $(if $(filter 3_place,$(EQ_STAGE)),placed,$(EQ_STAGE))
+EQ_DIR   := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence$(if $(filter 3_place,$(EQ_STAGE)),,_$(EQ_STAGE))
 
-.PHONY: equivalence
-equivalence: synth place
+.PHONY: equivalence equivalence-final
+equivalence: synth $(if $(filter 3_place,$(EQ_STAGE)),place,final)
 	test -d $(dir $(EQ_DIR)) && rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	DUC_ODB=$(RESULTS_DIR)/3_place.odb DUC_NETLIST_OUT=$(EQ_DIR)/in/placed.v $(PINNED) \
+	DUC_ODB=$(RESULTS_DIR)/$(EQ_STAGE).odb DUC_NETLIST_OUT=$(EQ_DIR)/in/$(EQ_NAME).v $(PINNED) \
 	    $(call layout_script,$(DUC_ROOT)/flow/write_netlist.tcl,$(EQ_DIR)/write_netlist.log)
 	cd $(EQ_DIR) && $(PINNED) $(call equivalence_reference,in/ref.v,$(SYNTH_RTL)) > reference.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	cd $(EQ_DIR) && $(call equivalence_job,job.yaml,in/ref.v,in/placed.v,in/stages,report.json)
+	cd $(EQ_DIR) && $(call equivalence_job,job.yaml,in/ref.v,in/$(EQ_NAME).v,in/stages,report.json)
 	cd $(EQ_DIR) && $(PINNED) $(call equivalence_check,job.yaml,equivalence.log) || { tail -20 equivalence.log; exit 1; }
 	tail -5 $(EQ_DIR)/equivalence.log
+
+equivalence-final:
+	$(MAKE) --no-print-directory equivalence EQ_STAGE=6_final
 
 # The late change's routed netlist against the same RTL, in the same way
 EQ_ECO_DIR := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence_eco
@@ -626,13 +668,14 @@ signoff-grade-lock:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(DEF_DIR)/3_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# The whole sign-off of the base, the late change, the calibration revision
-# and the grade, each built from this checkout, then the project's own checks
+# The whole sign-off of the base, the late change, the calibration revision,
+# the grade and the five-tap derivative, each built from this checkout, then the project's own checks
 # on each. Every part runs, and the target fails if any part failed.
 SIGNOFF_LOG       := $(DUC_ROOT)/build/signoff/duc.log
 SIGNOFF_ECO_LOG   := $(DUC_ROOT)/build/signoff/duc_eco.log
 SIGNOFF_ECO2_LOG  := $(DUC_ROOT)/build/signoff/duc_eco2.log
 SIGNOFF_GRADE_LOG := $(DUC_ROOT)/build/signoff/duc_148.log
+SIGNOFF_5TAP_LOG  := $(DUC_ROOT)/build/signoff/duc_5tap.log
 
 BASE_CHECKS  := clock-tree-report check-floorplan-final own-checks endpoint-report
 ECO_CHECKS   := equivalence-eco compare-clock-tree test-compare-clock-tree count-disturbed test-count-disturbed \
@@ -640,6 +683,8 @@ ECO_CHECKS   := equivalence-eco compare-clock-tree test-compare-clock-tree count
                 check-scan-eco check-reset-x-eco
 GRADE_CHECKS := clock-tree-report test-clock-tree-report check-floorplan-final test-check-floorplan \
                 own-checks endpoint-report power-split test-power-split hold-compare test-hold-compare
+FIVE_TAP_CHECKS := clock-tree-report test-clock-tree-report check-floorplan-final test-check-floorplan \
+                   own-checks endpoint-report power-split test-power-split equivalence-final check-seam test-check-seam
 
 .PHONY: signoff signoff-148 signoff-grade
 signoff: final eco
@@ -657,7 +702,8 @@ signoff: final eco
 	done; \
 	$(MAKE) --no-print-directory signoff-eco2-full || { status=1; failed="$$failed duc_eco2"; }; \
 	$(MAKE) --no-print-directory GRADE=148 signoff-grade || { status=1; failed="$$failed duc_148"; }; \
-	for log in $(SIGNOFF_LOG) $(SIGNOFF_ECO_LOG) $(SIGNOFF_ECO2_LOG) $(SIGNOFF_GRADE_LOG); do \
+	$(MAKE) --no-print-directory GRADE=5tap signoff-grade || { status=1; failed="$$failed duc_5tap"; }; \
+	for log in $(SIGNOFF_LOG) $(SIGNOFF_ECO_LOG) $(SIGNOFF_ECO2_LOG) $(SIGNOFF_GRADE_LOG) $(SIGNOFF_5TAP_LOG); do \
 	    tail -n 1 $$log 2>/dev/null || echo "$$log: missing"; \
 	done; \
 	echo "signoff: failed:$${failed:- none}"; \
@@ -667,13 +713,15 @@ signoff: final eco
 signoff-148:
 	$(MAKE) --no-print-directory GRADE=148 signoff-grade
 
+# The grade or the derivative alone, as GRADE says
+signoff-grade: private SIGNOFF_GRADE_LOG = $(DUC_ROOT)/build/signoff/$(SIGNOFF_NAME).log
 signoff-grade: final
-	test "$(GRADE)" = 148
+	test "$(GRADE)" = 148 || test "$(GRADE)" = 5tap
 	mkdir -p $(dir $(SIGNOFF_GRADE_LOG))
 	status=0; failed=""; \
 	$(PINNED) signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/$(SIGNOFF_NAME) > $(SIGNOFF_GRADE_LOG) 2>&1 || { status=1; failed="$$failed $(SIGNOFF_NAME)"; }; \
 	tail -n 1 $(SIGNOFF_GRADE_LOG); \
-	for target in $(GRADE_CHECKS); do \
+	for target in $(if $(GRADE_SOURCES),$(FIVE_TAP_CHECKS),$(GRADE_CHECKS)); do \
 	    $(MAKE) --no-print-directory GRADE=$(GRADE) $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \
 	echo "signoff-grade: failed:$${failed:- none}"; \
@@ -703,16 +751,17 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
 # (runs/ir_sensitivity.rst). It changes no committed configuration.
 IR_PITCHES ?= 400 800
 IR_DIR     := build/ir_sensitivity/$(SIGNOFF_NAME)
+POWER_TOML := signoff/$(if $(GRADE_SOURCES),duc_5tap_power,duc_power).toml
 
 .PHONY: ir-sensitivity
 ir-sensitivity: final
 	status=0; \
 	for pitch in $(IR_PITCHES); do \
 	    dir=$(IR_DIR)/p$$pitch; rm -rf $$dir && mkdir -p $$dir; \
-	    cp signoff/duc_common.toml $$dir/duc_common.toml; \
-	    python3 scripts/power_sources.py $(RESULTS_DIR)/6_final.def --pitch $$pitch --update $$dir/duc_common.toml; \
-	    sed 's|"signoff/duc_common.toml"|"'$$dir'/duc_common.toml"|' $(SIGNOFF_CONFIG) > $$dir/$(notdir $(SIGNOFF_CONFIG)); \
-	    grep -q "\"$$dir/duc_common.toml\"" $$dir/$(notdir $(SIGNOFF_CONFIG)); \
+	    cp $(POWER_TOML) $$dir/$(notdir $(POWER_TOML)); \
+	    python3 scripts/power_sources.py $(RESULTS_DIR)/6_final.def --pitch $$pitch --update $$dir/$(notdir $(POWER_TOML)); \
+	    sed 's|"$(POWER_TOML)"|"'$$dir'/$(notdir $(POWER_TOML))"|' $(SIGNOFF_CONFIG) > $$dir/$(notdir $(SIGNOFF_CONFIG)); \
+	    grep -q "\"$$dir/$(notdir $(POWER_TOML))\"" $$dir/$(notdir $(SIGNOFF_CONFIG)); \
 	    $(PINNED) signoff run $$dir/$(notdir $(SIGNOFF_CONFIG)) --only ir -v -j $(SIGNOFF_CORES) \
 	        --out build/signoff/ir_$(SIGNOFF_NAME)_p$$pitch > $$dir/signoff.log 2>&1 || status=1; \
 	    echo "pitch $$pitch um:"; grep -E '^(PASS|FAIL|N/A) +ir|drop/|note: static|^SIGNOFF' $$dir/signoff.log || status=1; \
@@ -733,23 +782,27 @@ RESET_X_DIR  := $(OWN_DIR)/reset_x
 RESET_X_TEST := $(OWN_DIR)/reset_x_test
 
 # $(call reset_x_check,RTL_ROOT,DIR)
-reset_x_check = $(OWN_PINNED) tclsh $(DUC_ROOT)/scripts/reset_x_check.tcl -design $(DUC_ROOT)/design.json -root $(1) \
+reset_x_check = $(OWN_PINNED) tclsh $(DUC_ROOT)/scripts/reset_x_check.tcl -design $(DUC_ROOT)/$(GRADE_DESIGN) -root $(1) \
     -models "$(KIT_MODELS)" -harness $(DUC_ROOT)/tests/cases/reset_x_tb.sv \
     -list $(2)/files.f -log $(2)/simulation.log -timeout 600 -- \
     $(call simulate_rtl,$(2)/files.f,reset_x_tb,1,$(OWN_THREADS))
 
 .PHONY: check-reset-x test-check-reset-x
-check-reset-x:
+check-reset-x: $(GRADE_SOURCES)
 	rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)
 	$(call reset_x_check,$(DUC_ROOT),$(RESET_X_DIR)) | tee $(RESET_X_DIR)/result.log
 
 # The check must fail on a copy of the RTL whose rear_out_valid register has
 # lost its reset
-test-check-reset-x:
-	rm -rf $(RESET_X_TEST) && mkdir -p $(RESET_X_TEST)/rtl
-	cp $(DUC_ROOT)/rtl/*.sv $(RESET_X_TEST)/rtl/
-	sed -i '/^ *rear_out_valid *<= *1.b0;/d' $(RESET_X_TEST)/rtl/rear_corrector.sv
-	! cmp -s $(DUC_ROOT)/rtl/rear_corrector.sv $(RESET_X_TEST)/rtl/rear_corrector.sv
+# The design description names the RTL from the root, so the copy stands
+# where the description looks for it: rtl/, or the derivative's patched copy
+RESET_X_RTL := $(if $(GRADE_SOURCES),build/five_tap/src/rtl,rtl)
+
+test-check-reset-x: $(GRADE_SOURCES)
+	rm -rf $(RESET_X_TEST) && mkdir -p $(RESET_X_TEST)/$(RESET_X_RTL)
+	cp $(DUC_ROOT)/$(RESET_X_RTL)/*.sv $(RESET_X_TEST)/$(RESET_X_RTL)/
+	sed -i '/^ *rear_out_valid *<= *1.b0;/d' $(RESET_X_TEST)/$(RESET_X_RTL)/rear_corrector.sv
+	! cmp -s $(DUC_ROOT)/$(RESET_X_RTL)/rear_corrector.sv $(RESET_X_TEST)/$(RESET_X_RTL)/rear_corrector.sv
 	! $(call reset_x_check,$(RESET_X_TEST),$(RESET_X_TEST)) > $(RESET_X_TEST)/result.log
 	grep -E '^FAIL rear_out_valid: unknown in [1-9][0-9]* of ' $(RESET_X_TEST)/result.log
 	grep -E '^reset_x_check: [0-9]+ passed, [1-9][0-9]* failed' $(RESET_X_TEST)/result.log

@@ -10,6 +10,8 @@ HANDOFF_ECO2_RESULTS ?= $(DUC_ROOT)/build/eco2/results
 HANDOFF_ECO2_SDC     ?= $(DUC_ROOT)/eco/duc_eco.sdc
 HANDOFF_148_RESULTS  ?= $(DUC_ROOT)/build/g148/flow/results
 HANDOFF_148_SDC      ?= $(DUC_ROOT)/constraints/duc_148.sdc
+HANDOFF_5TAP_RESULTS ?= $(DUC_ROOT)/build/five_tap/flow/results
+HANDOFF_5TAP_SDC     ?= $(DUC_ROOT)/eco/duc_eco.sdc
 
 TYP_CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 TYP_SRAM_LIB = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
@@ -86,8 +88,8 @@ endef
 # Revisions
 # ------------------------------------------------------------------------------
 
-.PHONY: handoff handoff-base handoff-eco handoff-eco2 handoff-148
-handoff: handoff-base handoff-eco handoff-eco2 handoff-148
+.PHONY: handoff handoff-base handoff-eco handoff-eco2 handoff-148 handoff-5tap
+handoff: handoff-base handoff-eco handoff-eco2 handoff-148 handoff-5tap
 
 # Each revision's final GDS is its prerequisite, so that the flow's final
 # stage and the builds of the late change and the calibration revision run
@@ -106,3 +108,9 @@ handoff-eco2: $(HANDOFF_ECO2_RESULTS)/6_final.gds
 handoff-148:
 	$(MAKE) --no-print-directory GRADE=148 final
 	$(call handoff_views,$(HANDOFF_148_RESULTS),$(HANDOFF_148_SDC),$(HANDOFF)/g148)
+
+# The derivative's layout is built in a make of its own, with GRADE=5tap, and
+# keeps the late change's constraints
+handoff-5tap:
+	$(MAKE) --no-print-directory GRADE=5tap final
+	$(call handoff_views,$(HANDOFF_5TAP_RESULTS),$(HANDOFF_5TAP_SDC),$(HANDOFF)/5tap)

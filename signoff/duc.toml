@@ -2,7 +2,7 @@
 # duc.toml    Litchfield-DUC sign-off configuration
 # ==============================================================================
 
-include  = ["signoff/duc.limits.toml", "signoff/duc_common.toml"]
+include  = ["signoff/duc.limits.toml", "signoff/duc_common.toml", "signoff/duc_power.toml"]
 design   = "design.json"
 patience = 3
 

@@ -6,7 +6,7 @@
 # chip floorplan (the late change's pin plan). Its limits are the grade's
 # locked ones; scan, crossings and the chip's power feed are those of every
 # duc layout.
-include  = ["signoff/duc_148.limits.toml", "signoff/duc_common.toml"]
+include  = ["signoff/duc_148.limits.toml", "signoff/duc_common.toml", "signoff/duc_power.toml"]
 design   = "design_148.json"
 patience = 3
 

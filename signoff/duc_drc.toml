@@ -3,7 +3,7 @@
 # ==============================================================================
 
 name     = "duc_drc"
-include  = ["signoff/duc.limits.toml", "signoff/duc_common.toml"]
+include  = ["signoff/duc.limits.toml", "signoff/duc_common.toml", "signoff/duc_power.toml"]
 design   = "design.json"
 
 # Every time-out is ten times the default, so that the slow parts can end

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 name     = "duc_eco"
-include  = ["signoff/duc.limits.toml", "signoff/duc_common.toml"]
+include  = ["signoff/duc.limits.toml", "signoff/duc_common.toml", "signoff/duc_power.toml"]
 design   = "design.json"
 patience = 3
 

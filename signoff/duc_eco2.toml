@@ -4,7 +4,7 @@
 # ==============================================================================
 
 name     = "duc_eco2"
-include  = ["signoff/duc.limits.toml", "signoff/duc_common.toml"]
+include  = ["signoff/duc.limits.toml", "signoff/duc_common.toml", "signoff/duc_power.toml"]
 design   = "eco/eco2/design.json"
 patience = 3
 
