@@ -43,3 +43,13 @@ export LAYER_PARASITICS_FILE = $(DUC_FLOW_DIR)/rc_5tap.tcl
 # the base, and the coefficient stream's 35 ports on the north edge one SRAM
 # gap east of the last SRAM, at the same x as in the late change
 export POST_MACRO_PLACE_TCL = $(DUC_FLOW_DIR)/pin_place_148.tcl
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Decap cells ahead of detailed routing and plain fillers after it, as in the
+# 148.5 MHz grade. On the base's plain fill the latch-up rules of the kit's
+# extra DRC deck do not end within hours; with the grade's decap fill the
+# whole deck ended in under two hours.
+include $(DUC_FLOW_DIR)/route_148.mk
