@@ -10,6 +10,7 @@ include tools/tools.mk
 include eco/eco.mk
 include eco/eco2/eco2.mk
 include five_tap/five_tap.mk
+include five_tap/seam.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -290,10 +291,10 @@ ci-grade:
 	$(MAKE) --no-print-directory GRADE=148 ci-flow check-floorplan test-check-floorplan equivalence
 
 # The derivative's outline, SRAM slots, pin plan and scan through placement,
-# with its equivalence proof at five taps
+# with its equivalence proof at five taps, and the seam bound of its model
 .PHONY: ci-5tap
 ci-5tap:
-	$(MAKE) --no-print-directory GRADE=5tap ci-flow check-floorplan test-check-floorplan equivalence
+	$(MAKE) --no-print-directory GRADE=5tap ci-flow check-floorplan test-check-floorplan equivalence check-seam test-check-seam
 
 SLOW_LIBS := $(SLOW_CELL_LIB) $(SLOW_SRAM_LIB)
 GATE_LOG  := $(BUILD)/gate_checks.log
