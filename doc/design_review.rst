@@ -19,7 +19,9 @@ to S4 were found on the specification before the RTL was written, and each was
 fixed by the rule that the Litchfield-DUC Block Specification now states.
 Changes made to the architecture after the plan were reviewed the same way, and
 section 4 lists them as C1 to C4. The calibration revision was reviewed the
-same way, and section 5 lists its findings as K1 to K3.
+same way, and section 5 lists its findings as K1 to K3. The power recovery
+of the grade and the five-tap derivative were reviewed the same way, and
+sections 6 and 7 list their findings as P1 to P5 and D1 to D4.
 
 Each finding is covered by a testbench run (named by its test), by a layout
 run or by a named check. Layout runs are the placement and routed runs
@@ -317,4 +319,50 @@ findings with their fixes and the test or run that covers each.
 |    | would miss the +0.04 ns kept.            |          | repair's wire estimate, and no grade     |                                  |
 |    |                                          |          | setting brought it within 5 ps, so the   |                                  |
 |    |                                          |          | margin stays 0.15 ns.                    |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+
+7. Five-Tap Derivative
+======================
+
+The five-tap derivative (specification section 19) was reviewed by working
+cases through its plan. Four faults were shown. The SRAM count and slots, the
+outline's aspect and utilization, the pin counts, the blurred-row schedule
+and ownership at five taps, the seam bound, the port budgets, the clock reach,
+the blur engine's added adder level at 7.27 ns, scan and the power grid were
+worked through without a fault. The table below lists the findings with their
+fixes and the test or run that covers each.
+
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| ID | Failing case                             | Severity | Fix or reason for none                   | Test or run                      |
++====+==========================================+==========+==========================================+==================================+
+| D1 | The top's ``BLUR_TAPS`` defaults to 3    | high     | ``five_tap/rtl.patch`` sets the top's    | Sign-off's bench, rtl and equiv  |
+|    | and neither the design description nor   |          | default to 5 in the patched copy in      | checks of ``duc_5tap``, with     |
+|    | the bench passes a parameter. With the   |          | ``build/five_tap/src``, which synthesis, | coverage and mutants of the      |
+|    | tap count set in synthesis and the model |          | the equivalence proofs, the design       | patched copy (runs/five_tap.rst, |
+|    | alone, the bench runs three-tap RTL      |          | description, the bench, coverage and     | section 4);                      |
+|    | against a five-tap model, the rtl check  |          | mutants all read. ``rtl/`` and ``tb/``   | ``make GRADE=5tap                |
+|    | compares a 14-SRAM netlist with a        |          | stay as they are.                        | equivalence-final``              |
+|    | 13-SRAM RTL, and coverage and mutants    |          |                                          |                                  |
+|    | never reach the five-tap logic.          |          |                                          |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| D2 | Built from the frozen RTL, the           | medium   | The derivative takes the calibration     | The commit run at five taps,     |
+|    | derivative has no CALIBRATION, so a      |          | revision's patches first, then its own   | whose reset check reads the ID   |
+|    | panel calibration still gets a ratio     |          | (tap count, ID 0xDC03).                  | 0xDC03 and fails on 0xDC02       |
+|    | from the blurred levels (front 4000 at   |          |                                          | (runs/five_tap.rst, section 4)   |
+|    | unit gain reads 4007), and its ID reads  |          |                                          |                                  |
+|    | 0xDC01, so software cannot tell whether  |          |                                          |                                  |
+|    | BLUR_K2 counts towards unit gain.        |          |                                          |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| D3 | The locked die goal sat on the estimate: | low      | The outline is fixed at 7498 sites by    | ``make GRADE=5tap                |
+|    | a first synthesis 240 um2 larger would   |          | 191 rows, and the first synthesis's      | check-utilization`` (52.16% of   |
+|    | round to 7499 sites and a die of         |          | starting utilization is reported in that | the floorplan), sign-off's die   |
+|    | 2,695,431 um2, over the goal.            |          | core (51.8% by the derivation,           | and aspect goals                 |
+|    |                                          |          | specification section 19.3).             |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| D4 | Giving the extra 176 um west of the      | low      | The window, both SRAM groups and every   | ``make GRADE=5tap                |
+|    | window moves it to 1446 to 1646 um, and  |          | pin keep their x positions, and the      | check-floorplan`` with the late  |
+|    | the late change's coefficient and video  |          | extra width goes to the east span        | change's pin plan, and its       |
+|    | pins move with it, so the revised chip   |          | (432 um). The west band's density was    | failure cases                    |
+|    | floorplan's pin plan no longer holds.    |          | read at placement (42.9%).               | (``test-check-floorplan``), in   |
+|    |                                          |          |                                          | CI                               |
 +----+------------------------------------------+----------+------------------------------------------+----------------------------------+

@@ -27,10 +27,10 @@ the Litchfield-DUC Interface. Section numbers below refer to the specification.
 Each quarter blurs its own coarse grid, and the quarters meet at columns 960,
 1920 and 2880. The block is built with three blur taps, where the overlap
 carries every coarse column that the edge needs, so neighbouring quarters
-compute the same blurred values at a seam and no seam error arises. A five-tap
-build would repeat the edge coarse column where the neighbour uses real pixels,
-and two quarters could then differ across a level step by the bound of section
-5.2, k2/4096 of the step plus one LSB.
+compute the same blurred values at a seam and no seam error arises. The
+five-tap derivative (section 9) repeats the edge coarse column where the
+neighbour uses real pixels, and two quarters can then differ across a level
+step by the bound of section 5.2, k2/4096 of the step plus one LSB.
 
 At the panel's outer edges, left of quarter 0 and right of quarter 3, there is
 no neighbour. The layer-split stage must still send 8 pixels there, because
@@ -415,3 +415,73 @@ The four instances are committed one after another (section 1.2). Every
 quarter is at unity from the front frame that follows the first rear frame
 start after the last instance's BUSY has returned to 0. A frame before it can
 show some quarters calibrated and others not.
+
+9. Five-Tap Derivative
+======================
+
+The derivative ``duc_5tap`` is the calibration revision built with a 5x5 blur
+kernel, for a controller whose diffuser needs the wider kernel. Its registers
+are those of the calibration revision (section 8), BLUR_K2 is the far tap, and
+its ID reads 0xDC03. Software must check the ID before it writes a kernel,
+because unit gain needs k0 + 2 k1 + 2 k2 = 4096 here and k0 + 2 k1 = 4096 in
+the three-tap designs. The bring-up of section 3.1 and the calibration steps
+of section 8 apply unchanged, with 0xDC03 in place of 0xDC02.
+
+9.1 Chip integration
+--------------------
+
+The derivative needs its own slot, 176 um wider and 37.8 um taller than the
+other designs', as the table below gives. Coordinates are from the die's
+south-west corner.
+
+==============================  ================================================
+Item                            Five-tap derivative
+==============================  ================================================
+Die                             3619.20 x 744.66 um (2,695,073 um2)
+Core                            3599.04 x 721.98 um from (10.08, 11.34)
+SRAMs                           14, seven a row; window and groups at the late
+                                change's x positions (specification 19.4)
+Pins                            the late change's x positions; coefficient pins
+                                on the north edge at x 3187.20 to 3285.12 um;
+                                the west-edge pins centred on the taller edge
+Port budgets                    the late change's (section 6)
+ID                              0xDC03
+Supply straps                   TopMetal1 east to west, as in section 5, over
+                                the whole width (48 VDD and 48 VSS straps)
+==============================  ================================================
+
+The chip's TopMetal2 straps are assumed as in section 5, at the same 200 um
+pitch, laid over the derivative's whole width. With them its own drop is
+0.063% on VDD and 0.037% on VSS. It draws 39.1 mW on the locked bench's
+workload at the typical corner, as the base does (39.0 mW), and its rows
+hold decap cells (sg13g2_decap_8) where the logic leaves room.
+
+9.2 Seams
+---------
+
+Neighbouring five-tap quarters differ at the seam by at most k2/4096 of a
+level step between coarse columns, plus one LSB (section 1.1). With the
+reset kernel (k2 = 0) they agree to one LSB. A panel whose calibration cannot
+accept the difference must keep k2 small or use the three-tap designs.
+
+9.3 Clock trees
+---------------
+
+The table below gives the insertion delay and skew over every register and
+SRAM clock pin (``make GRADE=5tap clock-tree-report``), which the chip's tree
+must allow for as for the base. The clk_pix insertion is 0.43 ns above the
+base's, because the tree is balanced to the blur engine's clock gates, whose
+registers span up to 846 um of the west band.
+
+==========  ==========  ===============  ===========
+Clock       Corner      Insertion (ns)   Skew (ns)
+==========  ==========  ===============  ===========
+clk_pix     slow        2.695            0.265
+clk_pix     fast        1.147            0.098
+ring_clk    slow        1.437            0.092
+ring_clk    fast        0.602            0.020
+==========  ==========  ===============  ===========
+
+``make handoff-5tap`` writes its views (section 4) into
+``build/handoff/5tap/``, from the late change's constraints
+``eco/duc_eco.sdc``.

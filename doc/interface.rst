@@ -22,7 +22,10 @@ numbers below refer to it.
 
 The calibration revision ``duc_eco2`` has the ports, pins and budgets of the
 late change. It differs at the registers alone, where it adds CALIBRATION
-(section 5.5 below) and its ID reads 0xDC02.
+(section 5.5 below) and its ID reads 0xDC02. The five-tap derivative
+``duc_5tap`` has the same ports, pin plan, budgets and registers as the
+calibration revision, uses BLUR_K2 as the far tap of its 5x5 kernel, and its
+ID reads 0xDC03.
 
 2. Ports
 ========
@@ -277,7 +280,8 @@ and a write to CALIBRATION returns bit 0 of the written data.
 =======  ===========  ======  ======  ====  =============================================
 Address  Name         Access  Reset   Bits  Content
 =======  ===========  ======  ======  ====  =============================================
-0x00     ID           R       0xDC01  15:0  block identifier, 0xDC02 in ``duc_eco2``
+0x00     ID           R       0xDC01  15:0  block identifier, 0xDC02 in ``duc_eco2``,
+                                            0xDC03 in ``duc_5tap``
 0x01     CONTROL      W       0x0000  1:0   bit 0 COMMIT, bit 1 CLEAR_STATUS, reads 0
 0x02     STATUS       R       0x0000  8:0   status bits (section 5.3 below)
 0x03     FRAME_LINES  RW      0x0870  11:0  active lines a frame, 2160 after reset
@@ -286,8 +290,9 @@ Address  Name         Access  Reset   Bits  Content
 0x06     BLUR_K0      RW      0x0800  11:0  centre tap, 2048 after reset
 0x07     BLUR_K1      RW      0x0400  11:0  first side tap, 1024 after reset
 0x08     BLUR_K2      RW      0x0000  11:0  second side tap, 0 after reset, unused at
-                                            three taps
-0x09     CALIBRATION  RW      0x0000  0     bit 0 UNITY_RATIO, ``duc_eco2`` only
+                                            three taps, used in ``duc_5tap``
+0x09     CALIBRATION  RW      0x0000  0     bit 0 UNITY_RATIO, ``duc_eco2`` and
+                                            ``duc_5tap`` only
 =======  ===========  ======  ======  ====  =============================================
 
 The reset values of BLUR_K0 to BLUR_K2 give unit gain at either tap count
@@ -298,8 +303,10 @@ and CALIBRATION in ``duc_eco2``, act on the pixel path only through a commit
 (section 5.4 below).
 
 ID is 0xDC01 in the base (``duc``), the late change (``duc_eco``) and the
-148.5 MHz grade (``duc_148``), and 0xDC02 in the calibration revision
-(``duc_eco2``). Software tells the revisions apart by it.
+148.5 MHz grade (``duc_148``), 0xDC02 in the calibration revision
+(``duc_eco2``) and 0xDC03 in the five-tap derivative (``duc_5tap``). Software
+tells the designs apart by it, and with 0xDC03 it must write a kernel with
+k0 + 2 k1 + 2 k2 = 4096 for unit gain.
 
 5.3 Status
 ----------

@@ -162,7 +162,7 @@ The diffuser is modelled by a separable symmetric kernel of ``BLUR_TAPS`` taps
 with 12-bit unsigned coefficients ``blur_k0`` (centre), ``blur_k1`` and
 ``blur_k2``. The design is built with three taps, where unit gain needs
 k0 + 2 k1 = 4096 and ``blur_k2`` is not used. The RTL also builds with five
-taps (k0 + 2 k1 + 2 k2 = 4096). The tap count was set at the first synthesis,
+taps (k0 + 2 k1 + 2 k2 = 4096), as the derivative of section 19 does. The tap count was set at the first synthesis,
 whose cell count at three taps lay nearer the planned 32,000 cells. The vertical
 pass runs first, and each pass rounds and saturates.
 
@@ -503,6 +503,7 @@ base                  ``duc``       0xDC01
 late change           ``duc_eco``   0xDC01
 148.5 MHz grade       ``duc_148``   0xDC01
 calibration revision  ``duc_eco2``  0xDC02
+five-tap derivative   ``duc_5tap``  0xDC03
 ====================  ============  ======
 
 The status bits are listed below. Sticky bits are cleared by CLEAR_STATUS.
@@ -1257,3 +1258,109 @@ The repair after the tree changes only cells on failing paths. The hold
 margin of the repair stays 0.15 ns, because the repair's own hold reads the
 port paths and SRAM inputs up to 0.1 ns better than sign-off's and no grade
 setting brought the two within 5 ps.
+
+19. Five-Tap Derivative
+=======================
+
+19.1 Function
+-------------
+
+The derivative ``duc_5tap`` is the calibration revision's RTL (section 17)
+built with ``BLUR_TAPS`` = 5, for a second product of the controller whose
+diffuser is modelled by a 5x5 kernel. Unit gain then needs
+k0 + 2 k1 + 2 k2 = 4096, so its ID reads 0xDC03 (section 8.2), which lets
+software tell that BLUR_K2 counts. Every other register, CALIBRATION with
+UNITY_RATIO included, behaves as in the calibration revision.
+
+Four coarse-line SRAMs, three blurred-row SRAMs, six coefficient SRAMs and the
+accumulator make 14 SRAMs. Each blur pass adds a pre-adder and a multiplier
+for the far taps (section 5.1), and the row schedule and ownership are those
+of five taps (sections 5.3 and 5.4). Front latency stays 16 cycles and rear
+latency 5 cycles, at one pixel per clock.
+
+The RTL files and the bench are not changed. Two patches, one for the RTL and
+one for the bench, are applied to a copy after the calibration revision's.
+The RTL patch sets the top's default of ``BLUR_TAPS`` to 5 and the ID to
+0xDC03, and the bench patch sets the model's tap count and ID. Synthesis, the
+equivalence proofs, the bench, coverage and mutants all read the patched copy.
+
+19.2 Quarter seam
+-----------------
+
+Blurred columns 1 and 242 read coarse columns -1 and 244, which repeat columns
+0 and 243, while the neighbouring quarter has real pixels there (section 5.2).
+Two neighbouring quarters then differ at the seam by at most k2/4096 of a
+level step between coarse columns, plus one LSB. This is the derivative's
+stated behaviour, since the 8-pixel overlap belongs to the layer-split stage.
+
+19.3 Outline
+------------
+
+The outline was fixed from the tap-count synthesis at five taps (38,093
+cells, 5,404 registers and 575,790 um2 of cells), as the table below gives.
+
+=======================  ===================================================
+Item                     Value
+=======================  ===================================================
+Cells after scan swap    575,790 + 5,404 x 14.515 = 654,229 um2
+SRAMs                    14 x 416.64 x 118.78 = 692,838 um2
+Core at 52%              (654,229 + 692,838) / 0.52 = 2,590,515 um2
+Core                     7498 sites by 191 rows, 3599.04 x 721.98 um,
+                         aspect 4.985
+Die                      3619.20 x 744.66 um (2,695,073 um2), with the
+                         base's margins of 21 sites and 3 rows
+=======================  ===================================================
+
+The die goal is at most 2,695,100 um2 and the aspect 4.9 to 5.1. A first
+synthesis only 240 um2 larger would have rounded the width to 7499 sites and
+the die over the goal, so the core is fixed at 7498 sites and 191 rows, and
+the derivative's first synthesis is measured in it. That synthesis gave
+37,841 cells (36,800 logic cells, 1,039 buffers and 2 ties) and 14 SRAMs,
+5,408 registers and 574,594 um2 of cells. With the scan swap
+(5,408 x 14.515 um2) the starting utilization is
+(653,091 + 692,839) / 2,598,435 = 51.8%, which leaves 5,256 um2 of cells
+below 52%. The floorplan as built, with the tie cells of the reset pins,
+measures 52.16%.
+
+19.4 SRAM slots and band
+------------------------
+
+Each row holds seven SRAMs, as the table below gives, with x counted from the
+core's west edge. The video window, both SRAM groups and every pin keep the
+late change's x positions, so the revised chip floorplan's pin plan holds.
+The core's extra 176 um go to the east span beyond A2 and B2, which is 432 um
+wide and holds the coefficient pins and their port registers.
+
+======================  ==========  ==========
+x (um)                  North, R0   South, MX
+======================  ==========  ==========
+0.00 to 416.64          CL0         CL2
+426.72 to 843.36        CL1         CL3
+853.44 to 1270.08       BR0         ACC
+1270.08 to 1470.24      window      window
+1470.24 to 1886.88      BR1         BR2
+1896.96 to 2313.60      A0          B0
+2323.68 to 2740.32      A1          B1
+2750.40 to 3167.04      A2          B2
+3167.04 to 3599.04      east span   east span
+======================  ==========  ==========
+
+The blur engine reads the four coarse-line SRAMs of the west group and writes
+BR0 to BR2 on both sides of the window, so it is placed in the west band. The
+band is 484.42 um high between the SRAM rows, 37.8 um more than the base's. Any
+density there is handled in placement, never by moving the window.
+
+19.5 Limits
+-----------
+
+The derivative runs at 137.5 MHz with the late change's port budgets
+(section 16.2): coefficient stream 4.0 ns, video 3.6 ns, other clk_pix ports
+2.9 ns, ring ports 16 ns, and 20 ns in the scan modes. Every other limit is
+the base's: setup and hold in every mode at the slow and fast corners,
+clk_pix insertion at most 3.0 ns and skew at most 0.6 ns over every sink,
+clock-pin slew at most 150 ps at the typical corner, static drop at most 3%
+per rail with the assumed chip feed laid over its whole width, signals on
+Metal1 to Metal5, eight scan chains, DRC and LVS clean. It is built with the
+base's flow settings, except that decap cells are placed ahead of detailed
+routing as in the 148.5 MHz grade. Its power is reported, but it has no
+power goal.

@@ -23,23 +23,23 @@ final DEF (``make GRADE=148 power-split``). Its classes add up to sign-off's
 release 1.1 grade (DEF MD5 5249a69a4a216d745221aa04fbeab81c, the release
 record's), at 148.5 MHz.
 
-========================================  ======  ========
-Class                                     Cells   mW
-========================================  ======  ========
-registers behind an RTL clock gate        3,957   11.883
-load-enable registers, free-running       480     2.695
-other registers, free-running             567     3.953
-SRAMs                                     13      8.813
-clock tree buffers and inverters          2,171   7.120
-clock gates                               73      0.248
-setup repair buffers                      3,985   1.338
-setup repair, rebuilt logic               235     0.055
-hold buffers                              1,885   0.589
-other repair buffers                      794     0.352
-logic                                     26,994  4.214
-fill, decap and antenna cells             100,830 0.057
-total                                             41.315
-========================================  ======  ========
+========================================  ========  ========
+Class                                     Cells     mW
+========================================  ========  ========
+registers behind an RTL clock gate        3,957     11.883
+load-enable registers, free-running       480       2.695
+other registers, free-running             567       3.953
+SRAMs                                     13        8.813
+clock tree buffers and inverters          2,171     7.120
+clock gates                               73        0.248
+setup repair buffers                      3,985     1.338
+setup repair, rebuilt logic               235       0.055
+hold buffers                              1,885     0.589
+other repair buffers                      794       0.352
+logic                                     26,994    4.214
+fill, decap and antenna cells             100,830   0.057
+total                                               41.315
+========================================  ========  ========
 
 A load-enable register is one whose own Q returns to its D through at most two
 cells of logic. The rule finds 479 in the base, against the 464 that synthesis
@@ -129,25 +129,25 @@ the released layout is the best of the attempts, not the end of a trend.
 The table below gives the released layout's split beside release 1.1, with
 the estimate at the product's duty.
 
-========================================  ======  ========  ========  ==========
-Class                                     Cells   1.1 (mW)  Now (mW)  Product
-                                                                      est. (mW)
-========================================  ======  ========  ========  ==========
-registers behind an RTL clock gate        3,957   11.883    11.798    18.212
-registers behind an inferred clock gate   356     0         0.364     0.562
-load-enable registers, free-running       121     2.695     0.566     0.672
-other registers, free-running             570     3.953     3.977     4.987
-SRAMs                                     13      8.813     8.815     13.614
-clock tree buffers and inverters          1,931   7.120     6.453     6.453
-clock gates                               165     0.248     0.492     0.492
-setup repair buffers                      4,249   1.338     1.343     2.073
-setup repair, rebuilt logic               57      0.055     0.011     0.016
-hold buffers                              1,224   0.589     0.366     0.566
-other repair buffers                      794     0.352     0.423     0.652
-logic                                     26,667  4.214     4.277     6.603
-fill, decap and antenna cells             101,269 0.057     0.057     0.057
-total                                             41.315    38.940    54.960
-========================================  ======  ========  ========  ==========
+========================================  ========  ========  ========  ==========
+Class                                     Cells     1.1 (mW)  Now (mW)  Product
+                                                                        est. (mW)
+========================================  ========  ========  ========  ==========
+registers behind an RTL clock gate        3,957     11.883    11.798    18.212
+registers behind an inferred clock gate   356       0         0.364     0.562
+load-enable registers, free-running       121       2.695     0.566     0.672
+other registers, free-running             570       3.953     3.977     4.987
+SRAMs                                     13        8.813     8.815     13.614
+clock tree buffers and inverters          1,931     7.120     6.453     6.453
+clock gates                               165       0.248     0.492     0.492
+setup repair buffers                      4,249     1.338     1.343     2.073
+setup repair, rebuilt logic               57        0.055     0.011     0.016
+hold buffers                              1,224     0.589     0.366     0.566
+other repair buffers                      794       0.352     0.423     0.652
+logic                                     26,667    4.214     4.277     6.603
+fill, decap and antenna cells             101,269   0.057     0.057     0.057
+total                                               41.315    38.940    54.960
+========================================  ========  ========  ========  ==========
 
 The buffer counts by cause are those of the table: 4,249 setup repair
 buffers (3,985 before), 1,224 hold buffers (1,885), 794 other repair buffers

@@ -45,6 +45,13 @@ calibration_revision  ECO (flow)  +0.709      0      +0.030      n/a        0   
 (6)
 calibration_revision  sign-off    +0.799      0      +0.045      n/a        0 (2)  649,740     55.2%
 (6)
+five_tap (8)          placement   +0.708      0      n/a         n/a        n/a    697,845     53.5%
+                      (5)
+five_tap (8)          GRT (flow)  +0.63       0      +0.06       5 tracks   n/a    n/a         n/a
+five_tap (8)          sign-off,   +0.601      0      +0.020      n/a        0 (2)  731,510     54.8%
+                      layout 1
+five_tap (8)          sign-off,   +0.601      0      +0.020      n/a        0 (2)  731,510     54.8%
+                      layout 2
 ====================  ==========  ==========  =====  ==========  =========  =====  ==========  =====
 
 (1) The router's checker and KLayout's main and well rules; two of the six
@@ -92,3 +99,9 @@ runs/signoff.csv.
 (7) The 148.5 MHz grade with its power recovery, at 6.734 ns. A5 was
 recorded at commit 0806d8d and A10, the release, at 7f801c6. The flow's
 figure is A10's repair at global route.
+
+(8) The five-tap derivative at 7.27 ns with the late change's budgets, in its
+own outline. Layout 1 has the base's plain fill and layout 2, the release,
+decap cells placed ahead of detailed routing. Its sign-off figures come from
+the partial sign-offs of both layouts and its recording run at commit 2b25a0b
+on layout 2, which wrote the derivative's rows of runs/signoff.csv.

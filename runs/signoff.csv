@@ -33,6 +33,23 @@ duc_148,setup_slack_ns,0.54667
 duc_148,synth_cells,31770
 duc_148,timed_endpoints,46621
 duc_148,wire_length_um,1.91431e+06
+duc_5tap,bench_front_latency_cycles,16
+duc_5tap,bench_pixels_per_cycle,1
+duc_5tap,bench_rear_latency_cycles,5
+duc_5tap,cell_area_um2,731510
+duc_5tap,core_area_um2,2.59843e+06
+duc_5tap,core_aspect_ratio,4.98496
+duc_5tap,die_area_um2,2.69507e+06
+duc_5tap,excepted_endpoints,21878
+duc_5tap,exceptions,14
+duc_5tap,hold_slack_ns,0.019988
+duc_5tap,max_delays_ns,97.27
+duc_5tap,period_ns,7.27
+duc_5tap,power_mw,39.1212
+duc_5tap,setup_slack_ns,0.600898
+duc_5tap,synth_cells,37841
+duc_5tap,timed_endpoints,50073
+duc_5tap,wire_length_um,2.24065e+06
 duc_eco,bench_front_latency_cycles,16
 duc_eco,bench_pixels_per_cycle,1
 duc_eco,bench_rear_latency_cycles,5

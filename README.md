@@ -9,11 +9,15 @@ scales the front RGB stream by the ratio of the two. It is one flat block,
 `duc`, in IHP SG13G2 at 137.5 MHz, with 13 single-port 256x32 SRAMs in a 5:1
 strip. A second grade of the same RTL, `duc_148`, runs at 148.5 MHz (a
 quarter of the 594 MHz pixel clock of the standard 3840x2160 60 Hz timing) in
-the same die slot, with the revised chip floorplan's pins.
+the same die slot, with the revised chip floorplan's pins. A five-tap
+derivative, `duc_5tap`, models the diffuser with a 5x5 kernel at 137.5 MHz in
+an outline of its own, with 14 SRAMs.
 
 ![Routed layout of the base](runs/duc_routed.png)
 
 ![Routed layout of the 148.5 MHz grade](runs/duc_148_routed.png)
+
+![Routed layout of the five-tap derivative](runs/duc_5tap_routed.png)
 
 ## Status
 
