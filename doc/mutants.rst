@@ -271,7 +271,36 @@ working bit resets to 1                             survives
 The survivor cannot be seen at the ports, because the working copy loads from
 staging at the rear frame start before any front pixel is corrected.
 
-8. Open Points
+8. Five-Tap Derivative
+======================
+
+The derivative's sign-off draws its mutants from the patched copy at five
+taps. The draw put eleven mutants in the blur engine, the enable of the fourth
+coarse line among them, and none in the far-tap generate block. Faults were
+therefore planted there by hand in scratch copies of the patched RTL, as the
+table below gives. The first two survived the bench as it stood, because no
+run set k1 of 2048 or more or k2 of 1024 or more, and the patched
+random_frames run now ends with a frame at the kernel 1024, 2048, 3072.
+
+==================================================  =====================
+Fault                                               Result
+==================================================  =====================
+k2 bits 11:10 dropped in the far-tap product        caught (334 mismatches)
+k1 bit 11 dropped in the near-tap product           caught (287 mismatches)
+far-tap carry lost                                  caught
+blur saturation removed                             caught
+ratio saturation removed                            caught
+==================================================  =====================
+
+Mutant 105 (``blur_engine.sv``, line 690) advances ``deferred_target`` modulo
+3 on each of a deferred row's 244 column ticks instead of once at its end.
+Since 244 is 1 modulo 3, both end every row on the same value, and the target
+is read only between rows, so the mutant is equivalent at five taps. Sign-off's
+proof gives up at that depth and counts it as a control survivor, beside
+mutant 93. The recording run caught 28 of 30 mutants over all modules and 18
+of 20 in control logic, with mutants 0 and 16 undecided by its proof.
+
+9. Open Points
 ==============
 
 * Mutant 93 is a survivor with no port effect. It cannot be caught by a bench
@@ -286,3 +315,5 @@ staging at the rear frame start before any front pixel is corrected.
 * The bench takes a third longer than before (section 5).
 * In the calibration revision, a working UNITY_RATIO bit that resets to 1 is
   not caught (section 7).
+* In the derivative, mutant 105 is shown equivalent by reasoning and by a
+  planted run, not by a proof (section 8).

@@ -295,7 +295,33 @@ The new grade is therefore clean against every rule of the kit's deck, as the
 release 1.1 grade was. Its fill is again mostly sg13g2_decap_8 (71,953 cells
 against 29,281 fill cells).
 
-7. Open
+7. Five-Tap Derivative
+----------------------
+
+The derivative's released layout (runs/five_tap.rst, DEF MD5
+6f96aca9564951b7fa25a461e6ca5777) was given the full deck in the same way, on
+a copy of its final DEF and GDS, on one pinned core beside the rest of the
+release work:
+
+.. code-block:: text
+
+   signoff run signoff/duc_drc.toml --only drc -D results=build/drc_5tap -j 1 --out build/signoff/drc_extra_5tap
+
+All four parts ended, the extra rules and the latch-up group included, with no
+marker, in 6,876 s (1 hour 55 minutes) and 8.4 GB:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   PASS  drc          3 of 3 items passed, 6876 s
+
+The derivative takes the grade's fill, mostly sg13g2_decap_8 placed ahead of
+detailed routing (80,835 decap cells against 31,825 fill cells), because on
+the base's plain fill the latch-up group does not end (section 5). The
+derivative is therefore clean against every rule of the kit's deck, LU.c1
+included.
+
+8. Open
 --------
 
 * On the base, LU.c1 is the only rule of the extra part that has not run,
@@ -306,4 +332,5 @@ against 29,281 fill cells).
   grade's sg13g2_decap_8, was not tried.
 * On the first layout two of that part's six sections had not ended after two
   hours either.
-* On both grades the extra rules found no marker (sections 4 to 6).
+* On both grades and the derivative the extra rules found no marker
+  (sections 4, 6 and 7).

@@ -343,7 +343,11 @@ not bound.
 ------------------
 
 The kit's full deck with its extra rules was run on a copy of layout 2's DEF
-and GDS, on one pinned core, as for the grade (extra_drc.rst, section 8).
+and GDS, on one pinned core, as for the grade (extra_drc.rst, section 7). All
+four parts ended with no marker in 6,876 s, the latch-up group and LU.c1
+included (``Number of DRC errors for maximum rule set: 0``). On the base's
+plain fill that group does not end, which is why layout 2 takes the grade's
+decap fill.
 
 9. Not Checked
 --------------
