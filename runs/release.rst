@@ -408,3 +408,94 @@ does not read the moved option.
 * The static drop of all four rests on the assumed chip TopMetal2 grid.
 * Mutant 93 survives with no port effect, and in the calibration revision a
   working UNITY_RATIO bit that resets to 1 is not caught (doc/mutants.rst).
+
+Release 1.4
+===========
+
+14. Build
+---------
+
+Release 1.4 adds the five-tap derivative ``duc_5tap`` (runs/five_tap.rst) and
+is verified from commit 059d4c6. ``make signoff`` ran in a fresh clone of that
+commit, with an empty build folder and no lock folder beside it, on eight
+pinned cores beside the derivative's release run and its extra DRC run. It
+rebuilt the base, the late change, the calibration revision and the grade,
+then the derivative from synthesis to GDS, and ran the full sign-off and the
+own checks of each.
+
+The whole run took 145 minutes and exited 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS duc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   own-checks: 7 passed, 0 failed
+   SIGNOFF PASS duc_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS duc_eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+   signoff-eco2-full: failed: none
+   SIGNOFF PASS duc_148: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff-grade: failed: none
+   SIGNOFF PASS duc_5tap: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   own-checks: 7 passed, 0 failed
+   test-power-split: 2 passed, 0 failed
+   seam_check: 56 passed, 0 failed
+   test-check-seam: 2 passed, 0 failed
+   signoff-grade: failed: none
+   signoff: failed: none
+
+Each record and goal check passed (record 19, 20, 20, 19 and 19 figures
+within 2% of runs/signoff.csv). The derivative's final netlist was proved
+equivalent to its patched RTL (eqcheck exit 0). Every DEF file came out equal
+to its recording run's, as the table below shows, so nothing that the
+derivative sets reached the four released designs.
+
+===========================================  ==================================
+DEF                                          MD5
+===========================================  ==================================
+base, ``build/flow/results/6_final.def``     47e317dec0013640a9dfb9c4d2e6f631
+late change, ``build/eco/results/``          babe2aaa2dcab4b719b609a1568fbdaf
+``6_final.def``
+calibration revision, ``build/eco2/``        0416c1af33043fb80bb2af0ce74e37de
+``results/6_final.def``
+grade, ``build/g148/flow/results/``          1d91abadde425d99edf1680982dca426
+``6_final.def``
+derivative, ``build/five_tap/flow/``         6f96aca9564951b7fa25a461e6ca5777
+``results/6_final.def``
+===========================================  ==================================
+
+15. Release Run
+---------------
+
+``signoff run signoff/duc_5tap.toml --release`` was run in the project's own
+checkout at commit 059d4c6, with the lock folder beside it, on six pinned
+cores, on the layout of the recording run (DEF MD5
+6f96aca9564951b7fa25a461e6ca5777). It passed every check, goals, mutants and
+record included, in 38 minutes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2251 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=39.121 period_ns=7.27 setup_slack_ns=0.6009 hold_slack_ns=0.019988 ...
+   SIGNOFF PASS duc_5tap: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its mutant check caught 30 of 30 over all modules, with four proved
+equivalent, where the recording run's proof had left mutants 0 and 16
+undecided (28 of 30). The base, the late change, the calibration revision and
+the grade keep the release runs of releases 1.2 and 1.3, whose DEF files the
+clean build above reproduced byte for byte. Continuous integration passed on
+commit 9c974af from a clean clone with an empty home folder in 16 minutes,
+under the load of the clean build.
+
+16. Open
+--------
+
+* The derivative passed the kit's full deck with its extra rules
+  (runs/extra_drc.rst, section 7); on the base the latch-up group does not end
+  within 3 hours, and LU.c1 has never run there.
+* The static drop of all five rests on the assumed chip TopMetal2 grid.
+* Mutant 93 survives with no port effect in every design, mutant 105 of the
+  derivative is equivalent by reasoning only, and a working UNITY_RATIO bit
+  that resets to 1 is not caught (doc/mutants.rst).
+* The locked bench draws its random kernels in an order that differs between
+  the two simulators; the derivative's bench patch does not.

@@ -21,51 +21,65 @@ an outline of its own, with 14 SRAMs.
 
 ## Status
 
-**Release 1.3** is built from commit 87d8606. It recovers the power of the
-148.5 MHz grade `duc_148`: on the locked bench's workload it now draws
-38.94 mW against 41.32 mW in release 1.1 and 1.2, under its goal of 39.25 mW
-(5% below), with every other limit of the grade kept. The base, the late
-change and the calibration revision are rebuilt unchanged. The savings come
-from synthesis and layout alone: clock gating of load-enable registers by
-synthesis, where a gate pays on the workload and at the product's duty,
-clock gates cloned by region, a slower leaf aim of the clock tree and a repair
-after the tree kept to failing paths, all switched by one variable that only
-the grade's build sets (specification section 18, record
-`runs/power_recovery.rst`).
+**Release 1.4** is built from commit 059d4c6. It adds the five-tap derivative
+`duc_5tap`: the calibration revision's RTL built with `BLUR_TAPS` = 5 and ID
+0xDC03 through patches in `five_tap/` applied to a copy (the RTL and the
+locked bench stay as they are), 14 SRAMs, in its own outline of 3619.20 x
+744.66 um at 137.5 MHz with the late change's pins and port budgets
+(specification section 19, record `runs/five_tap.rst`). It was signed off at
+the first layout: setup +0.601 ns, hold +0.020 ns, clk_pix insertion 2.695 ns
+and skew 0.265 ns, 39.1 mW on the workload. The four released designs are
+rebuilt unchanged.
 
 | Design | Configuration | `make signoff` from a clean checkout | `signoff run --release` |
 |---|---|---|---|
 | base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS (release), 30 passed (release 1.2, same DEF) |
 | late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | SIGNOFF PASS, 30 passed | SIGNOFF PASS (release), 31 passed (release 1.2, same DEF) |
 | calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | SIGNOFF PASS, 30 passed | SIGNOFF PASS (release), 31 passed (release 1.2, same DEF) |
-| grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | SIGNOFF PASS, 29 passed (one own test failed, fixed at 15af820, see below) | SIGNOFF PASS (release), 30 passed, goal met |
+| grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS (release), 30 passed, goal met (release 1.3, same DEF) |
+| five-tap derivative, 137.5 MHz (own outline, late change's pins and budgets) | `signoff/duc_5tap.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS (release), 30 passed, at commit 059d4c6 |
 
-`make signoff` ran from a clean clone of commit 87d8606, with an empty build
-folder and no lock folder beside it, in 120 minutes. It rebuilt the base, the
-late change and the calibration revision with DEF files byte for byte equal to
-release 1.2's (MD5 47e317dec0013640a9dfb9c4d2e6f631,
-babe2aaa2dcab4b719b609a1568fbdaf and 0416c1af33043fb80bb2af0ce74e37de), built
-the grade with the DEF of its recording run (1d91abadde425d99edf1680982dca426),
-and gave SIGNOFF PASS for all four with every record and goal check passed.
-Every own check passed but one: the grade's test of the clock tree report
-expected exactly two failures on a tightened skew limit and got three, because
-the grade's tree-stage estimate of clk_pix insertion (3.05 ns, placement
-wires) also fails the 3.0 ns limit, so the run exited 2 (`signoff: failed:
-duc_148`). The test now requires both skew failures and allows more (commit
-15af820); rerun in the same clone it passes (2 passed), and the grade rebuilt
-there at that commit gives the same DEF. The routed, extracted insertion is
-2.765 ns. The grade's release run at commit 87d8606 passed with the lock
-folder beside the checkout. Later commits change documents, the clock tree
-test and where one option of the grade's repair is set (`runs/release.rst`,
-sections 11 to 13).
+`make signoff` ran from a clean clone of commit 059d4c6, with an empty build
+folder and no lock folder beside it, in 145 minutes, and exited 0 with
+`signoff: failed: none`. It rebuilt all five designs with DEF files byte for
+byte equal to their recording runs' (MD5 base
+47e317dec0013640a9dfb9c4d2e6f631, late change
+babe2aaa2dcab4b719b609a1568fbdaf, calibration revision
+0416c1af33043fb80bb2af0ce74e37de, grade 1d91abadde425d99edf1680982dca426,
+derivative 6f96aca9564951b7fa25a461e6ca5777), and gave SIGNOFF PASS for all
+five with every record, goal and own check passed, the derivative's seam
+check and final-netlist equivalence included. The derivative's release run
+at commit 059d4c6 passed with the lock folder beside the checkout
+(`runs/release.rst`, sections 14 to 16). Later commits change documents only.
+Continuous integration (`make ci`, through `.ci/run`) passed from a clean
+clone with an empty home folder at commit 9c974af in 16 minutes, under the
+load of the clean build, and at baaa7ca in 14 minutes.
 
-The grade's recording run at commit 7f801c6 gave SIGNOFF PASS (29 passed):
-power 38.94 mW, setup +0.547 ns, hold +0.061 ns, clock-pin slew 108 ps at the
-typical corner. Split by class, the registers that load on an enable fell from
-2.70 to 0.93 mW with 84 inferred gates over 356 registers, the clock tree from
-7.12 to 6.45 mW and the hold buffers from 0.59 to 0.37 mW, while the gates rose
-from 0.25 to 0.49 mW (`runs/power_recovery.rst`, section 4). At the product's
-duty of 92% valid the estimate falls from 57.6 to 55.0 mW.
+The derivative's recording run at commit 2b25a0b gave SIGNOFF PASS (29
+passed) on the same layout (DEF MD5 6f96aca9564951b7fa25a461e6ca5777). Its
+first synthesis gave 37,841 cells (36,800 logic cells) and 5,408 registers,
+574,594 um2 of cells, a starting utilization of 51.8% in the fixed core
+(52.16% as the floorplan is built, with tie cells). All twelve bench runs pass
+at five taps with 1 pixel per clock and latencies of 16 and 5 cycles; lines
+99.27%, branches 97.80%, mutants 28 of 30 and 18 of 20 in the recording run.
+The seam check passes 56 cases against k2/4096 of the level step plus one
+LSB. Placed with the base's settings, the west band where the blur engine
+sits holds 42.9% standard cells against the base's 39.4%, and routing was
+clean at the first attempt. Split by class, its power equals the base's to
+0.1 mW: 390 more gated registers and a 14th SRAM, 0.5 mW less in setup repair
+buffers.
+
+**Release 1.3** (build commit 87d8606) recovered the power of the 148.5 MHz
+grade `duc_148`: on the locked bench's workload it draws 38.94 mW against
+41.32 mW in release 1.1 and 1.2, under its goal of 39.25 mW, with every other
+limit of the grade kept. The savings come from synthesis and layout alone:
+clock gating of load-enable registers by synthesis, clock gates cloned by
+region, a slower leaf aim of the clock tree and a repair after the tree kept
+to failing paths, all switched by one variable that only the grade's build
+sets (specification section 18, record `runs/power_recovery.rst`). Its
+recording run at commit 7f801c6 gave SIGNOFF PASS (29 passed): power
+38.94 mW, setup +0.547 ns, hold +0.061 ns, clock-pin slew 108 ps at the
+typical corner.
 
 The pass counts include the lock check only where the lock folder of the
 specification's limits lies beside the checkout. A clean `make signoff` runs
@@ -74,9 +88,10 @@ applicable; a release run has it and counts one more check.
 
 The records are `runs/third_layout.rst` (base), `runs/late_change.rst` (late
 change), `runs/grade_148.rst` (grade, release 1.1), `runs/power_recovery.rst`
-(grade, release 1.3), `runs/calibration_revision.rst` (calibration revision)
-and `runs/release.rst` (the releases); `tb/pending` is empty and there is no
-`signoff/pending`. Release 1.2 was built from commit 2c48204, release 1.1
+(grade, release 1.3), `runs/calibration_revision.rst` (calibration revision),
+`runs/five_tap.rst` (five-tap derivative) and `runs/release.rst` (the
+releases); `tb/pending` is empty and there is no `signoff/pending`. Release
+1.3 was built from commit 87d8606, release 1.2 from commit 2c48204, release 1.1
 from commit c3ec18e and release 1.0 from commit 8bab51f.
 
 The RTL is frozen at commit bbd61a2, and the late change leaves it as it is.
@@ -107,10 +122,12 @@ Open:
   leaves them out above 10,000 cells. Run on their own
   (`signoff/duc_drc.toml`, record `runs/extra_drc.rst`), the full deck passed
   with no marker on the release 1.3 grade (6,419 s on one core) and on the
-  release 1.1 grade. On the base its extra part has never ended: split by rule
-  group, 15 of 16 groups ended with no marker, and the latch-up group did not
-  end in 3 hours, so rule LU.c1 has never run on the base (section 5 of that
-  record; the base's many narrow fill cells are the likely cause).
+  release 1.1 grade, and on the five-tap derivative's layout with no marker in
+  6,876 s, the latch-up group included. On the base its extra part has never
+  ended: split by rule group, 15 of 16 groups ended with no marker, and the
+  latch-up group did not end in 3 hours, so rule LU.c1 has never run on the
+  base (section 5 of that record; the base's many narrow fill cells are the
+  likely cause). The derivative therefore takes the grade's decap fill.
 * The grade's hold margin of the repair stays 0.15 ns: the repair's hold did
   not agree with sign-off's within the 5 ps that a lower margin needs
   (`runs/power_recovery.rst`, section 8). The setup repair buffers were not
@@ -118,26 +135,44 @@ Open:
   3.05 ns against 2.765 ns extracted after routing.
 * The static drop is signed off with an assumed chip TopMetal2 grid (10 um
   straps, one each for VDD and VSS every 200 um, east to west; integration
-  notes, section 5), for all four designs. With one strap of each net over
-  the block (800 um pitch) the sign-off's drop check still gives at most
-  0.202% (`make ir-sensitivity`, `runs/ir_sensitivity.rst`); a chip grid that
-  feeds the block only from its edges was not run.
+  notes, section 5), for all five designs, laid over the derivative's whole
+  width for it. With one strap of each net over the block (800 um pitch) the
+  sign-off's drop check still gives at most 0.202% on the base and the grade
+  (`make ir-sensitivity`, `runs/ir_sensitivity.rst`); a chip grid that feeds
+  the block only from its edges was not run.
 * Mutant 93 (an accumulator read in the first line of each coarse row)
   survives: it changes only SRAM pins, not ports, and no proof of port
   equivalence was reached. Mutants 0 and 16 are proved equivalent by the
   project's own proofs, though sign-off's proof decides them in some runs only
-  (`doc/mutants.rst`). The mutant bars are met.
-* In the calibration revision, a working UNITY_RATIO bit that resets to 1
-  passes the bench, because the working copy reloads from staging at the rear
-  frame start before any front pixel is corrected (`doc/mutants.rst`,
-  section 7). The commit run's case of a commit in the rear frame start's
-  cycle is timed to this RTL's crossing latency (17 and 18 cycles ahead).
+  (`doc/mutants.rst`). In the derivative, control mutant 105 is equivalent
+  at five taps by reasoning and a planted run, not by a proof (section 8 of
+  that file). The mutant bars are met.
+* In the calibration revision and the derivative, a working UNITY_RATIO bit
+  that resets to 1 passes the bench, because the working copy reloads from
+  staging at the rear frame start before any front pixel is corrected
+  (`doc/mutants.rst`, section 7). The commit run's case of a commit in the
+  rear frame start's cycle is timed to this RTL's crossing latency (17 and 18
+  cycles ahead).
+* The locked bench and the calibration revision's patched bench draw their
+  random kernels in an order that differs between the two simulators, so
+  sign-off's random runs and the project simulator's are different cases.
+  The derivative's bench patch takes one draw a statement; the locked bench
+  stays as it is.
+* At the five-tap seam, the front levels of panel columns 959 and 960 differ
+  by up to 20,468 at k2 = 2047; the seam check bounds the blurred values only
+  (`runs/five_tap.rst`, section 7).
+* The derivative's hold at the fast corner is +0.020 ns, on the coefficient
+  SRAMs' write data, against the base's +0.041 ns; it meets the limit of 0.
+* The locked limits were not found to misstate the requirements.
 
 The grade's clk_pix tree inserts 0.50 ns later than the base's (2.765
 against 2.266 ns at the slow corner, within 3.0 ns), 0.29 ns of it from the
 slower leaf aim that saves 0.67 mW in the tree; clock gates whose registers
 spanned the strip, the cause in release 1.1 (`runs/grade_148.rst`,
 section 8), are now cloned by region (`runs/power_recovery.rst`, section 6).
+The derivative's inserts 0.43 ns later than the base's (2.695 ns), because
+its tree is balanced to the blur engine's wider clock gates
+(`runs/five_tap.rst`, section 6).
 
 ## Targets and results
 
@@ -147,32 +182,34 @@ Base figures come from the full sign-off at commit cb5d4ab
 3edeb29 (`runs/late_change.rst`) and grade figures from its recording run at
 commit 7f801c6 (`runs/power_recovery.rst`, release 1.3) and calibration-revision
 figures from its recording run at commit bad8f92
-(`runs/calibration_revision.rst`), unless a row names another source. The sign-offs of `make signoff` and the release runs at commit 8bab51f
+(`runs/calibration_revision.rst`) and derivative figures from its recording
+run at commit 2b25a0b (`runs/five_tap.rst`), unless a row names another
+source. The sign-offs of `make signoff` and the release runs at commit 8bab51f
 (base, late change) and c3ec18e (base and late change, release runs; all
 three, `make signoff`) gave the same figures on the same layouts.
 
-| Target | Specification | Base | Late change | 148.5 MHz grade | Calibration revision |
-|---|---|---|---|---|---|
-| clk_pix setup, slow 1.08 V 125 C, func | base 7.27 ns, grade 6.734 ns, WNS >= 0 | +0.775 ns, TNS 0 | +0.799 ns, TNS 0 | +0.547 ns, TNS 0 (>= +0.10 kept) | +0.799 ns, TNS 0 |
-| Placed setup, slow, ideal clocks | grade within about 5% of the period | n/a | n/a | release 1.1: +0.451 ns (`make GRADE=148 placed-timing`) | +0.655 ns, patch placed, propagated clocks (script) |
-| Hold, slow and fast, every mode | >= 0; grade >= +0.041 ns | +0.041 ns (func, fast) | +0.045 ns (func, fast) | +0.061 ns (every mode, fast; >= +0.04 kept) | +0.045 ns (every mode, fast) |
-| ring_clk, shift and capture | 40 ns, 50 ns | met (WNS above +22 ns) | met (WNS above +22 ns) | met (shift and capture setup +28.2 ns and more) | met (shift and capture setup +28.3 ns and more) |
-| Port budgets, func | base 2.9 ns; late change video 3.6, coefficients 4.0 ns; grade coefficients 55%, video 50%, other ports 40% of their clock; ring 16 ns | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass (3.704, 3.367, 2.694 ns) | sdc and slack checks pass (late change's budgets) |
-| Clock insertion delay, clk_pix (slow) | <= 3.0 ns | 2.266 ns | 2.244 ns (clock tree report, `make clock-tree-compare`) | 2.765 ns (`make GRADE=148 clock-tree-report`) | 2.250 ns (`make clock-tree-compare-eco2`) |
-| Clock skew, clk_pix (slow) | <= 0.6 ns | 0.193 ns | 0.182 ns (same) | 0.238 ns (same) | 0.188 ns (same) |
-| Clock-pin slew, typical | <= 150 ps | 73.7 ps | 73.7 ps | 108.2 ps | 73.7 ps |
-| Clock tree | frozen in the late change and the revision | n/a | 2,344 tree cells and 5,017 sinks identical (`make compare-clock-tree`) | built anew | 2,344 tree cells and 5,017 sinks identical to the late change, 4 named new sinks (`make compare-clock-tree-eco2`) |
-| Disturbed standard cells | <= 3% in the late change; revision <= 1% of the late change, <= 3% of the base | n/a | 0.32% (`make count-disturbed`), 0.258% (sign-off) | n/a | 0.107% of the late change (`make count-disturbed-eco2` and sign-off), 0.430% of the base |
-| Equivalence to the RTL | proved | sign-off equiv and rtl pass | sign-off equiv and rtl pass; `make equivalence-eco` exit 0 | sign-off equiv and rtl pass | sign-off equiv and rtl pass against the patched RTL; `make equivalence-eco2` exit 0 |
-| Front latency | <= 18 cycles | 16 (bench workload) | 16 | 16 | 16 |
-| Rear latency | <= 6 cycles | 5 (bench workload) | 5 | 5 | 5 |
-| Throughput | 1 pixel per clock | 1.000 (bench workload) | 1.000 | 1.000 | 1.000 |
-| Outline | die <= 2,434,100 um2, core 4.9 to 5.1:1 | 2,434,087 um2, 5.004:1 | unchanged | unchanged | unchanged |
-| Starting utilization | 52% | 52.5% of the floorplan (check-utilization); 55.2% final | 55.2% final | 52.4%; 55.2% final | 55.2% final |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | routing check passes | routing check passes | routing check passes | routing check passes |
-| Static IR drop | <= 3% per rail | 0.042% VDD, 0.041% VSS (assumed TopMetal2 feed) | 0.042% VDD, 0.041% VSS | 0.069% VDD, 0.057% VSS | 0.042% VDD, 0.041% VSS |
-| DRC, LVS | clean | 0 markers (main and well rules), LVS clean | 0 markers, LVS clean | 0 markers, LVS clean, with decap cells | 0 markers, LVS clean |
-| Power on the workload | grade <= 39.25 mW | 39.0 mW | 38.6 mW | 38.94 mW (41.32 mW in release 1.1) | 38.6 mW |
+| Target | Specification | Base | Late change | 148.5 MHz grade | Calibration revision | Five-tap derivative |
+|---|---|---|---|---|---|---|
+| clk_pix setup, slow 1.08 V 125 C, func | base 7.27 ns, grade 6.734 ns, WNS >= 0 | +0.775 ns, TNS 0 | +0.799 ns, TNS 0 | +0.547 ns, TNS 0 (>= +0.10 kept) | +0.799 ns, TNS 0 | +0.601 ns, TNS 0 |
+| Placed setup, slow, ideal clocks | grade within about 5% of the period | n/a | n/a | release 1.1: +0.451 ns (`make GRADE=148 placed-timing`) | +0.655 ns, patch placed, propagated clocks (script) | +0.708 ns (`make GRADE=5tap placed-timing`) |
+| Hold, slow and fast, every mode | >= 0; grade >= +0.041 ns | +0.041 ns (func, fast) | +0.045 ns (func, fast) | +0.061 ns (every mode, fast; >= +0.04 kept) | +0.045 ns (every mode, fast) | +0.020 ns (func and capture, fast) |
+| ring_clk, shift and capture | 40 ns, 50 ns | met (WNS above +22 ns) | met (WNS above +22 ns) | met (shift and capture setup +28.2 ns and more) | met (shift and capture setup +28.3 ns and more) | met (shift and capture setup +28.2 ns and more) |
+| Port budgets, func | base 2.9 ns; late change video 3.6, coefficients 4.0 ns; grade coefficients 55%, video 50%, other ports 40% of their clock; ring 16 ns | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass (3.704, 3.367, 2.694 ns) | sdc and slack checks pass (late change's budgets) | sdc and slack checks pass (late change's budgets) |
+| Clock insertion delay, clk_pix (slow) | <= 3.0 ns | 2.266 ns | 2.244 ns (clock tree report, `make clock-tree-compare`) | 2.765 ns (`make GRADE=148 clock-tree-report`) | 2.250 ns (`make clock-tree-compare-eco2`) | 2.695 ns (`make GRADE=5tap clock-tree-report`) |
+| Clock skew, clk_pix (slow) | <= 0.6 ns | 0.193 ns | 0.182 ns (same) | 0.238 ns (same) | 0.188 ns (same) | 0.265 ns (same) |
+| Clock-pin slew, typical | <= 150 ps | 73.7 ps | 73.7 ps | 108.2 ps | 73.7 ps | 72.4 ps |
+| Clock tree | frozen in the late change and the revision | n/a | 2,344 tree cells and 5,017 sinks identical (`make compare-clock-tree`) | built anew | 2,344 tree cells and 5,017 sinks identical to the late change, 4 named new sinks (`make compare-clock-tree-eco2`) | built anew |
+| Disturbed standard cells | <= 3% in the late change; revision <= 1% of the late change, <= 3% of the base | n/a | 0.32% (`make count-disturbed`), 0.258% (sign-off) | n/a | 0.107% of the late change (`make count-disturbed-eco2` and sign-off), 0.430% of the base | n/a |
+| Equivalence to the RTL | proved | sign-off equiv and rtl pass | sign-off equiv and rtl pass; `make equivalence-eco` exit 0 | sign-off equiv and rtl pass | sign-off equiv and rtl pass against the patched RTL; `make equivalence-eco2` exit 0 | sign-off equiv and rtl pass against the patched RTL; `make GRADE=5tap equivalence-final` exit 0 |
+| Front latency | <= 18 cycles | 16 (bench workload) | 16 | 16 | 16 | 16 |
+| Rear latency | <= 6 cycles | 5 (bench workload) | 5 | 5 | 5 | 5 |
+| Throughput | 1 pixel per clock | 1.000 (bench workload) | 1.000 | 1.000 | 1.000 | 1.000 |
+| Outline | die <= 2,434,100 um2, core 4.9 to 5.1:1 | 2,434,087 um2, 5.004:1 | unchanged | unchanged | unchanged | die <= 2,695,100 um2: 2,695,073 um2, 4.985:1 |
+| Starting utilization | 52% | 52.5% of the floorplan (check-utilization); 55.2% final | 55.2% final | 52.4%; 55.2% final | 55.2% final | 51.8% of the synthesis; 52.16% of the floorplan; 54.8% final |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | routing check passes | routing check passes | routing check passes | routing check passes | routing check passes |
+| Static IR drop | <= 3% per rail | 0.042% VDD, 0.041% VSS (assumed TopMetal2 feed) | 0.042% VDD, 0.041% VSS | 0.069% VDD, 0.057% VSS | 0.042% VDD, 0.041% VSS | 0.063% VDD, 0.037% VSS (feed over its width) |
+| DRC, LVS | clean | 0 markers (main and well rules), LVS clean | 0 markers, LVS clean | 0 markers, LVS clean, with decap cells | 0 markers, LVS clean | 0 markers (main, well and extra rules), LVS clean, with decap cells |
+| Power on the workload | grade <= 39.25 mW | 39.0 mW | 38.6 mW | 38.94 mW (41.32 mW in release 1.1) | 38.6 mW | 39.1 mW (no goal) |
 
 ## Building and testing
 
@@ -182,26 +219,32 @@ The test command, which continuous integration runs, is
 
 It runs the sign-off command's lock, design and bench checks, the grade's
 lock and design checks, the calibration revision's patches (applied to a copy
-in `build/eco2/src`) with its lock and design checks, synthesis and the layout flow of the base through
+in `build/eco2/src`) and the derivative's (in `build/five_tap/src`) with their
+lock and design checks, synthesis and the layout flow of the base through
 detailed placement with its gates (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies), the floorplan and scan
 check and its failure test, the equivalence proof of the placed netlist
 against the RTL, the early sign-off on the placed design, and the bench's
-coverage and mutant bars. Results go to `build/`, which may be a link to a
+coverage and mutant bars. The grade and the derivative are then built through
+placement with their floorplan checks and equivalence proofs, and the
+derivative's seam check and its failure test run on its model. Results go to `build/`, which may be a link to a
 cache folder.
 
 `make signoff` rebuilds every result from the committed files: the base
 through routing and GDS, the late change on it (`make eco`), the calibration
 revision on the late change (`make eco2`, after `make eco2-synth` synthesizes
-the patched copy), and the grade from synthesis to GDS in `build/g148/`. It
-runs the full sign-off of each (`signoff/duc.toml`, `signoff/duc_eco.toml`,
-`signoff/duc_eco2.toml`, `signoff/duc_148.toml`) and the project's own checks
+the patched copy), the grade from synthesis to GDS in `build/g148/` and the
+derivative in `build/five_tap/`. It runs the full sign-off of each
+(`signoff/duc.toml`, `signoff/duc_eco.toml`, `signoff/duc_eco2.toml`,
+`signoff/duc_148.toml`, `signoff/duc_5tap.toml`) and the project's own checks
 of each, and runs outside continuous integration. `make signoff-eco2-full`
-builds and signs off the calibration revision alone with its own checks, and
-`make signoff-148` the grade. Any flow or check target takes `GRADE=148` to
-work on the grade (for example `make GRADE=148 placed-timing`). `make handoff`
-writes the hand-off views of the four designs into `build/handoff/base/`,
-`build/handoff/eco/`, `build/handoff/eco2/` and `build/handoff/g148/`. `make endpoint-report` lists the worst hold endpoints
+builds and signs off the calibration revision alone with its own checks,
+`make signoff-148` the grade and `make signoff-5tap` the derivative. Any flow
+or check target takes `GRADE=148` or `GRADE=5tap` to work on the grade or the
+derivative (for example `make GRADE=5tap placed-timing`). `make handoff`
+writes the hand-off views of the five designs into `build/handoff/base/`,
+`build/handoff/eco/`, `build/handoff/eco2/`, `build/handoff/g148/` and
+`build/handoff/5tap/`. `make endpoint-report` lists the worst hold endpoints
 of every mode and corner from the last sign-off's parasitics, and
 `make clock-path-trace` the clk_pix tree's cells, levels, clock gates and
 latest branches. `make ir-sensitivity` runs the sign-off's drop check with
@@ -223,7 +266,9 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | `flow/` | floorplan, pin, power-grid, scan, clock-tree, routing and repair hooks, flow settings and hand-off views |
 | `eco/` | the late change: its script on the signed-off base, constraints and make include; in `eco/eco2/` the calibration revision: RTL and bench patches, its design description, its script on the late change and its checks |
 | `scripts/` | the project's own checks (floorplan and scan, clock tree, reset X, scan shift, utilization, clock tree comparison, disturbed-cell count), the placed-timing and endpoint reports, the clock path trace, the feed points (any strap pitch) and the layout picture |
-| `signoff/` | sign-off configurations of the three revisions, the grade and the extra DRC run, and the locked limits |
+| `five_tap/` | the five-tap derivative: RTL and bench patches, its design description, make include and seam check |
+| `tests/` | harnesses of the own checks (reset, scan shift, seam) |
+| `signoff/` | sign-off configurations of the three revisions, the grade, the derivative and the extra DRC run, the chip feeds, and the locked limits |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table and records of the runs that decided something |
 | `tools/` | tool layer: make include, synthesis script, versions |
