@@ -22,6 +22,7 @@ module coef_decoder (
     input  logic [23:0] bank_front_line,
 
     // Rear stream, stage 1
+    input  logic        rear_frame_start,
     input  logic        rear_accept,
     input  logic        rear_line_start,
     input  logic [11:0] rear_line,
@@ -66,9 +67,14 @@ module coef_decoder (
     // =========================================================================
 
     // The next line is current + 1, or line 0 after the last line of a frame
-    // and before the first frame
+    // and before the first frame. It is also line 0 once the other stream
+    // shows that the frame has ended: for the rear when the front starts one
+    // of its last 16 lines, for the front at a rear frame start. A frame that
+    // stopped early then still finds line 0 of the next.
     logic [11:0] rear_following;
     logic [11:0] front_following;
+    logic        rear_ended_q;
+    logic        front_ended_q;
     logic [11:0] rear_expected_q;
     logic [11:0] front_expected_q;
 
@@ -77,13 +83,31 @@ module coef_decoder (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            rear_ended_q  <= 1'b0;
+            front_ended_q <= 1'b0;
+        end else begin
+            if (rear_line_start) begin
+                rear_ended_q <= 1'b0;
+            end else if (front_line_start && front_line >= frame_lines - 12'd16) begin
+                rear_ended_q <= 1'b1;
+            end
+            if (front_line_start) begin
+                front_ended_q <= 1'b0;
+            end else if (rear_frame_start) begin
+                front_ended_q <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             rear_expected_q  <= '0;
             front_expected_q <= '0;
         end else begin
-            rear_expected_q  <= (!rear_in_frame || rear_following >= frame_lines) ? 12'd0
-                                                                                  : rear_following;
-            front_expected_q <= (!front_in_frame || front_following >= frame_lines) ? 12'd0
-                                                                                    : front_following;
+            rear_expected_q  <= (!rear_in_frame || rear_ended_q || rear_following >= frame_lines)
+                              ? 12'd0 : rear_following;
+            front_expected_q <= (!front_in_frame || front_ended_q || front_following >= frame_lines)
+                              ? 12'd0 : front_following;
         end
     end
 
@@ -175,16 +199,20 @@ module coef_decoder (
                           & (front_pixel[2:0] == 3'd7) & (front_pixel[9:3] != FRONT_LAST_GROUP);
     assign front_step     = front_accept & ~front_line_start & front_active_q & ~front_boundary;
 
-    // A line 0 prefetch gives way once a bank names the next line
+    // A prefetch is dropped and made again when its bank no longer names the
+    // line, when a bank names the next line after a line 0 prefetch, or when
+    // bank A comes to name the line that bank B was read for
     assign rear_start_stale = rear_start_requested_q
                             & ~(bank_rear_ready[rear_start_bank_q]
                                 & (rear_bank_line[rear_start_bank_q] == rear_start_line_q)
-                                & (rear_start_line_q == rear_candidate_line));
+                                & (rear_start_line_q == rear_candidate_line)
+                                & (rear_start_bank_q == rear_candidate_bank));
 
     assign front_start_stale = front_start_requested_q[0]
                              & ~(bank_front_ready[front_start_bank_q]
                                  & (front_bank_line[front_start_bank_q] == front_start_line_q)
-                                 & (front_start_line_q == front_candidate_line));
+                                 & (front_start_line_q == front_candidate_line)
+                                 & (front_start_bank_q == front_candidate_bank));
 
     // =========================================================================
     // Read arbitration

@@ -14,12 +14,15 @@ module coef_writer (
 
     // Stream state
     input  logic [11:0] frame_lines,
+    input  logic        rear_frame_start,
     input  logic        rear_in_frame,
     input  logic [11:0] rear_line_current,
+    input  logic        rear_line_start,
     input  logic        rear_line_end,
     input  logic [11:0] rear_line,
     input  logic        front_in_frame,
     input  logic [11:0] front_line_current,
+    input  logic        front_line_start,
     input  logic        front_line_end,
     input  logic [11:0] front_line,
 
@@ -264,21 +267,23 @@ module coef_writer (
     end
 
     // =========================================================================
-    // Line distance per bank and side
+    // Line events per stream
     // =========================================================================
 
-    // Side 0 is the rear line, side 1 the front line. A line has passed when
-    // (current - line) mod frame_lines < frame_lines / 2. The distance and the
-    // comparison take one stage each, so a release follows a line start by
-    // four cycles.
+    // Side 0 is the rear line, side 1 the front line. Releases are decided
+    // one cycle after a line start and take effect one cycle later, with the
+    // frame_lines of the start cycle, which at a rear frame start is still
+    // the ending frame's.
     logic [11:0] side_line [2][2];
     logic        side_present [2][2];
-    logic [11:0] side_current [2];
     logic        side_in_frame [2];
-    logic [11:0] distance_q [2][2];
-    logic        passed_q [2][2];
-    logic        later_q [2][2];
-    logic [11:0] half_frame;
+    logic [11:0] side_now [2];
+
+    logic        start_q [2];
+    logic [11:0] start_line_q [2];
+    logic [11:0] previous_line_q [2];
+    logic [11:0] start_frames_q;
+    logic        rear_frame_start_q;
 
     logic        rear_end_q;
     logic [11:0] rear_end_line_q;
@@ -292,12 +297,11 @@ module coef_writer (
     logic        rear_present_q [2];
     logic        front_present_q [2];
 
-    assign half_frame = {1'b0, frame_lines[11:1]};
-
-    assign side_current[0]  = rear_line_current;
-    assign side_current[1]  = front_line_current;
-    assign side_in_frame[0] = rear_in_frame;
-    assign side_in_frame[1] = front_in_frame;
+    // Line of each stream in this cycle, a line starting now included
+    assign side_now[0]      = rear_line_start ? rear_line : rear_line_current;
+    assign side_now[1]      = front_line_start ? front_line : front_line_current;
+    assign side_in_frame[0] = rear_in_frame | rear_line_start;
+    assign side_in_frame[1] = front_in_frame | front_line_start;
     assign side_end[0]      = rear_end_q;
     assign side_end[1]      = front_end_q;
     assign side_end_line[0] = rear_end_line_q;
@@ -314,32 +318,67 @@ module coef_writer (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rear_end_q       <= 1'b0;
-            rear_end_line_q  <= '0;
-            front_end_q      <= 1'b0;
-            front_end_line_q <= '0;
+            rear_end_q         <= 1'b0;
+            rear_end_line_q    <= '0;
+            front_end_q        <= 1'b0;
+            front_end_line_q   <= '0;
+            start_q[0]         <= 1'b0;
+            start_q[1]         <= 1'b0;
+            start_line_q[0]    <= '0;
+            start_line_q[1]    <= '0;
+            previous_line_q[0] <= '0;
+            previous_line_q[1] <= '0;
+            start_frames_q     <= '0;
+            rear_frame_start_q <= 1'b0;
         end else begin
-            rear_end_q       <= rear_line_end;
-            rear_end_line_q  <= rear_line;
-            front_end_q      <= front_line_end;
-            front_end_line_q <= front_line;
+            rear_end_q         <= rear_line_end;
+            rear_end_line_q    <= rear_line;
+            front_end_q        <= front_line_end;
+            front_end_line_q   <= front_line;
+            start_q[0]         <= rear_line_start;
+            start_q[1]         <= front_line_start;
+            start_line_q[0]    <= rear_line;
+            start_line_q[1]    <= front_line;
+            previous_line_q[0] <= rear_line_current;
+            previous_line_q[1] <= front_line_current;
+            start_frames_q     <= frame_lines;
+            rear_frame_start_q <= rear_frame_start;
         end
     end
 
+    // =========================================================================
+    // Side releases
+    // =========================================================================
+
+    // A line start releases the sides of lines at most half a frame behind
+    // it, of the stream's previous line and of lines beyond the frame. A rear
+    // frame start releases every front side, because the front frame has
+    // ended four line periods earlier.
     logic [12:0] difference [2][2];
-    logic [12:0] wrapped [2][2];
     logic [11:0] distance [2][2];
+    logic [11:0] start_half;
+    logic        behind [2][2];
+    logic        start_release_q [2][2];
+    logic        start_own_q [2][2];
+    logic        frame_release [2];
     logic        side_ended [2][2];
+    logic        at_current [2][2];
+
+    assign start_half = {1'b0, start_frames_q[11:1]};
 
     always_comb begin
         for (int b = 0; b < 2; b++) begin
             for (int s = 0; s < 2; s++) begin
-                difference[b][s] = {1'b0, side_current[s]} - {1'b0, side_line[b][s]};
-                wrapped[b][s]    = difference[b][s] + {1'b0, frame_lines};
-                distance[b][s]   = difference[b][s][12] ? wrapped[b][s][11:0]
+                difference[b][s] = {1'b0, start_line_q[s]} - {1'b0, side_line[b][s]};
+                distance[b][s]   = difference[b][s][12] ? difference[b][s][11:0] + start_frames_q
                                                         : difference[b][s][11:0];
+                behind[b][s]     = (side_line[b][s] >= start_frames_q)
+                                 | (side_line[b][s] == previous_line_q[s])
+                                 | (distance[b][s] <= start_half);
                 side_ended[b][s] = side_end[s] & (side_end_line[s] == side_line[b][s]);
+                at_current[b][s] = side_in_frame[s] & (side_line[b][s] == side_now[s]);
             end
+            frame_release[b] = rear_frame_start_q;
         end
     end
 
@@ -347,18 +386,16 @@ module coef_writer (
         if (!rst_n) begin
             for (int b = 0; b < 2; b++) begin
                 for (int s = 0; s < 2; s++) begin
-                    distance_q[b][s] <= '0;
-                    passed_q[b][s]   <= 1'b0;
-                    later_q[b][s]    <= 1'b0;
+                    start_release_q[b][s] <= 1'b0;
+                    start_own_q[b][s]     <= 1'b0;
                 end
             end
         end else begin
             for (int b = 0; b < 2; b++) begin
                 for (int s = 0; s < 2; s++) begin
-                    distance_q[b][s] <= distance[b][s];
-                    passed_q[b][s]   <= side_in_frame[s] & (distance_q[b][s] < half_frame);
-                    later_q[b][s]    <= side_in_frame[s] & (distance_q[b][s] < half_frame)
-                                      & (distance_q[b][s] != 12'd0);
+                    start_own_q[b][s]     <= start_q[s] & (side_line[b][s] == start_line_q[s]);
+                    start_release_q[b][s] <= start_q[s] & (side_line[b][s] != start_line_q[s])
+                                           & behind[b][s];
                 end
             end
         end
@@ -370,10 +407,20 @@ module coef_writer (
 
     logic rear_released_q [2];
     logic front_released_q [2];
+    logic served_q [2];
     logic header_ok [2];
     logic check_error [2];
     logic check_stale [2];
+    logic rear_release [2];
+    logic front_release [2];
+    logic rear_done [2];
+    logic front_done [2];
+    logic bank_unused [2];
 
+    // At commit only the side of a line that has already started is
+    // released. A side whose line looks passed is held until its stream
+    // starts a line, since the stream's frame may have ended early and the
+    // packet may serve the next frame.
     always_comb begin
         for (int b = 0; b < 2; b++) begin
             header_ok[b] = (rear_present_q[b] | front_present_q[b])
@@ -383,8 +430,15 @@ module coef_writer (
                             | (front_line_q[b] == rear_line_q[b] - 12'd16));
             check_error[b] = (bank_state_q[b] == BANK_CHECK) & ~header_ok[b];
             check_stale[b] = (bank_state_q[b] == BANK_CHECK) & header_ok[b]
-                           & (~rear_present_q[b] | passed_q[b][0])
-                           & (~front_present_q[b] | passed_q[b][1]);
+                           & (~rear_present_q[b] | at_current[b][0])
+                           & (~front_present_q[b] | at_current[b][1]);
+
+            rear_release[b]  = start_release_q[b][0] | side_ended[b][0];
+            front_release[b] = start_release_q[b][1] | frame_release[b] | side_ended[b][1];
+            rear_done[b]     = rear_released_q[b] | rear_release[b] | ~rear_present_q[b];
+            front_done[b]    = front_released_q[b] | front_release[b] | ~front_present_q[b];
+            bank_unused[b]   = (bank_state_q[b] == BANK_FULL) & rear_done[b] & front_done[b]
+                             & ~served_q[b] & ~start_own_q[b][0] & ~start_own_q[b][1];
         end
     end
 
@@ -398,6 +452,7 @@ module coef_writer (
                 front_present_q[b]  <= 1'b0;
                 rear_released_q[b]  <= 1'b0;
                 front_released_q[b] <= 1'b0;
+                served_q[b]         <= 1'b0;
             end
         end else begin
             for (int b = 0; b < 2; b++) begin
@@ -421,9 +476,9 @@ module coef_writer (
                         end
                     end
                     BANK_CHECK: begin
-                        // Sides whose lines have passed are released at once
-                        rear_released_q[b]  <= ~rear_present_q[b] | passed_q[b][0];
-                        front_released_q[b] <= ~front_present_q[b] | passed_q[b][1];
+                        rear_released_q[b]  <= ~rear_present_q[b] | at_current[b][0];
+                        front_released_q[b] <= ~front_present_q[b] | at_current[b][1];
+                        served_q[b]         <= 1'b0;
                         if (check_error[b] || check_stale[b]) begin
                             bank_state_q[b] <= BANK_FREE;
                         end else begin
@@ -431,14 +486,17 @@ module coef_writer (
                         end
                     end
                     default: begin
-                        if (later_q[b][0] || side_ended[b][0]) begin
+                        if (rear_release[b]) begin
                             rear_released_q[b] <= 1'b1;
                         end
-                        if (later_q[b][1] || side_ended[b][1]) begin
+                        if (front_release[b]) begin
                             front_released_q[b] <= 1'b1;
                         end
-                        if ((rear_released_q[b] || !rear_present_q[b])
-                            && (front_released_q[b] || !front_present_q[b])) begin
+                        if ((start_own_q[b][0] && !rear_released_q[b])
+                            || (start_own_q[b][1] && !front_released_q[b])) begin
+                            served_q[b] <= 1'b1;
+                        end
+                        if (rear_done[b] && front_done[b]) begin
                             bank_state_q[b] <= BANK_FREE;
                         end
                     end
@@ -469,7 +527,7 @@ module coef_writer (
             event_coef_stale   <= 1'b0;
         end else begin
             event_packet_error <= packet_short | packet_long | check_error[0] | check_error[1];
-            event_coef_stale   <= check_stale[0] | check_stale[1];
+            event_coef_stale   <= check_stale[0] | check_stale[1] | bank_unused[0] | bank_unused[1];
         end
     end
 

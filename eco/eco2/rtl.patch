@@ -111,14 +111,14 @@ diff -ru a/rtl/duc.sv b/rtl/duc.sv
          .event_packet_error  (event_packet_error),
          .event_coef_missing  (event_coef_missing),
          .event_coef_stale    (event_coef_stale),
-@@ -432,6 +437,7 @@
+@@ -436,6 +441,7 @@
          .rst_n                (pix_rst_sync_n),
          .scan_en              (scan_en),
          .frame_lines          (cfg_frame_lines),
 +        .unity_ratio          (cfg_unity_ratio),
+         .rear_frame_start     (rear_frame_start),
          .front_accept         (front_accept),
          .front_line_start     (front_line_start),
-         .front_line_end       (front_line_end),
 diff -ru a/rtl/residual_divider.sv b/rtl/residual_divider.sv
 --- a/rtl/residual_divider.sv
 +++ b/rtl/residual_divider.sv
@@ -128,9 +128,9 @@ diff -ru a/rtl/residual_divider.sv b/rtl/residual_divider.sv
      input  logic [11:0]                   frame_lines,
 +    input  logic                          unity_ratio,
  
-     // Front stream, stage 1
-     input  logic                          front_accept,
-@@ -794,10 +795,13 @@
+     // Stream events, stage 1
+     input  logic                          rear_frame_start,
+@@ -805,10 +806,13 @@
          .gated_clk   (stage_12_clk)
      );
  
