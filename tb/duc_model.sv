@@ -26,6 +26,10 @@ package duc_model_pkg;
   localparam int UNITY_GAIN     = 512;
   localparam int MAX_CANDIDATES = 4;
 
+  // The design frees a bank a few cycles after the event at which the model frees it, so a
+  // bank choice that two releases this close together could decide is marked unsure.
+  localparam int BANK_SLACK     = 8;
+
   // commit and clear requests are taken as done this long after the write
   localparam real SETTLE_NS     = 2000.0;
 
@@ -174,13 +178,15 @@ package duc_model_pkg;
     return 1;
   endfunction
 
-  // a line has passed once it or a later one within half a frame has started
-  function automatic bit line_passed(int current, int line, int frame_lines);
+  // a side for line n is released when its stream starts line L, unless n is L
+  function automatic bit side_expires(int line, int start, int previous, int frame_lines);
     int distance;
-    distance = (current - line) % frame_lines;
-    if (distance < 0)
-      distance += frame_lines;
-    return distance < frame_lines / 2;
+    if (line == start)
+      return 0;
+    if (line >= frame_lines || line == previous)
+      return 1;
+    distance = start >= line ? start - line : start - line + frame_lines;
+    return distance >= 1 && distance <= frame_lines / 2;
   endfunction
 
   // ===========================================================================
@@ -329,8 +335,13 @@ package duc_model_pkg;
     if (dpcm_value({{7{4'hF}}, 10'd0}, 7) != 1017)   failures++;
 
     // line bookkeeping
-    if (!line_passed(13, 11, 32))                          failures++;
-    if (line_passed(31, 0, 32))                            failures++;
+    if (!side_expires(11, 13, 12, 32))                     failures++;
+    if (side_expires(0, 31, 30, 32))                       failures++;
+    if (!side_expires(0, 16, 15, 32))                      failures++;
+    if (side_expires(1, 0, 5, 16))                         failures++;
+    if (!side_expires(15, 0, 15, 16))                      failures++;
+    if (side_expires(0, 0, 7, 16))                         failures++;
+    if (!side_expires(40, 3, 2, 16))                       failures++;
     if (!header_consistent(32'h1000_1000 | 32'd20 | (32'd4 << 16), 32)) failures++;
     if (header_consistent(32'h1000_1000 | 32'd20 | (32'd5 << 16), 32))  failures++;
     return failures;
@@ -501,8 +512,11 @@ package duc_model_pkg;
     bit          front_live;
     bit          rear_in_use;
     bit          front_in_use;
+    bit          served;
     int          rear_line;
     int          front_line;
+    int          id;
+    bit          id_sure;
     longint      commit_cycle;
   endclass
 
@@ -537,16 +551,25 @@ package duc_model_pkg;
     longint      pix_release_cycle;
     duc_config_t working;
 
-    // coefficient writer
+    // coefficient writer; bank 0 is bank A
     bit          drop_mode;
     bit          drop_long;
     logic [31:0] packet[$];
     coef_bank    banks[$];
+    int          writing_bank;
+    bit          writing_sure;
+    longint      bank_free_cycle[2];
     longint      last_commit_cycle;
     longint      last_release_cycle;
     int          packets_committed;
     int          packets_rejected;
     int          packets_stale;
+    int          double_named;
+    int          double_named_later_in_a;
+
+    // current lines for the bank rules, -1 until a stream is within a frame
+    int          rear_current;
+    int          front_current;
 
     // rear stream
     bit          rear_in_frame;
@@ -618,6 +641,14 @@ package duc_model_pkg;
       pix_release_cycle  = -10;
       drop_mode          = 1;
       drop_long          = 0;
+      writing_bank       = -1;
+      writing_sure       = 1;
+      bank_free_cycle[0] = -1000;
+      bank_free_cycle[1] = -1000;
+      double_named       = 0;
+      double_named_later_in_a = 0;
+      rear_current       = -1;
+      front_current      = -1;
       last_commit_cycle  = -1000;
       last_release_cycle = -1000;
       packets_committed  = 0;
@@ -904,6 +935,11 @@ package duc_model_pkg;
       packet.delete();
       drop_mode       = 1;
       drop_long       = 0;
+      writing_bank    = -1;
+      bank_free_cycle[0] = cycle;
+      bank_free_cycle[1] = cycle;
+      rear_current    = -1;
+      front_current   = -1;
       rear_in_frame   = 0;
       rear_line_open  = 0;
       rear_checked    = 0;
@@ -961,6 +997,39 @@ package duc_model_pkg;
       return banks.size();
     endfunction
 
+    function bit bank_names(bit front, int line);
+      foreach (banks[i])
+        if (front ? banks[i].front_live && banks[i].front_line == line
+                  : banks[i].rear_live && banks[i].rear_line == line)
+          return 1;
+      return 0;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Bank placement: the writer takes a header into a free bank, A before B
+    // -------------------------------------------------------------------------
+
+    function bit bank_held(int id);
+      foreach (banks[i])
+        if (banks[i].id == id)
+          return 1;
+      return 0;
+    endfunction
+
+    function void place_packet(longint cycle);
+      bit free_a;
+      bit free_b;
+      free_a       = !bank_held(0);
+      free_b       = !bank_held(1);
+      writing_sure = 1;
+      foreach (banks[i])
+        if (!banks[i].id_sure)
+          writing_sure = 0;
+      if (free_a && free_b && cycle < bank_free_cycle[0] + BANK_SLACK)
+        writing_sure = 0;
+      writing_bank = free_a ? 0 : (free_b ? 1 : -1);
+    endfunction
+
     function void coef_word(longint cycle, real now, logic [31:0] word, bit last);
       if (drop_mode) begin
         if (last)
@@ -974,10 +1043,12 @@ package duc_model_pkg;
       end
       if (packet.size() == 0 && banks.size() >= 2 && cycle > last_commit_cycle + 3)
         fail_in("coefficient stream", "a coefficient word was taken while both banks were full");
+      if (packet.size() == 0)
+        place_packet(cycle);
       packet.push_back(word);
       if (trace && last)
-        $display("TRACE cycle %0d: packet of %0d words ends, header %h, %0d banks full", cycle, packet.size(),
-                 packet[0], banks.size());
+        $display("TRACE cycle %0d: packet of %0d words ends, header %h, bank %0d, %0d banks full", cycle,
+                 packet.size(), packet[0], writing_bank, banks.size());
       if (last) begin
         if (packet.size() == PACKET_WORDS)
           commit_packet(cycle, now);
@@ -986,10 +1057,12 @@ package duc_model_pkg;
           status_event(PACKET_ERROR, now);
         end
         packet.delete();
+        writing_bank = -1;
       end else if (packet.size() == PACKET_WORDS) begin
         packets_rejected++;
         drop_long = 1;
         packet.delete();
+        writing_bank = -1;
         status_event(PACKET_ERROR, now);
       end
     endfunction
@@ -1010,31 +1083,24 @@ package duc_model_pkg;
       bank.front_live   = header[28];
       bank.rear_in_use  = 0;
       bank.front_in_use = 0;
+      bank.served       = 0;
       bank.rear_line    = header_rear_line(header);
       bank.front_line   = header_front_line(header);
+      bank.id           = writing_bank;
+      bank.id_sure      = writing_sure;
       bank.commit_cycle = cycle;
 
-      // sides whose lines have passed are released at once
-      if (bank.rear_live && rear_in_frame
-          && line_passed(rear_line, bank.rear_line, int'(working.frame_lines))) begin
-        if (bank.rear_line == rear_line && cycle < rear_line_start + 16)
-          bench_fail($sformatf("packet for rear line %0d ended %0d cycles after the line started",
-                               bank.rear_line, cycle - rear_line_start));
+      // a side whose line is in progress is released at once, every other side is held
+      if (bank.rear_live && rear_current >= 0 && bank.rear_line == rear_current)
         bank.rear_live = 0;
-      end
-      if (bank.front_live && front_in_frame
-          && line_passed(front_line, bank.front_line, int'(working.frame_lines))) begin
-        if (bank.front_line == front_line && cycle < front_line_start + 16)
-          bench_fail($sformatf("packet for front line %0d ended %0d cycles after the line started",
-                               bank.front_line, cycle - front_line_start));
+      if (bank.front_live && front_current >= 0 && bank.front_line == front_current)
         bank.front_live = 0;
-      end
       if (!bank.rear_live && !bank.front_live) begin
         packets_stale++;
         status_event(COEF_STALE, now);
         return;
       end
-      if (banks.size() >= 2) begin
+      if (banks.size() >= 2 || writing_bank < 0) begin
         fail_in("coefficient stream", "a complete packet was taken while both banks were full");
         return;
       end
@@ -1043,33 +1109,107 @@ package duc_model_pkg;
       last_commit_cycle = cycle;
     endfunction
 
-    function void drop_released_banks(longint cycle);
+    // a packet released before any of its lines started while it was held is stale
+    function void drop_released_banks(longint cycle, real now);
       for (int i = banks.size() - 1; i >= 0; i--)
         if (!banks[i].rear_live && !banks[i].front_live) begin
+          if (!banks[i].served) begin
+            packets_stale++;
+            status_event(COEF_STALE, now);
+          end
+          if (banks[i].id >= 0) begin
+            bank_free_cycle[banks[i].id] = cycle;
+            if (packet.size() != 0 && writing_bank >= 0 && writing_bank != banks[i].id
+                && cycle < bank_free_cycle[writing_bank] + BANK_SLACK)
+              writing_sure = 0;
+          end
           banks.delete(i);
           last_release_cycle = cycle;
         end
+      if (packet.size() != 0 && writing_bank < 0)
+        place_packet(cycle);
     endfunction
 
-    function coef_bank find_bank(bit front, int line, longint cycle);
-      coef_bank found;
-      found = null;
+    // sides of one stream at its line start: the frame_lines in force is passed in, because at
+    // a rear frame start it is still the ending frame's
+    function void bank_line_start(bit front, bit frame_start, int line, int frame_lines, longint cycle, real now);
+      int previous;
+      previous = front ? front_current : rear_current;
       foreach (banks[i]) begin
-        if (!front && banks[i].rear_live && !banks[i].rear_in_use && banks[i].rear_line == line) begin
-          if (found != null)
-            bench_fail($sformatf("two banks name rear line %0d", line));
-          found = banks[i];
+        if (!front && banks[i].rear_live) begin
+          // the last word came in this cycle or one cycle before the first pixel
+          if (banks[i].rear_line == line && !banks[i].served && banks[i].commit_cycle >= cycle - 1)
+            banks[i].rear_live = 0;
+          else if (side_expires(banks[i].rear_line, line, previous, frame_lines))
+            banks[i].rear_live = 0;
         end
-        if (front && banks[i].front_live && !banks[i].front_in_use && banks[i].front_line == line) begin
-          if (found != null)
-            bench_fail($sformatf("two banks name front line %0d", line));
-          found = banks[i];
+        if (front && banks[i].front_live) begin
+          if (banks[i].front_line == line && !banks[i].served && banks[i].commit_cycle >= cycle - 1)
+            banks[i].front_live = 0;
+          else if (side_expires(banks[i].front_line, line, previous, frame_lines))
+            banks[i].front_live = 0;
         end
       end
-      if (found != null && found.commit_cycle > cycle - COMMIT_LEAD)
-        bench_fail($sformatf("packet for %s line %0d ended %0d cycles before the line started",
-                             front ? "front" : "rear", line, cycle - found.commit_cycle));
-      return found;
+
+      // the front frame has ended before a rear frame start
+      if (!front && frame_start)
+        foreach (banks[i])
+          banks[i].front_live = 0;
+
+      foreach (banks[i])
+        if ((!front && banks[i].rear_live && banks[i].rear_line == line)
+            || (front && banks[i].front_live && banks[i].front_line == line))
+          banks[i].served = 1;
+      if (front)
+        front_current = line;
+      else
+        rear_current = line;
+      drop_released_banks(cycle, now);
+    endfunction
+
+    // a side is released when its line ends with its last pixel
+    function void bank_line_end(bit front, int line, longint cycle, real now);
+      foreach (banks[i]) begin
+        if (!front && banks[i].rear_line == line)
+          banks[i].rear_live = 0;
+        if (front && banks[i].front_line == line)
+          banks[i].front_live = 0;
+      end
+      drop_released_banks(cycle, now);
+    endfunction
+
+    // bank A serves a line that both banks name
+    function coef_bank find_bank(bit front, int line, longint cycle);
+      coef_bank found[$];
+      coef_bank chosen;
+      foreach (banks[i]) begin
+        if (!front && banks[i].rear_live && !banks[i].rear_in_use && banks[i].rear_line == line)
+          found.push_back(banks[i]);
+        if (front && banks[i].front_live && !banks[i].front_in_use && banks[i].front_line == line)
+          found.push_back(banks[i]);
+      end
+      if (found.size() == 0)
+        return null;
+      chosen = found[0];
+      if (found.size() == 2) begin
+        coef_bank other;
+        double_named++;
+        if (!found[0].id_sure || !found[1].id_sure)
+          bench_fail($sformatf("two banks name %s line %0d, and which one is bank A is not known",
+                               front ? "front" : "rear", line));
+        other = found[1];
+        if (found[1].id == 0) begin
+          chosen = found[1];
+          other  = found[0];
+        end
+        if (chosen.commit_cycle > other.commit_cycle)
+          double_named_later_in_a++;
+      end
+      foreach (found[i])
+        if (found[i].commit_cycle > cycle - COMMIT_LEAD)
+          bench_fail($sformatf("packet for %s line %0d ended %0d cycles before the line started",
+                               front ? "front" : "rear", line, cycle - found[i].commit_cycle));
+      return chosen;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -1129,15 +1269,11 @@ package duc_model_pkg;
         rear_relaxed_until = cycle + REAR_LATENCY + 2;
     endfunction
 
-    function void rear_line_begin(longint cycle, real now);
+    function void rear_line_begin(longint cycle, real now, bit frame_start, int frame_lines);
       rear_line_start = cycle;
       rear_line_open  = 1;
       rear_count      = 0;
-      foreach (banks[i])
-        if (banks[i].rear_live && banks[i].rear_line != rear_line
-            && line_passed(rear_line, banks[i].rear_line, int'(working.frame_lines)))
-          banks[i].rear_live = 0;
-      drop_released_banks(cycle);
+      bank_line_start(0, frame_start, rear_line, frame_lines, cycle, now);
       rear_bank = find_bank(0, rear_line, cycle);
       if (trace)
         $display("TRACE cycle %0d: rear line %0d starts %s coefficients", cycle, rear_line,
@@ -1164,14 +1300,15 @@ package duc_model_pkg;
       end
     endfunction
 
-    function void rear_line_end(longint cycle);
+    // a line cut short keeps its side until the stream starts another line
+    function void rear_line_end(longint cycle, real now, bit finished);
       rear_line_open = 0;
       if (rear_bank != null) begin
-        rear_bank.rear_live   = 0;
         rear_bank.rear_in_use = 0;
         rear_bank = null;
       end
-      drop_released_banks(cycle);
+      if (finished)
+        bank_line_end(0, rear_line, cycle, now);
       if (rear_line == int'(working.frame_lines) - 1)
         rear_in_frame = 0;
     endfunction
@@ -1179,14 +1316,16 @@ package duc_model_pkg;
     function void rear_pixel(longint cycle, real now, bit sof, bit sol, int level);
       video_expect_t expect_entry;
       int p;
+      int ending_lines;
       if (sof) begin
         if (rear_line_open) begin
           rear_format_error(now);
-          rear_line_end(cycle);
+          rear_line_end(cycle, now, 0);
         end else if (rear_in_frame)
           rear_format_error(now);
+        ending_lines = int'(working.frame_lines);
         rear_frame_start(cycle, now);
-        rear_line_begin(cycle, now);
+        rear_line_begin(cycle, now, 1, ending_lines);
       end else if (sol) begin
         if (!rear_in_frame) begin
           if (rear_frames_started > 0 && rear_checked)
@@ -1195,7 +1334,7 @@ package duc_model_pkg;
         end
         if (rear_line_open) begin
           rear_format_error(now);
-          rear_line_end(cycle);
+          rear_line_end(cycle, now, 0);
         end
         rear_line++;
         if (rear_line >= int'(working.frame_lines)) begin
@@ -1203,7 +1342,7 @@ package duc_model_pkg;
           rear_in_frame = 0;
           return;
         end
-        rear_line_begin(cycle, now);
+        rear_line_begin(cycle, now, 0, int'(working.frame_lines));
       end else if (!rear_line_open) begin
         if (rear_in_frame || (rear_frames_started > 0 && rear_checked && rear_count != 0))
           rear_format_error(now);
@@ -1234,7 +1373,7 @@ package duc_model_pkg;
         rear_queue.push_back(expect_entry);
       rear_count++;
       if (rear_count == REAR_PIXELS)
-        rear_line_end(cycle);
+        rear_line_end(cycle, now, 1);
     endfunction
 
     // -------------------------------------------------------------------------
@@ -1250,11 +1389,7 @@ package duc_model_pkg;
       front_line_start = cycle;
       front_line_open  = 1;
       front_count      = 0;
-      foreach (banks[i])
-        if (banks[i].front_live && banks[i].front_line != front_line
-            && line_passed(front_line, banks[i].front_line, int'(working.frame_lines)))
-          banks[i].front_live = 0;
-      drop_released_banks(cycle);
+      bank_line_start(1, 0, front_line, int'(working.frame_lines), cycle, now);
       front_bank = find_bank(1, front_line, cycle);
       if (trace)
         $display("TRACE cycle %0d: front line %0d starts %s coefficients", cycle, front_line,
@@ -1281,14 +1416,14 @@ package duc_model_pkg;
             bench_fail($sformatf("front line %0d starts before its blurred rows can exist", front_line));
     endfunction
 
-    function void front_line_end(longint cycle);
+    function void front_line_end(longint cycle, real now, bit finished);
       front_line_open = 0;
       if (front_bank != null) begin
-        front_bank.front_live   = 0;
         front_bank.front_in_use = 0;
         front_bank = null;
       end
-      drop_released_banks(cycle);
+      if (finished)
+        bank_line_end(1, front_line, cycle, now);
       if (front_line == int'(working.frame_lines) - 1)
         front_in_frame = 0;
     endfunction
@@ -1301,7 +1436,7 @@ package duc_model_pkg;
           return;
         if (front_line_open) begin
           front_format_error(now);
-          front_line_end(cycle);
+          front_line_end(cycle, now, 0);
         end else if (front_in_frame)
           front_format_error(now);
         front_in_frame   = 1;
@@ -1330,7 +1465,7 @@ package duc_model_pkg;
         end
         if (front_line_open) begin
           front_format_error(now);
-          front_line_end(cycle);
+          front_line_end(cycle, now, 0);
         end
         front_line++;
         if (front_line >= int'(working.frame_lines)) begin
@@ -1368,7 +1503,7 @@ package duc_model_pkg;
       end
       front_count++;
       if (front_count == FRONT_PIXELS)
-        front_line_end(cycle);
+        front_line_end(cycle, now, 1);
     endfunction
 
     // -------------------------------------------------------------------------

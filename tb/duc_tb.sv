@@ -11,8 +11,9 @@ module duc_tb;
   // Run settings
   // ===========================================================================
 
-  localparam real RING_PERIOD_NS = 40.0;
-  localparam int  LINE_PERIOD    = 992;
+  localparam real RING_PERIOD_NS     = 40.0;
+  localparam int  LINE_PERIOD        = 992;
+  localparam int  SHORT_FRONT_PIXELS = 500;
 
   // content of a frame, chosen per frame tag
   localparam int CONTENT_RANDOM = 0;
@@ -260,16 +261,20 @@ module duc_tb;
 
   class coef_packet;
     logic [31:0] words[$];
+    longint      first_not_before;
     longint      last_not_before;
+    longint      last_cycle;
     longint      window_low[$];
     longint      window_high[$];
     string       name;
     bit          fault;
 
     function new(string packet_name);
-      name            = packet_name;
-      last_not_before = 0;
-      fault           = 0;
+      name             = packet_name;
+      first_not_before = 0;
+      last_not_before  = 0;
+      last_cycle       = -1;
+      fault            = 0;
     endfunction
   endclass
 
@@ -317,6 +322,7 @@ module duc_tb;
   // Frame plans
   // ===========================================================================
 
+  // rear_stop and front_stop count the lines that each stream sends
   typedef struct packed {
     longint start;
     int     lines;
@@ -327,6 +333,9 @@ module duc_tb;
     int     tag;
     int     short_rear_line;
     int     long_front_line;
+    int     short_front_line;
+    int     rear_stop;
+    int     front_stop;
     bit     rear_only;
   } frame_plan_t;
 
@@ -353,9 +362,12 @@ module duc_tb;
     plan.rear_gaps       = 0;
     plan.front_gaps      = 0;
     plan.tag             = tag;
-    plan.short_rear_line = -1;
-    plan.long_front_line = -1;
-    plan.rear_only       = 0;
+    plan.short_rear_line  = -1;
+    plan.long_front_line  = -1;
+    plan.short_front_line = -1;
+    plan.rear_stop        = lines;
+    plan.front_stop       = lines;
+    plan.rear_only        = 0;
     return plan;
   endfunction
 
@@ -486,9 +498,12 @@ module duc_tb;
   // Reporting
   // ===========================================================================
 
+  // every bench check is printed, not only the first few of its class
   function automatic void fail(string text);
     errors++;
     model.fail_in("bench check", $sformatf("cycle %0d: %s", cycle, text));
+    if (model.class_count["bench check"] > 5)
+      $display("MISMATCH %0t: cycle %0d: %s", $realtime, cycle, text);
   endfunction
 
   // ===========================================================================
@@ -659,7 +674,7 @@ module duc_tb;
     if (rear_position == rear_length) begin
       rear_active = 0;
       rear_next_line++;
-      if (rear_next_line == plan.lines) begin
+      if (rear_next_line == plan.rear_stop) begin
         rear_next_line = 0;
         rear_plan_index++;
       end
@@ -683,6 +698,8 @@ module duc_tb;
         front_position  = 0;
         front_gaps_left = plan.front_gaps;
         front_length    = front_next_line == plan.long_front_line ? FRONT_PIXELS + 10 : FRONT_PIXELS;
+        if (front_next_line == plan.short_front_line)
+          front_length = SHORT_FRONT_PIXELS;
       end else if (at > front_line_cycle(plan, front_next_line))
         fail("front line start missed by the driver");
     end
@@ -704,7 +721,7 @@ module duc_tb;
     if (front_position == front_length) begin
       front_active = 0;
       front_next_line++;
-      if (front_next_line == plan.lines) begin
+      if (front_next_line == plan.front_stop) begin
         front_next_line = 0;
         front_plan_index++;
       end
@@ -719,8 +736,10 @@ module duc_tb;
       coef_presenting    = 0;
       coef_last_transfer = at - 1;
       coef_index++;
-      if (coef_index == coef_current.words.size())
+      if (coef_index == coef_current.words.size()) begin
+        coef_current.last_cycle = at - 1;
         coef_current = null;
+      end
     end
     h = mix(uint_t'(at), 13, uint_t'(seed), 0);
     next_coef_valid = 1'b0;
@@ -735,7 +754,7 @@ module duc_tb;
       return;
     last = coef_index == coef_current.words.size() - 1;
     if (!coef_presenting) begin
-      if (at < coef_pause_until)
+      if (at < coef_pause_until || (coef_index == 0 && at < coef_current.first_not_before))
         return;
       if (coef_gap_percent != 0 && int'(next_random() % 100) < coef_gap_percent)
         return;
@@ -1948,6 +1967,393 @@ module duc_tb;
       fail($sformatf("STATUS %h after the tall frame", status));
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Helpers for frame ends and bank order
+  // ---------------------------------------------------------------------------
+
+  task automatic queue_slots(frame_plan_t plan, int first, int last);
+    for (int slot = first; slot <= last; slot++)
+      coef_queue.push_back(slot_packet(plan, slot));
+  endtask
+
+  // the last word is placed in a given cycle, whatever the line starts around it
+  function automatic void place_last_word(coef_packet packet, longint at);
+    packet.window_low.delete();
+    packet.window_high.delete();
+    packet.last_not_before = at;
+  endfunction
+
+  function automatic coef_packet second_packet(frame_plan_t plan, int rear_line, int front_line, int tag);
+    coef_packet packet;
+    packet = build_packet(tag, rear_line, front_line);
+    if (rear_line >= 0) begin
+      packet.window_low.push_back(rear_line_cycle(plan, rear_line) - 40);
+      packet.window_high.push_back(rear_line_cycle(plan, rear_line) + 16);
+    end
+    if (front_line >= 0) begin
+      packet.window_low.push_back(front_line_cycle(plan, front_line) - 40);
+      packet.window_high.push_back(front_line_cycle(plan, front_line) + 16);
+    end
+    return packet;
+  endfunction
+
+  task automatic check_last_word(coef_packet packet, longint at);
+    if (packet.last_cycle != at)
+      fail($sformatf("packet %s ended in cycle %0d, not in cycle %0d as the input needs", packet.name,
+                     packet.last_cycle, at));
+  endtask
+
+  function automatic int data_mismatches(bit front);
+    string kind;
+    kind = front ? "front data" : "rear data";
+    return model.class_count.exists(kind) ? model.class_count[kind] : 0;
+  endfunction
+
+  // no output pixel of the lines that start from one cycle up to another differs from the model
+  task automatic expect_exact(string where, bit front, longint from, longint to);
+    int earlier;
+    wait_cycle(from - 1);
+    earlier = data_mismatches(front);
+    wait_cycle(to + (front ? FRONT_LATENCY : REAR_LATENCY) - 20);
+    if (data_mismatches(front) != earlier)
+      fail($sformatf("%s: %0d output pixels differ from the model", where, data_mismatches(front) - earlier));
+  endtask
+
+  function automatic string line_list(int lines[$]);
+    string text;
+    text = "";
+    foreach (lines[i])
+      text = {text, $sformatf(" %0d", lines[i])};
+    return text;
+  endfunction
+
+  // the model's lines with coefficients against the lines that should have them
+  task automatic expect_lines(string where, bit front, int first, int last, int without[$]);
+    int expected[$];
+    int seen[$];
+    for (int line = first; line <= last; line++) begin
+      bit skipped;
+      skipped = 0;
+      foreach (without[i])
+        if (without[i] == line)
+          skipped = 1;
+      if (!skipped)
+        expected.push_back(line);
+    end
+    seen = front ? model.front_lines_with_coef : model.rear_lines_with_coef;
+    if (seen != expected)
+      fail($sformatf("%s: %s lines with coefficients%s, expected%s", where, front ? "front" : "rear",
+                     line_list(seen), line_list(expected)));
+  endtask
+
+  task automatic expect_line(string where, bit front, int line);
+    int seen[$];
+    bit found;
+    seen  = front ? model.front_lines_with_coef : model.rear_lines_with_coef;
+    found = 0;
+    foreach (seen[i])
+      if (seen[i] == line)
+        found = 1;
+    if (!found)
+      fail($sformatf("%s: %s line %0d ran without its coefficients", where, front ? "front" : "rear", line));
+  endtask
+
+  // coefficient and format bits, read once no event is near, then cleared
+  task automatic check_frame_status(string where, bit missing, bit stale, bit rear_format, bit front_format);
+    logic [15:0] status;
+    while (!quiet_ahead())
+      @(negedge clk_pix);
+    read_status(status);
+    if (status[PACKET_ERROR] !== 1'b0 || status[COEF_MISSING] !== missing || status[COEF_STALE] !== stale
+        || status[REAR_FORMAT] !== rear_format || status[FRONT_FORMAT] !== front_format)
+      fail($sformatf("%s: STATUS %h, expected PACKET_ERROR 0 COEF_MISSING %b COEF_STALE %b REAR_FORMAT %b FRONT_FORMAT %b",
+                     where, status, missing, stale, rear_format, front_format));
+    control(0, 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // frame_growth: FRAME_LINES from 16 to 32, back to 16, then to 64
+  // ---------------------------------------------------------------------------
+
+  task automatic run_frame_growth();
+    frame_plan_t first;
+    frame_plan_t grown;
+    frame_plan_t shrunk;
+    frame_plan_t tall;
+    coef_packet  late[2];
+    coef_packet  front_first;
+    int          none[$];
+    start_up(make_config(16, 64, 3600, 2048, 1024, 0));
+    first  = add_frame(16, 24, 0);
+    grown  = add_frame(32, 24, 1);
+    shrunk = add_frame(16, 24, 2);
+    tall   = add_frame(64, 64, 3);
+    tall.rear_stop  = 20;
+    tall.front_stop = 4;
+    plans[3] = tall;
+    queue_frame_packets(first);
+    queue_frame_packets(grown);
+    queue_frame_packets(shrunk);
+
+    // The first two packets of the 64-line frame end 40 cycles after their lines start, so
+    // that no bank is held across its frame start.
+    for (int line = 0; line < 2; line++) begin
+      late[line] = slot_packet(tall, line);
+      place_last_word(late[line], rear_line_cycle(tall, line) + 40);
+      coef_queue.push_back(late[line]);
+    end
+    for (int slot = 2; slot < tall.rear_stop; slot++) begin
+      coef_queue.push_back(slot_packet(tall, slot));
+      if (slot == FRONT_LEAD)
+        front_first = coef_queue[coef_queue.size() - 1];
+    end
+
+    // growth with the packets of rear lines 0 and 1 held across the frame start
+    wait_cycle(rear_line_cycle(first, 4));
+    configure(make_config(32, 64, 3600, 2048, 1024, 0));
+    wait_cycle(grown.start - 1);
+    if (!model.bank_names(0, 0) || !model.bank_names(0, 1))
+      fail("the banks do not hold rear lines 0 and 1 at the start of the 32-line frame");
+    expect_exact("rear line 0 after a growth from 16 to 32 lines", 0, grown.start, rear_line_cycle(grown, 1));
+    wait_cycle(rear_line_cycle(grown, 8));
+    configure(make_config(16, 64, 3600, 2048, 1024, 0));
+    expect_exact("front line 0 after a growth from 16 to 32 lines", 1, front_line_cycle(grown, 0),
+                 front_line_cycle(grown, 1));
+    wait_cycle(frame_end(grown));
+    expect_lines("growth from 16 to 32 lines", 0, 0, 31, none);
+    expect_lines("growth from 16 to 32 lines", 1, 0, 31, none);
+    check_frame_status("growth from 16 to 32 lines", 0, 0, 0, 0);
+
+    // shrink back to 16 lines
+    expect_exact("first lines after a shrink from 32 to 16 lines", 0, shrunk.start, rear_line_cycle(shrunk, 2));
+    configure(make_config(64, 64, 3600, 2048, 1024, 0));
+    expect_exact("front line 0 after a shrink from 32 to 16 lines", 1, front_line_cycle(shrunk, 0),
+                 front_line_cycle(shrunk, 1));
+    wait_cycle(frame_end(shrunk));
+    expect_lines("shrink from 32 to 16 lines", 0, 0, 15, none);
+    expect_lines("shrink from 32 to 16 lines", 1, 0, 15, none);
+    check_frame_status("shrink from 32 to 16 lines", 0, 0, 0, 0);
+
+    // growth to 64 lines, front line 0 committed while the front stream is still at line 15
+    expect_exact("front line 0 after a growth from 16 to 64 lines", 1, front_line_cycle(tall, 0),
+                 front_line_cycle(tall, 1));
+    wait_cycle(front_line_cycle(tall, 3) + FRONT_PIXELS + FRONT_LATENCY + 40);
+    check_last_word(late[0], rear_line_cycle(tall, 0) + 40);
+    check_last_word(late[1], rear_line_cycle(tall, 1) + 40);
+    if (front_first.last_cycle <= rear_line_cycle(tall, 15) || front_first.last_cycle >= rear_line_cycle(tall, 16))
+      fail($sformatf("the packet for front line 0 ended in cycle %0d, outside rear line 15", front_first.last_cycle));
+    expect_lines("growth from 16 to 64 lines", 0, 2, 19, none);
+    expect_lines("growth from 16 to 64 lines", 1, 0, 3, none);
+    check_frame_status("growth from 16 to 64 lines, rear lines 0 and 1 late", 1, 1, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // short_frames: rear stream stops after 6 lines, then rear line 15 is missing
+  // and the front stops after 4 lines
+  // ---------------------------------------------------------------------------
+
+  task automatic run_short_frames();
+    frame_plan_t early;
+    frame_plan_t missing;
+    frame_plan_t after;
+    int          none[$];
+    start_up(make_config(16, 64, 3600, 2048, 1024, 0));
+    early   = add_frame(16, 24, 0);
+    missing = add_frame(16, 24, 1);
+    after   = add_frame(16, 24, 2);
+    early.rear_stop    = 6;
+    missing.rear_stop  = 15;
+    missing.front_stop = 4;
+    after.front_stop   = 2;
+    plans[0] = early;
+    plans[1] = missing;
+    plans[2] = after;
+    queue_slots(early, 0, early.rear_stop - 1);
+    queue_slots(early, FRONT_LEAD, early.lines + FRONT_LEAD - 1);
+    queue_slots(missing, 0, FRONT_LEAD + missing.front_stop - 1);
+    queue_slots(after, 0, FRONT_LEAD + after.front_stop - 1);
+
+    // The front output of a frame whose rear stream stops early is not defined, so it is not
+    // checked. The packet for the missing rear line 15 is sent.
+    model.front_check_off = 1;
+
+    wait_cycle(missing.start - 2 * LINE_PERIOD);
+    check_frame_status("rear stream stopped after 6 lines", 0, 0, 0, 0);
+    wait_cycle(missing.start - 1);
+    if (!model.bank_names(0, 0) || !model.bank_names(0, 1))
+      fail("the banks do not hold rear lines 0 and 1 at the start of the frame after the short one");
+    expect_exact("rear lines 0 and 1 after a rear stream that stopped after 6 lines", 0, missing.start,
+                 rear_line_cycle(missing, 2));
+    expect_lines("frame after a rear stream that stopped after 6 lines", 0, 0, 1, none);
+    check_frame_status("frame after a rear stream that stopped after 6 lines", 0, 0, 1, 0);
+
+    // The packet of the missing rear line 15 holds its bank until the next rear frame start,
+    // which releases it unused, so the front lines after line 0 find their packets late.
+    wait_cycle(front_line_cycle(missing, 0) + 100);
+    model.front_check_off = 0;
+    check_frame_status("rear line 15 missing, front line 0 started", 0, 0, 0, 0);
+
+    expect_exact("rear line 0 after a missing rear line 15", 0, after.start, rear_line_cycle(after, 2));
+    expect_lines("frame after a missing rear line 15", 0, 0, 1, none);
+    check_frame_status("frame after a missing rear line 15", 1, 1, 1, 0);
+    expect_exact("front line 0 after a front stream that stopped after 4 lines", 1, front_line_cycle(after, 0),
+                 front_line_cycle(after, 1));
+    expect_line("frame after a front stream that stopped after 4 lines", 1, 0);
+    check_frame_status("frame after a front stream that stopped after 4 lines", 0, 0, 0, 1);
+
+    wait_cycle(front_line_cycle(after, 1) + FRONT_PIXELS + FRONT_LATENCY + 40);
+    expect_lines("last frame", 0, 0, 15, none);
+    expect_lines("last frame", 1, 0, 1, none);
+    check_frame_status("last frame", 0, 0, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // front_ends: the front stream stops after 10 lines, its line 15 carries 500
+  // pixels, its line 15 is missing before a frame of 20 lines
+  // ---------------------------------------------------------------------------
+
+  task automatic run_front_ends();
+    frame_plan_t stopped;
+    frame_plan_t cut;
+    frame_plan_t missing;
+    frame_plan_t after;
+    int          none[$];
+    start_up(make_config(16, 64, 3600, 2048, 1024, 0));
+    stopped = add_frame(16, 24, 0);
+    cut     = add_frame(16, 24, 1);
+    missing = add_frame(16, 24, 2);
+    after   = add_frame(20, 24, 3);
+    stopped.front_stop   = 10;
+    cut.short_front_line = 15;
+    missing.front_stop   = 15;
+    after.front_stop     = 2;
+    after.rear_stop      = FRONT_LEAD + after.front_stop;
+    plans[0] = stopped;
+    plans[1] = cut;
+    plans[2] = missing;
+    plans[3] = after;
+    queue_slots(stopped, 0, FRONT_LEAD + stopped.front_stop - 1);
+    queue_frame_packets(cut);
+    queue_frame_packets(missing);
+    queue_slots(after, 0, FRONT_LEAD + after.front_stop - 1);
+
+    expect_exact("front line 0 after a front stream that stopped after 10 lines", 1, front_line_cycle(cut, 0),
+                 front_line_cycle(cut, 1));
+    check_frame_status("front line 0 after a front stream that stopped after 10 lines", 0, 0, 0, 1);
+    wait_cycle(missing.start - 1);
+    expect_lines("frame with a short front line 15", 0, 0, 15, none);
+    expect_lines("frame with a short front line 15", 1, 0, 15, none);
+    expect_exact("front line 0 after a short front line 15", 1, front_line_cycle(missing, 0),
+                 front_line_cycle(missing, 1));
+    check_frame_status("front line 0 after a short front line 15", 0, 0, 0, 1);
+    configure(make_config(20, 64, 3600, 2048, 1024, 0));
+
+    // the rear frame start releases the packet of the missing front line 15
+    expect_exact("rear line 0 after a growth from 16 to 20 lines", 0, after.start, rear_line_cycle(after, 1));
+    check_frame_status("rear frame start after a missing front line 15", 0, 1, 0, 0);
+    expect_exact("front line 0 after a missing front line 15", 1, front_line_cycle(after, 0),
+                 front_line_cycle(after, 1));
+    expect_line("front line 0 after a missing front line 15", 1, 0);
+    check_frame_status("front line 0 after a missing front line 15", 0, 0, 0, 1);
+
+    wait_cycle(front_line_cycle(after, 1) + FRONT_PIXELS + FRONT_LATENCY + 40);
+    expect_lines("last frame", 0, 0, after.rear_stop - 1, none);
+    expect_lines("last frame", 1, 0, 1, none);
+    check_frame_status("last frame", 0, 0, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // bank_order: two packets for one line, packets that end at and after the
+  // line's first pixel
+  // ---------------------------------------------------------------------------
+
+  task automatic check_double(frame_plan_t plan, bit front, int line, int count);
+    longint start;
+    string  name;
+    start = front ? front_line_cycle(plan, line) : rear_line_cycle(plan, line);
+    name  = $sformatf("%s line %0d named by both banks", front ? "front" : "rear", line);
+    expect_exact(name, front, start, start + plan.period);
+    if (model.double_named != count || model.double_named_later_in_a != count)
+      fail($sformatf("%s: the line did not find its second packet in bank A and its first in bank B", name));
+    check_status_bits(name, 0, 0, 0);
+  endtask
+
+  // Rear line 3 and front line 11 are named by bank B and then, once the line before has ended,
+  // by bank A. Five lines of each stream get packets whose last word comes from one cycle
+  // before to 12 cycles after their first pixel. The packet after each waits 12 cycles, so that
+  // both banks are free long enough to make A the next one. Rear line 3 feeds blurred rows 0
+  // and 1, which front line 11 does not read.
+  task automatic run_bank_order();
+    frame_plan_t frame;
+    coef_packet  late[$];
+    longint      late_end[$];
+    int          late_slot[$];
+    int          late_delay[$];
+    int          delays[5];
+    int          rear_late[5];
+    int          front_late[5];
+    int          rear_skipped[$];
+    int          front_skipped[$];
+    longint      resume;
+    bit          front_double_done;
+    delays     = '{0, 1, 2, -1, 12};
+    rear_late  = '{5, 7, 9, 11, 13};
+    front_late = '{1, 3, 5, 13, 15};
+    start_up(make_config(16, 64, 3600, 2048, 1024, 0));
+    frame = add_frame_period(16, 2000, 24, 0);
+
+    resume = 0;
+    for (int slot = 0; slot < frame.lines + FRONT_LEAD; slot++) begin
+      coef_packet packet;
+      bit         front;
+      int         line;
+      front  = slot >= FRONT_LEAD;
+      line   = front ? slot - FRONT_LEAD : slot;
+      packet = slot_packet(frame, slot);
+      packet.first_not_before = resume;
+      resume = 0;
+      for (int i = 0; i < 5; i++)
+        if (line == (front ? front_late[i] : rear_late[i])) begin
+          longint at;
+          at = (front ? front_line_cycle(frame, line) : rear_line_cycle(frame, line)) + delays[i];
+          place_last_word(packet, at);
+          late.push_back(packet);
+          late_end.push_back(at);
+          late_slot.push_back(slot);
+          late_delay.push_back(delays[i]);
+          resume = at + 12;
+          if (front)
+            front_skipped.push_back(line);
+          else
+            rear_skipped.push_back(line);
+        end
+      coef_queue.push_back(packet);
+      if (line == (front ? 11 : 3))
+        coef_queue.push_back(second_packet(frame, front ? -1 : line, front ? line : -1, 40 + slot));
+    end
+
+    check_double(frame, 0, 3, 1);
+    front_double_done = 0;
+    foreach (late[i]) begin
+      bit front;
+      int line;
+      front = late_slot[i] >= FRONT_LEAD;
+      line  = front ? late_slot[i] - FRONT_LEAD : late_slot[i];
+      if (front && line > 11 && !front_double_done) begin
+        check_double(frame, 1, 11, 2);
+        front_double_done = 1;
+      end
+      wait_cycle((late_end[i] > cycle ? late_end[i] : cycle) + 60);
+      check_last_word(late[i], late_end[i]);
+      check_status_bits($sformatf("packet for %s line %0d ended %0d cycles after its first pixel",
+                                  front ? "front" : "rear", line, late_delay[i]), 0, 1, 1);
+    end
+
+    wait_cycle(frame_end(frame));
+    expect_lines("packets at and after the first pixel", 0, 0, 15, rear_skipped);
+    expect_lines("packets at and after the first pixel", 1, 0, 15, front_skipped);
+  endtask
+
   // ===========================================================================
   // Run selection and watchdog
   // ===========================================================================
@@ -2089,6 +2495,10 @@ module duc_tb;
       "overrun":       run_overrun();
       "random_frames": run_random_frames();
       "tall_frame":    run_tall_frame();
+      "frame_growth":  run_frame_growth();
+      "short_frames":  run_short_frames();
+      "front_ends":    run_front_ends();
+      "bank_order":    run_bank_order();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $fatal(1, "unknown test");
