@@ -21,7 +21,8 @@ Changes made to the architecture after the plan were reviewed the same way, and
 section 4 lists them as C1 to C4. The calibration revision was reviewed the
 same way, and section 5 lists its findings as K1 to K3. The power recovery
 of the grade and the five-tap derivative were reviewed the same way, and
-sections 6 and 7 list their findings as P1 to P5 and D1 to D4.
+sections 6 and 7 list their findings as P1 to P5 and D1 to D4. Section 8
+lists faults found in the RTL at frame boundaries as B1 to B7.
 
 Each finding is covered by a testbench run (named by its test), by a layout
 run or by a named check. Layout runs are the placement and routed runs
@@ -105,10 +106,10 @@ The table below lists every finding with its fix and the run that covers it.
 |    | was to be made up.                       |          |                                          |                  |
 +----+------------------------------------------+----------+------------------------------------------+------------------+
 | S2 | Two packets that arrived after their     | high     | At commit a packet whose lines have all  | late_packets     |
-|    | lines had started held both banks until  |          | passed is discarded with COEF_STALE, and |                  |
-|    | those line numbers came round in the     |          | the sides of passed lines are released   |                  |
-|    | next frame, so the stream was blocked    |          | (section 7.3).                           |                  |
-|    | and every line ran at unity gain for a   |          |                                          |                  |
+|    | lines had started held both banks until  |          | started is discarded with COEF_STALE,    |                  |
+|    | those line numbers came round in the     |          | and a side whose line lies behind the    |                  |
+|    | next frame, so the stream was blocked    |          | current line is released at its stream's |                  |
+|    | and every line ran at unity gain for a   |          | next line start (section 7.3).           |                  |
 |    | frame.                                   |          |                                          |                  |
 +----+------------------------------------------+----------+------------------------------------------+------------------+
 | S3 | A ring reset during a commit cleared the | high     | The commit copies the registers into a   | reset_ring       |
@@ -365,4 +366,59 @@ fixes and the test or run that covers each.
 |    | pins move with it, so the revised chip   |          | (432 um). The west band's density was    | failure cases                    |
 |    | floorplan's pin plan no longer holds.    |          | read at placement (42.9%).               | (``test-check-floorplan``), in   |
 |    |                                          |          |                                          | CI                               |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+
+8. Frame-Boundary Faults
+========================
+
+Seven faults of the coefficient path at frame boundaries were found in the RTL
+by working cases through it: a FRAME_LINES change between frames, frames that
+end early or miss their last line, a second packet for one line and a packet
+that ends as its line starts. Each needed legal input or a malformed frame
+after which the specification promises exact output. The table below lists
+them as B1 to B7 with the repair and the bench run that failed before it and
+passes after it (runs/frame_boundaries.rst).
+
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+|    | Failing case                             | Severity | Fix                                      | Test                             |
++====+==========================================+==========+==========================================+==================================+
+| B1 | FRAME_LINES grows from 16 to 64: in the  | high     | Sides are released only at line starts,  | frame_growth                     |
+|    | cycle after the rear frame start the     |          | from the started line and the            |                                  |
+|    | release test compared the old line's     |          | frame_lines of the start cycle,          |                                  |
+|    | distance (15) with half the new frame    |          | registered together (section 7.3).       |                                  |
+|    | (32), so the bank of the new frame's     |          |                                          |                                  |
+|    | line 0 was freed while the line read it. |          |                                          |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| B2 | The same growth: the packet for front    | high     | At commit only the side of the current   | frame_growth                     |
+|    | line 0, committed while the front        |          | line is released; a side that looks      |                                  |
+|    | stream's latest line was 15 of the old   |          | passed waits for its stream's next line  |                                  |
+|    | frame, counted as passed and front line  |          | start.                                   |                                  |
+|    | 0 ran at unity.                          |          |                                          |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| B3 | A frame whose rear or front stream stops | high     | As B2.                                   | short_frames                     |
+|    | early: the next frame's first packets    |          |                                          |                                  |
+|    | looked passed from the old frame's last  |          |                                          |                                  |
+|    | line and were discarded with COEF_STALE. |          |                                          |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| B4 | A front frame that stops early or whose  | medium   | A rear frame start ends the front line   | front_ends                       |
+|    | last line is short: the divider read     |          | and makes line 0 the next line (section  |                                  |
+|    | ahead the rows of the old line + 1, or   |          | 6.4).                                    |                                  |
+|    | none, and the first 13 or 14 pixels of   |          |                                          |                                  |
+|    | the next line 0 took wrong ratios.       |          |                                          |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| B5 | A frame whose last line is missing: its  | medium   | The rear expects line 0 once the front   | short_frames, front_ends         |
+|    | packet held a bank naming the expected   |          | starts one of its last 16 lines, the     |                                  |
+|    | next line, so line 0 of the next frame   |          | front once a rear frame start is seen,   |                                  |
+|    | was not read ahead and ran at unity.     |          | and a rear frame start releases every    |                                  |
+|    |                                          |          | front side (section 7.4).                |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| B6 | Two packets name one line, bank A's      | medium   | The read-ahead is dropped and made again | bank_order                       |
+|    | committed after bank B was read ahead:   |          | when the candidate bank changes (section |                                  |
+|    | bank B served the line.                  |          | 7.4).                                    |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| B7 | A packet ending in the cycle of its      | low      | The commit check takes the line of the   | bank_order                       |
+|    | line's first pixel, or one cycle later,  |          | present cycle (section 7.3).             |                                  |
+|    | was judged against the previous line,    |          |                                          |                                  |
+|    | held its bank for the line and set no    |          |                                          |                                  |
+|    | COEF_STALE.                              |          |                                          |                                  |
 +----+------------------------------------------+----------+------------------------------------------+----------------------------------+

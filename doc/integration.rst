@@ -103,8 +103,10 @@ brings each instance up as follows:
    The new set is used from the next rear frame start and by the front frame
    that follows it.
 6. After the first complete frame, write CONTROL with CLEAR_STATUS (0x0002)
-   and wait for BUSY to return to 0. Start-up always sets COEF_MISSING, and a
-   frame cut by the reset can set REAR_FORMAT or FRONT_FORMAT.
+   and wait for BUSY to return to 0. COEF_MISSING is set by the first line
+   that starts before its packet is committed, such as the line of the packet
+   that the writer drops after the reset, and a frame cut by the reset can set
+   REAR_FORMAT or FRONT_FORMAT.
 
 A later change of configuration repeats steps 2 to 4, and it takes effect at
 the next rear frame start.

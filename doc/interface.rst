@@ -143,9 +143,10 @@ accepted front pixel leaves on ``front_out_*`` exactly 16 cycles after. The
 valid pattern of the input is therefore kept at the output. The overlap pixels
 (rear input pixels 0 to 7 and 968 to 975) give cycles with ``rear_out_valid``
 low. ``rear_out_sol`` is set on the output of input pixel 8 of every line and
-``rear_out_sof`` on that of line 0. ``front_out_sof`` and ``front_out_sol``
-leave with the pixel that carried them. Pixels that are dropped or ignored give
-no output. Output data is defined only while the output's valid is high.
+``rear_out_sof`` on that of line 0. ``front_out_sol`` is set on the first pixel
+of every accepted front line, and ``front_out_sof`` also on that of line 0.
+Pixels that are dropped or ignored give no output. Output data is defined only
+while the output's valid is high.
 
 The output values are defined in specification sections 3 to 6 and are
 bit-exact. They hold as long as the sources keep the timing of section 2.3
@@ -200,9 +201,12 @@ of specification section 7.3.
 | Packet                                       | Outcome                                  | Status bit   |
 +==============================================+==========================================+==============+
 | 733 words, ``coef_tlast`` on word 733,       | committed and held                       | none         |
-| consistent header, a named line not passed   |                                          |              |
+| consistent header, a named line not started  |                                          |              |
 +----------------------------------------------+------------------------------------------+--------------+
-| as above, every named line already passed    | discarded at commit                      | COEF_STALE   |
+| as above, every named line already started   | discarded at commit                      | COEF_STALE   |
++----------------------------------------------+------------------------------------------+--------------+
+| committed, every side released at a line     | discarded at that line start             | COEF_STALE   |
+| start before any of its lines started        |                                          |              |
 +----------------------------------------------+------------------------------------------+--------------+
 | ``coef_tlast`` before word 733               | discarded, and the next word starts a    | PACKET_ERROR |
 |                                              | new packet                               |              |
@@ -217,17 +221,28 @@ of specification section 7.3.
 +----------------------------------------------+------------------------------------------+--------------+
 
 A committed packet has a side for each line that its header names. A side is
-released when its line ends, or when its stream starts a later line within half
-a frame, and at commit the sides of lines that have already passed are released
-at once (section 7.3 defines "passed"). The bank is free again when every side
-is released.
+released when its line ends, when its stream starts another line that lies at
+most half a frame after it, and, for a front side, at every rear frame start.
+At commit only the side of a line that has already started is released, and a
+packet whose last word is transferred in the cycle of its line's first pixel,
+or later, counts as still arriving. A side whose line lies behind the current
+line is held until its stream starts a line, so that a frame that ended early
+or a change of ``frame_lines`` does not discard the packets of the next frame's
+first lines. The bank is free again when every side is released. Specification
+section 7.3 gives the exact rules, including the cycle from which a freed bank
+takes a header.
 
 ``coef_tready`` is high while a bank is free or being written, or while words
 are being dropped. It is low while both banks hold committed packets, and from
-the assertion of ``pix_rst_n`` until the pixel domain has left reset. Every word
-transferred is taken, and the cycles by which ``coef_tready`` follows the bank
-state are an open point (section 8). The header check and the "passed" test use
-``frame_lines`` of the working configuration.
+the assertion of ``pix_rst_n`` until the pixel domain has left reset.
+``coef_tready`` rises at most 5 cycles after the edge that frees a bank (the
+last pixel of the line that releases its last side, the first pixel of a later
+line, the first pixel of a rear frame, or the last word of a discarded packet),
+and falls 2 cycles after the edge that transfers the last word of the packet
+that fills the second bank, both counted to the first edge at which the pins
+show the new value. The words transferred in between are held and taken. The
+header check and the line tests use ``frame_lines`` of the working
+configuration.
 
 4.4 Use by lines
 ----------------
@@ -237,10 +252,14 @@ packet that names it, and a front line its gains from the front fields of the
 packet that names it. The packet's last word must have been transferred at
 least 32 cycles before the line's first pixel is on the pins. For a packet that
 ends later, the line is corrected with either the packet or unity gains, and
-once the line has started the packet is stale for that line. If both banks name
-the same line, bank A serves it, and both sides are released when the line
-ends. A line without coefficients is corrected with unity gains (512) and zero
-offset from its first pixel to its last, and sets COEF_MISSING (section 7.4).
+once the line has started the packet is stale for that line, also when its last
+word is transferred in the cycle of the line's first pixel. If both banks name
+the same line, bank A serves it, also when its packet was committed after bank
+B's, and both sides are released when the line ends. After a frame that ended
+early, or whose last line was not sent, line 0 of the next frame takes its
+packet (specification section 7.4). A line without coefficients is corrected
+with unity gains (512) and zero offset from its first pixel to its last, and
+sets COEF_MISSING (section 7.4).
 
 5. Register Ring
 ================
@@ -328,12 +347,16 @@ Bit  Name          Kind    Domain    Cleared by
 8    BUSY          level   ring_clk  end of the transfer of section 5.4 below
 ===  ============  ======  ========  ===================================================
 
-Bits 0 to 6 reach STATUS through a synchronizer each, so an event shows in
-STATUS within three ring_clk cycles. Each bit has its own synchronizer, so two
-events in the same clk_pix cycle can first show in different reads. A status
-event in the same cycle as its clear wins, and the bit stays set. Note that
-COEF_MISSING is set after every pixel-domain reset, because lines run at unity
-gain until the first packets are committed.
+Bits 0 to 6 reach STATUS through a synchronizer each. An event shows in STATUS
+within three ring_clk cycles of reaching its status register, which is at most
+13 clk_pix cycles after the edge that takes the input that causes it (for a
+packet, the word that decides its outcome, and for BLUR_OVERRUN the first pixel
+of the rear line in which the blurred row would be written). Each bit has its
+own synchronizer, so two events in the same clk_pix cycle can first show in
+different reads. A status event in the same cycle as its clear wins, and the
+bit stays set. After a pixel-domain reset COEF_MISSING is set by the first line
+that starts before its packet is committed, such as the line of the packet that
+the writer drops.
 
 5.4 Commit and clear
 --------------------
@@ -344,7 +367,11 @@ BUSY, and one ring_clk cycle later raises a request to the clk_pix domain. On
 COMMIT the clk_pix domain loads its staging registers from the holding copy
 and sets CFG_LOADED. On CLEAR_STATUS it clears its sticky bits, while
 RING_FRAMING is cleared at once in the ring domain. The clk_pix domain then
-acknowledges, and BUSY returns to 0 once the handshake has ended. A write with
+acknowledges, and BUSY returns to 0 once the handshake has ended. While
+clk_pix runs and no reset intervenes, BUSY returns to 0 at most 7 ring_clk
+cycles after the CONTROL write is executed. A write remembered behind a
+transfer in progress is carried out when that transfer ends, so BUSY then
+returns to 0 at most 14 ring_clk cycles after the first write. A write with
 both bits set does both in one transfer. A write with neither bit set has no
 effect.
 
@@ -476,16 +503,24 @@ or resource.
 |                                    | free only after every line that it serves has ended.         |
 +------------------------------------+--------------------------------------------------------------+
 | Line start against a packet for    | The line runs at unity gain and sets COEF_MISSING. At commit |
-| that line that is still arriving   | the line has passed, so its side is released, and a packet   |
-|                                    | whose lines have all passed is discarded with COEF_STALE.    |
+| that line that is still arriving,  | the line has started, so its side is released, and a packet  |
+| also one whose last word is        | whose lines have all started is discarded with COEF_STALE.   |
+| transferred in the cycle of the    |                                                              |
+| line's first pixel                 |                                                              |
 +------------------------------------+--------------------------------------------------------------+
 | Line start against a packet whose  | The order is free. The line uses the packet, or it runs at   |
 | last word was transferred less     | unity gain with COEF_MISSING and the packet is stale for     |
 | than 32 cycles before the line's   | that line.                                                   |
 | first pixel                        |                                                              |
 +------------------------------------+--------------------------------------------------------------+
-| Two committed packets that name    | Bank A serves the line, and the sides of both banks for that |
-| the same line                      | line are released when it ends.                              |
+| Two committed packets that name    | Bank A serves the line, whichever was committed first, and   |
+| the same line                      | the sides of both banks for that line are released when it   |
+|                                    | ends.                                                        |
++------------------------------------+--------------------------------------------------------------+
+| Header against a bank being freed  | The header goes to bank A if bank A counts as free in the    |
+|                                    | cycle it is taken, else to bank B (specification section     |
+|                                    | 7.3 gives the cycle from which a freed bank counts as free). |
+|                                    | When both banks then name one line, the row above applies.   |
 +------------------------------------+--------------------------------------------------------------+
 | Ring write to a configuration      | The write changes only the ring-side register. The commit    |
 | register against a commit in       | carries the holding copy taken at its CONTROL write.         |
@@ -539,14 +574,7 @@ The following behaviour is not yet fixed by the specification. A testbench must
 not check it until it is, and the list shrinks as the specification is
 completed.
 
-1. ``coef_tready`` timing. Specification section 7.3 gives when ``coef_tready``
-   is high and low, and that every transferred word is taken, but not the
-   number of cycles by which ``coef_tready`` follows a change of bank state.
-   The output is registered, so it cannot follow in the same cycle, and a word
-   can be transferred after both banks have become full. Such a word is taken
-   and held until a bank is free. A testbench checks that no transferred word
-   is lost, and not the cycle in which ``coef_tready`` falls.
-2. Late rear frame start. A rear frame start that comes before the last blurred
+1. Late rear frame start. A rear frame start that comes before the last blurred
    row of the previous frame has been computed breaks section 2.3. The
    specification gives no outcome for the rows involved, and no status bit
    reports it.

@@ -338,8 +338,12 @@ Stage  Work                                                      Cycles
 =====  ========================================================  ======
 
 Between lines the divider reads columns 1 to 3 of the next line's two rows
-repeatedly, so that the first pixels of a line find them in place. Every
-blurred-row SRAM serves at most one read every four cycles in a line.
+repeatedly, so that the first pixels of a line find them in place. The next
+line is the current front line + 1, or line 0 before the first front frame,
+once the frame's last line has started and from every rear frame start on. A
+rear frame start also ends a front line that is still open, so that a frame
+that stopped early or whose last line was short is followed by exact output.
+Every blurred-row SRAM serves at most one read every four cycles in a line.
 
 7. Coefficients
 ===============
@@ -411,20 +415,49 @@ PACKET_ERROR is set. A packet longer than 733 words is dropped up to and
 including its ``coef_tlast``. A shorter one ends at its ``coef_tlast``, and the
 next word starts a new packet.
 
-A full bank has a side for each line it names. A side is released when that
-line ends, or when the stream starts any later line within half a frame. A
-line ``n`` has passed when its stream is within a frame and
-``(current - n) mod frame_lines < frame_lines / 2``, where ``current`` is the
-stream's most recently started line. At commit, the sides of lines that have
-passed are released at once, and a packet whose lines have all passed is
-discarded with COEF_STALE. The bank is free again when every side is released.
-This keeps a late source from holding a bank for a whole frame, and still
-accepts the packet for line 0 sent during vertical blanking.
+A full bank has a side for each line that it names, and the bank is free again
+when every side is released. A stream is within a frame from its first
+accepted frame start after a pixel-domain reset on, the blanking after each
+frame included, and its current line is the line that it started most
+recently. The distance from line ``n`` to a later start of line ``L`` on the
+same stream is ``L - n`` when ``n <= L`` and ``L - n + frame_lines`` when
+``n > L``. A side for line ``n`` is released
+
+* when line ``n`` ends, at its last pixel or at the stream's next line start,
+* when its stream starts another line ``L``, if ``n`` is not below
+  ``frame_lines`` or the distance from ``n`` to ``L`` is at most
+  ``frame_lines / 2``,
+* for a front side, at every accepted rear frame start, because the front
+  frame has then ended (section 2.3).
+
+At a line start, ``frame_lines`` is the value in force in the cycle of the
+line's first pixel, which at a rear frame start is still that of the ending
+frame. At commit only the side of a line that has already started is released,
+that is the stream's current line while the stream is within a frame. A packet
+whose last word is transferred in the cycle of its line's first pixel, or
+later, counts as still arriving. Every other side is held until one of the
+events above, also a side whose line lies up to half a frame behind the
+current line, because the stream's frame may have ended early and the packet
+may serve the next frame. A packet whose sides are all released before any of
+its lines has started is discarded with COEF_STALE, at commit or at the line
+start that releases its last side. A late source therefore holds a bank for at
+most one line period, and the packets for the first lines of a frame, sent
+during vertical blanking, are kept also after a frame that ended early or had
+another ``frame_lines``.
+
+A bank freed by a line end, by a rear frame start or by a discard at commit
+counts as free for a header transferred at the second rising edge after the
+edge of that event (the line's last pixel, the frame's first pixel or the
+packet's last word) or later. A bank freed by a line start counts as free for
+a header transferred at the third edge after the edge of the line's first
+pixel or later. A header transferred earlier goes to the other bank if that
+one is free, or waits.
 
 ``coef_tready`` is high when a word can be taken: while a bank is free or being
 written, or while words are being dropped. It is low during a pixel-domain
 reset and when both banks are full. Every word transferred (``coef_tvalid`` and
-``coef_tready`` high at the pins) is taken.
+``coef_tready`` high at the pins) is taken. Interface section 4.3 gives the
+cycles by which ``coef_tready`` follows the bank state.
 
 7.4 Lines without coefficients
 ------------------------------
@@ -433,10 +466,20 @@ A line takes its coefficients from the full bank that names it if the
 packet's last word was transferred at least 32 cycles before the line's first
 pixel reached the pins. The commit and the read ahead of the line's first
 record fit in those cycles. For a packet that ends later the outcome is free
-until the line has started, and from then on the packet is stale. A line that
-finds no packet is corrected with unity gains (512) and zero offset throughout,
-and COEF_MISSING is set. If both banks name the same line, bank A serves it, and
-both sides are released when the line ends.
+until the line has started, and from then on the packet is stale, also when
+its last word is transferred in the cycle of the line's first pixel. A line
+that finds no packet is corrected with unity gains (512) and zero offset
+throughout, and COEF_MISSING is set. If both banks name the same line, bank A
+serves it, also when bank A's packet was committed after bank B's, and both
+sides are released when the line ends.
+
+The first record is read ahead for the line that the stream expects next. That
+is the current line + 1, or line 0 before the first frame, once the frame's
+last line has started, and once the other stream shows that the frame has
+ended: for the rear when the front stream starts one of its frame's last 16
+lines, for the front at a rear frame start. When no bank names the expected
+line, the record of line 0 is read ahead, so that line 0 of the next frame is
+served after a frame that ended early.
 
 8. Configuration
 ================
@@ -513,7 +556,7 @@ Bit   Name          Kind    Set when
 ====  ============  ======  ===========================================================
 0     PACKET_ERROR  sticky  a packet was short, long or had an inconsistent header
 1     COEF_MISSING  sticky  a line was corrected with unity gains
-2     COEF_STALE    sticky  a packet was discarded because all its lines had passed
+2     COEF_STALE    sticky  a packet was discarded before it served a line
 3     REAR_FORMAT   sticky  a rear line or frame had the wrong length
 4     FRONT_FORMAT  sticky  a front line or frame had the wrong length
 5     BLUR_OVERRUN  sticky  a blurred-row write was suppressed (section 5.4)
@@ -522,10 +565,10 @@ Bit   Name          Kind    Set when
 8     BUSY          level   a commit or clear is in progress or waiting
 ====  ============  ======  ===========================================================
 
-Bits 0 to 6 are kept in the clk_pix domain and read through synchronizers, so
-an event shows in STATUS within three ring_clk cycles. A response keeps hop
-count 0. Valid bytes beyond the fourth of a packet, before an idle cycle, are
-dropped and set RING_FRAMING.
+Bits 0 to 6 are kept in the clk_pix domain and read through synchronizers.
+Interface section 5.3 gives the cycles within which an event shows in STATUS.
+A response keeps hop count 0. Valid bytes beyond the fourth of a packet,
+before an idle cycle, are dropped and set RING_FRAMING.
 
 8.3 Commit
 ----------
@@ -557,7 +600,8 @@ A CONTROL write that arrives while BUSY is set is remembered and carried out
 once the current transfer has ended, with the registers as they are then. Only
 one is remembered, and the COMMIT and CLEAR_STATUS bits of several such writes
 are combined. Register writes during a transfer change only the ring-side
-registers. A read of STATUS after BUSY has returned to 0 reflects a
+registers. Interface section 5.4 gives the cycles within which BUSY returns
+to 0. A read of STATUS after BUSY has returned to 0 reflects a
 CLEAR_STATUS. CLEAR_STATUS clears RING_FRAMING at once, in the ring domain.
 Where a status event and the clear meet in one cycle, the event wins and its bit
 stays set. CFG_LOADED is set when staging takes a commit.
