@@ -63,11 +63,7 @@
       "+test=peak_white",
       "+test=random_frames +seed=11",
       "+test=overrun",
-      "+test=tall_frame",
-      "+test=frame_growth",
-      "+test=short_frames",
-      "+test=front_ends",
-      "+test=bank_order"
+      "+test=tall_frame"
     ]
   },
   "spec": "doc/specification.rst",

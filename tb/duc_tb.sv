@@ -1077,12 +1077,16 @@ module duc_tb;
       coef_queue.push_back(slot_packet(plan, slot));
   endtask
 
+  longint earliest_start = 0;
+
   function automatic longint next_frame_start();
     frame_plan_t last;
+    longint      start;
     if (plans.size() == 0)
       return cycle + 3000;
-    last = plans[plans.size() - 1];
-    return last.start + frame_period(last.lines, last.period);
+    last  = plans[plans.size() - 1];
+    start = last.start + frame_period(last.lines, last.period);
+    return (start > earliest_start) ? start : earliest_start;
   endfunction
 
   function automatic frame_plan_t add_frame(int lines, int front_offset, int tag);
@@ -1111,7 +1115,27 @@ module duc_tb;
   // Start-up: both resets, configuration, first tlast
   // ===========================================================================
 
+  // A later call in the same run, from a part that follows another, waits
+  // for the last planned frame to end and commits the new configuration. A
+  // complete frame then follows, because the previous part may end with a
+  // malformed frame whose format bits are set at the next frame start, and
+  // STATUS is cleared after it.
+  bit started_up = 0;
+
   task automatic start_up(duc_config_t cfg);
+    frame_plan_t spacer;
+    if (started_up) begin
+      if (plans.size() != 0)
+        wait_cycle(frame_end(plans[plans.size() - 1]));
+      configure(cfg);
+      earliest_start = cycle + 3000;
+      spacer = add_frame(int'(cfg.frame_lines), 24, 0);
+      queue_frame_packets(spacer);
+      wait_cycle(frame_end(spacer));
+      control(0, 1);
+      return;
+    end
+    started_up = 1;
     ring_reset_release_ns = 5 * RING_PERIOD_NS + ring_phase_ns;
     wait_cycle(30);
     while (ring_rst_n !== 1'b1)
@@ -2090,7 +2114,7 @@ module duc_tb;
     tall   = add_frame(64, 64, 3);
     tall.rear_stop  = 20;
     tall.front_stop = 4;
-    plans[3] = tall;
+    plans[plans.size() - 1] = tall;
     queue_frame_packets(first);
     queue_frame_packets(grown);
     queue_frame_packets(shrunk);
@@ -2165,9 +2189,9 @@ module duc_tb;
     missing.rear_stop  = 15;
     missing.front_stop = 4;
     after.front_stop   = 2;
-    plans[0] = early;
-    plans[1] = missing;
-    plans[2] = after;
+    plans[plans.size() - 3] = early;
+    plans[plans.size() - 2] = missing;
+    plans[plans.size() - 1] = after;
     queue_slots(early, 0, early.rear_stop - 1);
     queue_slots(early, FRONT_LEAD, early.lines + FRONT_LEAD - 1);
     queue_slots(missing, 0, FRONT_LEAD + missing.front_stop - 1);
@@ -2228,10 +2252,10 @@ module duc_tb;
     missing.front_stop   = 15;
     after.front_stop     = 2;
     after.rear_stop      = FRONT_LEAD + after.front_stop;
-    plans[0] = stopped;
-    plans[1] = cut;
-    plans[2] = missing;
-    plans[3] = after;
+    plans[plans.size() - 4] = stopped;
+    plans[plans.size() - 3] = cut;
+    plans[plans.size() - 2] = missing;
+    plans[plans.size() - 1] = after;
     queue_slots(stopped, 0, FRONT_LEAD + stopped.front_stop - 1);
     queue_frame_packets(cut);
     queue_frame_packets(missing);
@@ -2487,7 +2511,13 @@ module duc_tb;
       "reset_pixel":   run_reset_pixel();
       "reset_ring":    run_reset_ring();
       "reset_length":  run_reset_length();
-      "coef_packets":  run_coef_packets();
+      "coef_packets": begin
+        run_coef_packets();
+        run_bank_order();
+        run_short_frames();
+        run_front_ends();
+        run_frame_growth();
+      end
       "late_packets":  run_late_packets();
       "frame_edges":   run_frame_edges();
       "commit":        run_commit();
@@ -2495,10 +2525,6 @@ module duc_tb;
       "overrun":       run_overrun();
       "random_frames": run_random_frames();
       "tall_frame":    run_tall_frame();
-      "frame_growth":  run_frame_growth();
-      "short_frames":  run_short_frames();
-      "front_ends":    run_front_ends();
-      "bank_order":    run_bank_order();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $fatal(1, "unknown test");

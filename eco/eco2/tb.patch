@@ -126,7 +126,7 @@ diff -ru a/tb/duc_tb.sv b/tb/duc_tb.sv
    function automatic void check_video_outputs();
      bit in_reset;
      in_reset = pix_rst_n !== 1'b1;
-@@ -1104,6 +1147,7 @@
+@@ -1108,6 +1151,7 @@
      cfg.blur_k0     = 12'(k0);
      cfg.blur_k1     = 12'(k1);
      cfg.blur_k2     = 12'(k2);
@@ -134,7 +134,7 @@ diff -ru a/tb/duc_tb.sv b/tb/duc_tb.sv
      return cfg;
    endfunction
  
-@@ -1807,17 +1851,144 @@
+@@ -1831,17 +1875,144 @@
    // commit: registers written one by one in mid-frame take effect together
    // ---------------------------------------------------------------------------
  
@@ -280,7 +280,7 @@ diff -ru a/tb/duc_tb.sv b/tb/duc_tb.sv
      for (int f = 0; f < 3; f++) begin
        frames[f] = add_frame(16, 24, f);
        queue_frame_packets(frames[f]);
-@@ -1837,7 +2008,123 @@
+@@ -1861,7 +2032,123 @@
      ring_send({8'h00, 8'h01, ADDR_CONTROL, 8'h00}, 4);
      wait_not_busy();
      read_all_registers();
@@ -405,7 +405,7 @@ diff -ru a/tb/duc_tb.sv b/tb/duc_tb.sv
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -2472,6 +2759,10 @@
+@@ -2496,6 +2783,10 @@
      probe_front        = 0;
      probe_black        = 0;
      probe_white        = 0;
