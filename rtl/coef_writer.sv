@@ -271,26 +271,23 @@ module coef_writer (
     // =========================================================================
 
     // Side 0 is the rear line, side 1 the front line. Releases are decided
-    // one cycle after a line start and take effect one cycle later, with the
-    // frame_lines of the start cycle, which at a rear frame start is still
-    // the ending frame's.
+    // one cycle after a line start, when the stream's current line is the
+    // started one, and take effect one cycle later. They use the frame_lines
+    // of the start cycle, which at a rear frame start is still the ending
+    // frame's.
     logic [11:0] side_line [2][2];
     logic        side_present [2][2];
     logic        side_in_frame [2];
     logic [11:0] side_now [2];
+    logic [11:0] side_current [2];
 
     logic        start_q [2];
-    logic [11:0] start_line_q [2];
-    logic [11:0] previous_line_q [2];
     logic [11:0] start_frames_q;
     logic        rear_frame_start_q;
 
     logic        rear_end_q;
-    logic [11:0] rear_end_line_q;
     logic        front_end_q;
-    logic [11:0] front_end_line_q;
     logic        side_end [2];
-    logic [11:0] side_end_line [2];
 
     logic [11:0] rear_line_q [2];
     logic [11:0] front_line_q [2];
@@ -302,10 +299,10 @@ module coef_writer (
     assign side_now[1]      = front_line_start ? front_line : front_line_current;
     assign side_in_frame[0] = rear_in_frame | rear_line_start;
     assign side_in_frame[1] = front_in_frame | front_line_start;
+    assign side_current[0]  = rear_line_current;
+    assign side_current[1]  = front_line_current;
     assign side_end[0]      = rear_end_q;
     assign side_end[1]      = front_end_q;
-    assign side_end_line[0] = rear_end_line_q;
-    assign side_end_line[1] = front_end_line_q;
 
     always_comb begin
         for (int b = 0; b < 2; b++) begin
@@ -319,30 +316,24 @@ module coef_writer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rear_end_q         <= 1'b0;
-            rear_end_line_q    <= '0;
             front_end_q        <= 1'b0;
-            front_end_line_q   <= '0;
             start_q[0]         <= 1'b0;
             start_q[1]         <= 1'b0;
-            start_line_q[0]    <= '0;
-            start_line_q[1]    <= '0;
-            previous_line_q[0] <= '0;
-            previous_line_q[1] <= '0;
-            start_frames_q     <= '0;
             rear_frame_start_q <= 1'b0;
         end else begin
             rear_end_q         <= rear_line_end;
-            rear_end_line_q    <= rear_line;
             front_end_q        <= front_line_end;
-            front_end_line_q   <= front_line;
             start_q[0]         <= rear_line_start;
             start_q[1]         <= front_line_start;
-            start_line_q[0]    <= rear_line;
-            start_line_q[1]    <= front_line;
-            previous_line_q[0] <= rear_line_current;
-            previous_line_q[1] <= front_line_current;
-            start_frames_q     <= frame_lines;
             rear_frame_start_q <= rear_frame_start;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_frames_q <= '0;
+        end else if (rear_line_start || front_line_start) begin
+            start_frames_q <= frame_lines;
         end
     end
 
@@ -351,7 +342,7 @@ module coef_writer (
     // =========================================================================
 
     // A line start releases the sides of lines at most half a frame behind
-    // it, of the stream's previous line and of lines beyond the frame. A rear
+    // it, of lines that started earlier and of lines beyond the frame. A rear
     // frame start releases every front side, because the front frame has
     // ended four line periods earlier.
     logic [12:0] difference [2][2];
@@ -363,19 +354,20 @@ module coef_writer (
     logic        frame_release [2];
     logic        side_ended [2][2];
     logic        at_current [2][2];
+    logic        side_started_q [2][2];
 
     assign start_half = {1'b0, start_frames_q[11:1]};
 
     always_comb begin
         for (int b = 0; b < 2; b++) begin
             for (int s = 0; s < 2; s++) begin
-                difference[b][s] = {1'b0, start_line_q[s]} - {1'b0, side_line[b][s]};
+                difference[b][s] = {1'b0, side_current[s]} - {1'b0, side_line[b][s]};
                 distance[b][s]   = difference[b][s][12] ? difference[b][s][11:0] + start_frames_q
                                                         : difference[b][s][11:0];
                 behind[b][s]     = (side_line[b][s] >= start_frames_q)
-                                 | (side_line[b][s] == previous_line_q[s])
+                                 | side_started_q[b][s]
                                  | (distance[b][s] <= start_half);
-                side_ended[b][s] = side_end[s] & (side_end_line[s] == side_line[b][s]);
+                side_ended[b][s] = side_end[s] & (side_current[s] == side_line[b][s]);
                 at_current[b][s] = side_in_frame[s] & (side_line[b][s] == side_now[s]);
             end
             frame_release[b] = rear_frame_start_q;
@@ -393,8 +385,8 @@ module coef_writer (
         end else begin
             for (int b = 0; b < 2; b++) begin
                 for (int s = 0; s < 2; s++) begin
-                    start_own_q[b][s]     <= start_q[s] & (side_line[b][s] == start_line_q[s]);
-                    start_release_q[b][s] <= start_q[s] & (side_line[b][s] != start_line_q[s])
+                    start_own_q[b][s]     <= start_q[s] & (side_line[b][s] == side_current[s]);
+                    start_release_q[b][s] <= start_q[s] & (side_line[b][s] != side_current[s])
                                            & behind[b][s];
                 end
             end
@@ -407,7 +399,6 @@ module coef_writer (
 
     logic rear_released_q [2];
     logic front_released_q [2];
-    logic served_q [2];
     logic header_ok [2];
     logic check_error [2];
     logic check_stale [2];
@@ -438,7 +429,8 @@ module coef_writer (
             rear_done[b]     = rear_released_q[b] | rear_release[b] | ~rear_present_q[b];
             front_done[b]    = front_released_q[b] | front_release[b] | ~front_present_q[b];
             bank_unused[b]   = (bank_state_q[b] == BANK_FULL) & rear_done[b] & front_done[b]
-                             & ~served_q[b] & ~start_own_q[b][0] & ~start_own_q[b][1];
+                             & ~side_started_q[b][0] & ~side_started_q[b][1]
+                             & ~start_own_q[b][0] & ~start_own_q[b][1];
         end
     end
 
@@ -450,9 +442,10 @@ module coef_writer (
                 front_line_q[b]     <= '0;
                 rear_present_q[b]   <= 1'b0;
                 front_present_q[b]  <= 1'b0;
-                rear_released_q[b]  <= 1'b0;
-                front_released_q[b] <= 1'b0;
-                served_q[b]         <= 1'b0;
+                rear_released_q[b]   <= 1'b0;
+                front_released_q[b]  <= 1'b0;
+                side_started_q[b][0] <= 1'b0;
+                side_started_q[b][1] <= 1'b0;
             end
         end else begin
             for (int b = 0; b < 2; b++) begin
@@ -476,9 +469,10 @@ module coef_writer (
                         end
                     end
                     BANK_CHECK: begin
-                        rear_released_q[b]  <= ~rear_present_q[b] | at_current[b][0];
-                        front_released_q[b] <= ~front_present_q[b] | at_current[b][1];
-                        served_q[b]         <= 1'b0;
+                        rear_released_q[b]   <= ~rear_present_q[b] | at_current[b][0];
+                        front_released_q[b]  <= ~front_present_q[b] | at_current[b][1];
+                        side_started_q[b][0] <= 1'b0;
+                        side_started_q[b][1] <= 1'b0;
                         if (check_error[b] || check_stale[b]) begin
                             bank_state_q[b] <= BANK_FREE;
                         end else begin
@@ -492,9 +486,11 @@ module coef_writer (
                         if (front_release[b]) begin
                             front_released_q[b] <= 1'b1;
                         end
-                        if ((start_own_q[b][0] && !rear_released_q[b])
-                            || (start_own_q[b][1] && !front_released_q[b])) begin
-                            served_q[b] <= 1'b1;
+                        if (start_own_q[b][0] && !rear_released_q[b]) begin
+                            side_started_q[b][0] <= 1'b1;
+                        end
+                        if (start_own_q[b][1] && !front_released_q[b]) begin
+                            side_started_q[b][1] <= 1'b1;
                         end
                         if (rear_done[b] && front_done[b]) begin
                             bank_state_q[b] <= BANK_FREE;
