@@ -22,13 +22,13 @@ module coef_decoder (
     input  logic [23:0] bank_front_line,
 
     // Rear stream, stage 1
-    input  logic        rear_frame_start,
     input  logic        rear_accept,
     input  logic        rear_line_start,
     input  logic [11:0] rear_line,
     input  logic [9:0]  rear_pixel,
     input  logic        rear_in_frame,
     input  logic [11:0] rear_line_current,
+    input  logic        rear_frame_ended,
 
     // Front stream, stage 1
     input  logic        front_accept,
@@ -37,6 +37,7 @@ module coef_decoder (
     input  logic [9:0]  front_pixel,
     input  logic        front_in_frame,
     input  logic [11:0] front_line_current,
+    input  logic        front_frame_ended,
 
     // Decoded coefficients, aligned with stage 1
     output logic [9:0]  rear_gain,
@@ -66,15 +67,12 @@ module coef_decoder (
     // Expected next lines
     // =========================================================================
 
-    // The next line is current + 1, or line 0 after the last line of a frame
-    // and before the first frame. It is also line 0 once the other stream
-    // shows that the frame has ended: for the rear when the front starts one
-    // of its last 16 lines, for the front at a rear frame start. A frame that
-    // stopped early then still finds line 0 of the next.
+    // The next line is current + 1, or line 0 after the last line of a frame,
+    // before the first frame and once the other stream shows that the frame
+    // has ended, so that a frame that stopped early still finds line 0 of the
+    // next
     logic [11:0] rear_following;
     logic [11:0] front_following;
-    logic        rear_ended_q;
-    logic        front_ended_q;
     logic [11:0] rear_expected_q;
     logic [11:0] front_expected_q;
 
@@ -83,30 +81,12 @@ module coef_decoder (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rear_ended_q  <= 1'b0;
-            front_ended_q <= 1'b0;
-        end else begin
-            if (rear_line_start) begin
-                rear_ended_q <= 1'b0;
-            end else if (front_line_start && front_line >= frame_lines - 12'd16) begin
-                rear_ended_q <= 1'b1;
-            end
-            if (front_line_start) begin
-                front_ended_q <= 1'b0;
-            end else if (rear_frame_start) begin
-                front_ended_q <= 1'b1;
-            end
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
             rear_expected_q  <= '0;
             front_expected_q <= '0;
         end else begin
-            rear_expected_q  <= (!rear_in_frame || rear_ended_q || rear_following >= frame_lines)
+            rear_expected_q  <= (!rear_in_frame || rear_frame_ended || rear_following >= frame_lines)
                               ? 12'd0 : rear_following;
-            front_expected_q <= (!front_in_frame || front_ended_q || front_following >= frame_lines)
+            front_expected_q <= (!front_in_frame || front_frame_ended || front_following >= frame_lines)
                               ? 12'd0 : front_following;
         end
     end

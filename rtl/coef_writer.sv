@@ -17,11 +17,13 @@ module coef_writer (
     input  logic        rear_frame_start,
     input  logic        rear_in_frame,
     input  logic [11:0] rear_line_current,
+    input  logic        rear_frame_ended,
     input  logic        rear_line_start,
     input  logic        rear_line_end,
     input  logic [11:0] rear_line,
     input  logic        front_in_frame,
     input  logic [11:0] front_line_current,
+    input  logic        front_frame_ended,
     input  logic        front_line_start,
     input  logic        front_line_end,
     input  logic [11:0] front_line,
@@ -294,11 +296,13 @@ module coef_writer (
     logic        rear_present_q [2];
     logic        front_present_q [2];
 
-    // Line of each stream in this cycle, a line starting now included
+    // Line of each stream in this cycle, a line starting now included. A
+    // line of a frame that the other stream shows to have ended is no longer
+    // current, since the next frame's packet may name the same line.
     assign side_now[0]      = rear_line_start ? rear_line : rear_line_current;
     assign side_now[1]      = front_line_start ? front_line : front_line_current;
-    assign side_in_frame[0] = rear_in_frame | rear_line_start;
-    assign side_in_frame[1] = front_in_frame | front_line_start;
+    assign side_in_frame[0] = (rear_in_frame & ~rear_frame_ended) | rear_line_start;
+    assign side_in_frame[1] = (front_in_frame & ~front_frame_ended) | front_line_start;
     assign side_current[0]  = rear_line_current;
     assign side_current[1]  = front_line_current;
     assign side_end[0]      = rear_end_q;

@@ -125,6 +125,7 @@ module duc #(
     logic [9:0]  rear_pixel;
     logic        rear_in_frame;
     logic [11:0] rear_line_current;
+    logic        rear_frame_ended;
     logic        front_accept;
     logic        front_frame_start;
     logic        front_line_start;
@@ -133,6 +134,7 @@ module duc #(
     logic [9:0]  front_pixel;
     logic        front_in_frame;
     logic [11:0] front_line_current;
+    logic        front_frame_ended;
 
     // =========================================================================
     // Configuration and register ring
@@ -233,6 +235,7 @@ module duc #(
         .rear_pixel         (rear_pixel),
         .rear_in_frame      (rear_in_frame),
         .rear_line_current  (rear_line_current),
+        .rear_frame_ended   (rear_frame_ended),
         .front_accept       (front_accept),
         .front_frame_start  (front_frame_start),
         .front_line_start   (front_line_start),
@@ -241,6 +244,7 @@ module duc #(
         .front_pixel        (front_pixel),
         .front_in_frame     (front_in_frame),
         .front_line_current (front_line_current),
+        .front_frame_ended  (front_frame_ended),
         .event_rear_format  (event_rear_format),
         .event_front_format (event_front_format)
     );
@@ -273,11 +277,13 @@ module duc #(
         .rear_frame_start   (rear_frame_start),
         .rear_in_frame      (rear_in_frame),
         .rear_line_current  (rear_line_current),
+        .rear_frame_ended   (rear_frame_ended),
         .rear_line_start    (rear_line_start),
         .rear_line_end      (rear_line_end),
         .rear_line          (rear_line),
         .front_in_frame     (front_in_frame),
         .front_line_current (front_line_current),
+        .front_frame_ended  (front_frame_ended),
         .front_line_start   (front_line_start),
         .front_line_end     (front_line_end),
         .front_line         (front_line),
@@ -308,19 +314,20 @@ module duc #(
         .bank_rear_line     (bank_rear_line),
         .bank_front_ready   (bank_front_ready),
         .bank_front_line    (bank_front_line),
-        .rear_frame_start   (rear_frame_start),
         .rear_accept        (rear_accept),
         .rear_line_start    (rear_line_start),
         .rear_line          (rear_line),
         .rear_pixel         (rear_pixel),
         .rear_in_frame      (rear_in_frame),
         .rear_line_current  (rear_line_current),
+        .rear_frame_ended   (rear_frame_ended),
         .front_accept       (front_accept),
         .front_line_start   (front_line_start),
         .front_line         (front_line),
         .front_pixel        (front_pixel),
         .front_in_frame     (front_in_frame),
         .front_line_current (front_line_current),
+        .front_frame_ended  (front_frame_ended),
         .rear_gain          (rear_gain),
         .rear_offset        (rear_offset),
         .front_gain         (front_gain),
@@ -444,6 +451,7 @@ module duc #(
         .front_pixel          (front_pixel),
         .front_in_frame       (front_in_frame),
         .front_line_current   (front_line_current),
+        .front_frame_ended    (front_frame_ended),
         .blurred_read_enable  (blurred_read_enable),
         .blurred_read_address (blurred_read_address),
         .blurred_read_data    (blurred_read_data),

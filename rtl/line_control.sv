@@ -23,6 +23,7 @@ module line_control (
     output logic [9:0]  rear_pixel,
     output logic        rear_in_frame,
     output logic [11:0] rear_line_current,
+    output logic        rear_frame_ended,
 
     output logic        front_accept,
     output logic        front_frame_start,
@@ -32,6 +33,7 @@ module line_control (
     output logic [9:0]  front_pixel,
     output logic        front_in_frame,
     output logic [11:0] front_line_current,
+    output logic        front_frame_ended,
 
     output logic        event_rear_format,
     output logic        event_front_format
@@ -184,6 +186,31 @@ module line_control (
                 front_frame_full <= 1'b0;
             end else if (front_new_line) begin
                 front_frame_full <= (front_line_next == frame_lines - 12'd1);
+            end
+        end
+    end
+
+    // =========================================================================
+    // Frame ends shown by the other stream
+    // =========================================================================
+
+    // A frame that stops early gives no end of its own. The rear frame has
+    // ended once the front starts one of its frame's last 16 lines, and the
+    // front frame once a rear frame start is accepted (source timing).
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rear_frame_ended  <= 1'b0;
+            front_frame_ended <= 1'b0;
+        end else begin
+            if (rear_line_start) begin
+                rear_frame_ended <= 1'b0;
+            end else if (front_line_start && front_line >= frame_lines - 12'd16) begin
+                rear_frame_ended <= 1'b1;
+            end
+            if (front_line_start) begin
+                front_frame_ended <= 1'b0;
+            end else if (rear_frame_start) begin
+                front_frame_ended <= 1'b1;
             end
         end
     end

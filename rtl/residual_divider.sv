@@ -20,6 +20,7 @@ module residual_divider #(
     input  logic [9:0]                    front_pixel,
     input  logic                          front_in_frame,
     input  logic [11:0]                   front_line_current,
+    input  logic                          front_frame_ended,
 
     // Blurred-row SRAM reads
     output logic [BLURRED_ROWS-1:0]       blurred_read_enable,
@@ -36,35 +37,28 @@ module residual_divider #(
 
     logic        in_line;
     logic        last_line_started;
-    logic        frame_ended;
     logic [11:0] next_line;
     logic [11:0] target_line;
 
     // The frame's last line is recognised when it starts, so that a new
     // FRAME_LINES taken during vertical blanking cannot change the next line.
-    // A rear frame start comes only after the front frame has ended, so from
-    // then on the next line is line 0, also after a frame that stopped early
-    // or whose last line was short.
+    // A rear frame start comes only after the front frame has ended, so it
+    // also ends a front line that was left short.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_line           <= 1'b0;
             last_line_started <= 1'b0;
-            frame_ended       <= 1'b0;
         end else if (front_line_start) begin
             in_line           <= 1'b1;
             last_line_started <= (front_line == frame_lines - 12'd1);
-            frame_ended       <= 1'b0;
-        end else if (rear_frame_start) begin
-            in_line           <= 1'b0;
-            frame_ended       <= 1'b1;
-        end else if (front_line_end) begin
+        end else if (rear_frame_start || front_line_end) begin
             in_line           <= 1'b0;
         end
     end
 
-    // Next line
-    assign next_line = (!front_in_frame || last_line_started || frame_ended) ? 12'd0
-                                                                            : front_line_current + 12'd1;
+    // Next line, line 0 also after a frame that stopped early
+    assign next_line = (!front_in_frame || last_line_started || front_frame_ended) ? 12'd0
+                                                                                  : front_line_current + 12'd1;
 
     // Rows are served for the current line, and between lines for the next
     always_ff @(posedge clk or negedge rst_n) begin

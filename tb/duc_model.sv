@@ -570,6 +570,8 @@ package duc_model_pkg;
     // current lines for the bank rules, -1 until a stream is within a frame
     int          rear_current;
     int          front_current;
+    bit          rear_ended;
+    bit          front_ended;
 
     // rear stream
     bit          rear_in_frame;
@@ -649,6 +651,8 @@ package duc_model_pkg;
       double_named_later_in_a = 0;
       rear_current       = -1;
       front_current      = -1;
+      rear_ended         = 0;
+      front_ended        = 0;
       last_commit_cycle  = -1000;
       last_release_cycle = -1000;
       packets_committed  = 0;
@@ -940,6 +944,8 @@ package duc_model_pkg;
       bank_free_cycle[1] = cycle;
       rear_current    = -1;
       front_current   = -1;
+      rear_ended      = 0;
+      front_ended     = 0;
       rear_in_frame   = 0;
       rear_line_open  = 0;
       rear_checked    = 0;
@@ -1090,10 +1096,11 @@ package duc_model_pkg;
       bank.id_sure      = writing_sure;
       bank.commit_cycle = cycle;
 
-      // a side whose line is in progress is released at once, every other side is held
-      if (bank.rear_live && rear_current >= 0 && bank.rear_line == rear_current)
+      // a side whose line is in progress is released at once, every other side is held; a
+      // line of a frame that the other stream shows to have ended is not in progress
+      if (bank.rear_live && rear_current >= 0 && !rear_ended && bank.rear_line == rear_current)
         bank.rear_live = 0;
-      if (bank.front_live && front_current >= 0 && bank.front_line == front_current)
+      if (bank.front_live && front_current >= 0 && !front_ended && bank.front_line == front_current)
         bank.front_live = 0;
       if (!bank.rear_live && !bank.front_live) begin
         packets_stale++;
@@ -1151,10 +1158,20 @@ package duc_model_pkg;
         end
       end
 
-      // the front frame has ended before a rear frame start
+      // the front frame has ended before a rear frame start, and the rear frame once the front
+      // starts one of its last 16 lines
       if (!front && frame_start)
         foreach (banks[i])
           banks[i].front_live = 0;
+      if (front) begin
+        front_ended = 0;
+        if (line >= frame_lines - FRONT_LEAD)
+          rear_ended = 1;
+      end else begin
+        rear_ended = 0;
+        if (frame_start)
+          front_ended = 1;
+      end
 
       foreach (banks[i])
         if ((!front && banks[i].rear_live && banks[i].rear_line == line)

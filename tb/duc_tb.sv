@@ -2173,7 +2173,7 @@ module duc_tb;
 
   // ---------------------------------------------------------------------------
   // short_frames: rear stream stops after 6 lines, then rear line 15 is missing
-  // and the front stops after 4 lines
+  // and the front stops after 1 line
   // ---------------------------------------------------------------------------
 
   task automatic run_short_frames();
@@ -2187,7 +2187,7 @@ module duc_tb;
     after   = add_frame(16, 24, 2);
     early.rear_stop    = 6;
     missing.rear_stop  = 15;
-    missing.front_stop = 4;
+    missing.front_stop = 1;
     after.front_stop   = 2;
     plans[plans.size() - 3] = early;
     plans[plans.size() - 2] = missing;
@@ -2212,18 +2212,18 @@ module duc_tb;
     check_frame_status("frame after a rear stream that stopped after 6 lines", 0, 0, 1, 0);
 
     // The packet of the missing rear line 15 holds its bank until the next rear frame start,
-    // which releases it unused, so the front lines after line 0 find their packets late.
+    // which releases it unused.
     wait_cycle(front_line_cycle(missing, 0) + 100);
     model.front_check_off = 0;
     check_frame_status("rear line 15 missing, front line 0 started", 0, 0, 0, 0);
 
     expect_exact("rear line 0 after a missing rear line 15", 0, after.start, rear_line_cycle(after, 2));
     expect_lines("frame after a missing rear line 15", 0, 0, 1, none);
-    check_frame_status("frame after a missing rear line 15", 1, 1, 1, 0);
-    expect_exact("front line 0 after a front stream that stopped after 4 lines", 1, front_line_cycle(after, 0),
+    check_frame_status("frame after a missing rear line 15", 0, 1, 1, 0);
+    expect_exact("front line 0 after a front stream that stopped after 1 line", 1, front_line_cycle(after, 0),
                  front_line_cycle(after, 1));
-    expect_line("frame after a front stream that stopped after 4 lines", 1, 0);
-    check_frame_status("frame after a front stream that stopped after 4 lines", 0, 0, 0, 1);
+    expect_line("frame after a front stream that stopped after 1 line", 1, 0);
+    check_frame_status("frame after a front stream that stopped after 1 line", 0, 0, 0, 1);
 
     wait_cycle(front_line_cycle(after, 1) + FRONT_PIXELS + FRONT_LATENCY + 40);
     expect_lines("last frame", 0, 0, 15, none);

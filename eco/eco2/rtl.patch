@@ -71,7 +71,7 @@ diff -ru a/rtl/cfg_sync.sv b/rtl/cfg_sync.sv
 diff -ru a/rtl/duc.sv b/rtl/duc.sv
 --- a/rtl/duc.sv
 +++ b/rtl/duc.sv
-@@ -144,6 +144,7 @@
+@@ -146,6 +146,7 @@
      logic [11:0] ring_blur_k0;
      logic [11:0] ring_blur_k1;
      logic [11:0] ring_blur_k2;
@@ -79,7 +79,7 @@ diff -ru a/rtl/duc.sv b/rtl/duc.sv
      logic        ring_commit;
      logic        ring_clear_status;
      logic [7:0]  ring_status;
-@@ -154,6 +155,7 @@
+@@ -156,6 +157,7 @@
      logic [11:0] cfg_blur_k0;
      logic [11:0] cfg_blur_k1;
      logic [11:0] cfg_blur_k2;
@@ -87,7 +87,7 @@ diff -ru a/rtl/duc.sv b/rtl/duc.sv
  
      logic        event_packet_error;
      logic        event_coef_missing;
-@@ -176,6 +178,7 @@
+@@ -178,6 +180,7 @@
          .blur_k0        (ring_blur_k0),
          .blur_k1        (ring_blur_k1),
          .blur_k2        (ring_blur_k2),
@@ -95,7 +95,7 @@ diff -ru a/rtl/duc.sv b/rtl/duc.sv
          .commit         (ring_commit),
          .clear_status   (ring_clear_status),
          .status         (ring_status)
-@@ -193,6 +196,7 @@
+@@ -195,6 +198,7 @@
          .ring_blur_k0        (ring_blur_k0),
          .ring_blur_k1        (ring_blur_k1),
          .ring_blur_k2        (ring_blur_k2),
@@ -103,7 +103,7 @@ diff -ru a/rtl/duc.sv b/rtl/duc.sv
          .ring_commit         (ring_commit),
          .ring_clear_status   (ring_clear_status),
          .ring_status         (ring_status),
-@@ -203,6 +207,7 @@
+@@ -205,6 +209,7 @@
          .blur_k0             (cfg_blur_k0),
          .blur_k1             (cfg_blur_k1),
          .blur_k2             (cfg_blur_k2),
@@ -111,7 +111,7 @@ diff -ru a/rtl/duc.sv b/rtl/duc.sv
          .event_packet_error  (event_packet_error),
          .event_coef_missing  (event_coef_missing),
          .event_coef_stale    (event_coef_stale),
-@@ -436,6 +441,7 @@
+@@ -443,6 +448,7 @@
          .rst_n                (pix_rst_sync_n),
          .scan_en              (scan_en),
          .frame_lines          (cfg_frame_lines),
@@ -130,7 +130,7 @@ diff -ru a/rtl/residual_divider.sv b/rtl/residual_divider.sv
  
      // Stream events, stage 1
      input  logic                          rear_frame_start,
-@@ -805,10 +806,13 @@
+@@ -799,10 +800,13 @@
          .gated_clk   (stage_12_clk)
      );
  

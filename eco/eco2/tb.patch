@@ -43,7 +43,7 @@ diff -ru a/tb/duc_model.sv b/tb/duc_model.sv
        return {12'(front_channel(int'(data[35:24]), gain_b, ratio_value)),
                12'(front_channel(int'(data[23:12]), gain_g, ratio_value)),
                12'(front_channel(int'(data[11:0]),  gain_r, ratio_value))};
-@@ -1519,6 +1522,7 @@
+@@ -1536,6 +1539,7 @@
          ADDR_BLUR_K0:     return {4'b0, ring_regs.blur_k0};
          ADDR_BLUR_K1:     return {4'b0, ring_regs.blur_k1};
          ADDR_BLUR_K2:     return {4'b0, ring_regs.blur_k2};
@@ -51,7 +51,7 @@ diff -ru a/tb/duc_model.sv b/tb/duc_model.sv
          default:          return 16'h0000;
        endcase
      endfunction
-@@ -1534,6 +1538,7 @@
+@@ -1551,6 +1555,7 @@
          ADDR_BLUR_K0:     ring_regs.blur_k0     = data[11:0];
          ADDR_BLUR_K1:     ring_regs.blur_k1     = data[11:0];
          ADDR_BLUR_K2:     ring_regs.blur_k2     = data[11:0];
