@@ -395,10 +395,12 @@ passes after it (runs/frame_boundaries.rst).
 |    | frame, counted as passed and front line  |          | start.                                   |                                  |
 |    | 0 ran at unity.                          |          |                                          |                                  |
 +----+------------------------------------------+----------+------------------------------------------+----------------------------------+
-| B3 | A frame whose rear or front stream stops | high     | As B2.                                   | short_frames                     |
-|    | early: the next frame's first packets    |          |                                          |                                  |
-|    | looked passed from the old frame's last  |          |                                          |                                  |
-|    | line and were discarded with COEF_STALE. |          |                                          |                                  |
+| B3 | A frame whose rear or front stream stops | high     | As B2, and a line of a frame that the    | short_frames                     |
+|    | early: the next frame's first packets    |          | other stream shows to have ended is not  |                                  |
+|    | looked passed from the old frame's last  |          | current at commit (section 7.3).         |                                  |
+|    | line and were discarded with COEF_STALE, |          |                                          |                                  |
+|    | and a packet for the line at which the   |          |                                          |                                  |
+|    | old frame stopped counted as started.    |          |                                          |                                  |
 +----+------------------------------------------+----------+------------------------------------------+----------------------------------+
 | B4 | A front frame that stops early or whose  | medium   | A rear frame start ends the front line   | front_ends                       |
 |    | last line is short: the divider read     |          | and makes line 0 the next line (section  |                                  |

@@ -225,7 +225,9 @@ released when its line ends, when its stream starts another line that lies at
 most half a frame after it, and, for a front side, at every rear frame start.
 At commit only the side of a line that has already started is released, and a
 packet whose last word is transferred in the cycle of its line's first pixel,
-or later, counts as still arriving. A side whose line lies behind the current
+or later, counts as still arriving. A line of a frame that the other stream
+shows to have ended (a front line among the last 16, or a rear frame start)
+no longer counts as started. A side whose line lies behind the current
 line is held until its stream starts a line, so that a frame that ended early
 or a change of ``frame_lines`` does not discard the packets of the next frame's
 first lines. The bank is free again when every side is released. Specification

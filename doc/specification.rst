@@ -433,7 +433,10 @@ same stream is ``L - n`` when ``n <= L`` and ``L - n + frame_lines`` when
 At a line start, ``frame_lines`` is the value in force in the cycle of the
 line's first pixel, which at a rear frame start is still that of the ending
 frame. At commit only the side of a line that has already started is released,
-that is the stream's current line while the stream is within a frame. A packet
+that is the stream's current line while the stream is within a frame and the
+other stream has not shown that frame to have ended: the rear frame has ended
+once the front stream starts one of its frame's last 16 lines, and the front
+frame once a rear frame start is accepted (section 2.3). A packet
 whose last word is transferred in the cycle of its line's first pixel, or
 later, counts as still arriving. Every other side is held until one of the
 events above, also a side whose line lies up to half a frame behind the
@@ -476,8 +479,7 @@ sides are released when the line ends.
 The first record is read ahead for the line that the stream expects next. That
 is the current line + 1, or line 0 before the first frame, once the frame's
 last line has started, and once the other stream shows that the frame has
-ended: for the rear when the front stream starts one of its frame's last 16
-lines, for the front at a rear frame start. When no bank names the expected
+ended (section 7.3). When no bank names the expected
 line, the record of line 0 is read ahead, so that line 0 of the next frame is
 served after a frame that ended early.
 

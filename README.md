@@ -21,53 +21,56 @@ an outline of its own, with 14 SRAMs.
 
 ## Status
 
-**Release 1.4** is built from commit 059d4c6. It adds the five-tap derivative
+**Release 1.5**, in progress, repairs the coefficient path at frame
+boundaries and lays out all five designs again from the repaired RTL (build
+commit 7d84b0e, record `runs/frame_boundaries.rst`). Seven inputs broke the bank and
+read-ahead rules of specification sections 7.3, 7.4 and 9: a FRAME_LINES
+growth freed the bank of the new frame's line 0 while the line read it and
+dropped its first front packet, a frame that ended early or missed its last
+line lost the next frame's first packets or read ahead the wrong rows, a
+second packet for one line was served from bank B, and a packet ending in
+the cycle of its line's first pixel held its bank. The repair releases sides
+only at line starts and line ends, from the current line and the frame_lines
+of the start cycle, releases at commit only the side of a line that has
+started in a frame that has not ended, ends a front frame at every rear frame
+start and reads ahead line 0 after a frame that ended early. Four bench parts within the `coef_packets`
+run cover the seven inputs: on the RTL before the repair they fail with 25
+distinct check messages, on the repaired RTL every run passes. The late
+change and the calibration revision are their unchanged scripts run on the
+new base and late-change databases, and no earlier script or patch became
+unused.
+
+| Design | Configuration | Layout of 7d84b0e (DEF MD5) | Recording run | `make signoff`, clean | `signoff run --release` |
+|---|---|---|---|---|---|
+| base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | b50c61d690ce0fba488c06ce42165f7d | not finished | not run | not run |
+| late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | 92d76832f3bb28be7c8364c10e2ff1f5 | not finished | not run | not run |
+| calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | 2972f605a11d3a63abc7261b38f2d6f2 | not finished | not run | not run |
+| grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | 91e42e683dd24f1b5a5d0419dac5bef3 | not finished | not run | not run |
+| five-tap derivative, 137.5 MHz (own outline, late change's pins and budgets) | `signoff/duc_5tap.toml` | ec162b5e7f60df39d2d1ac4315a5539a | not finished | not run | not run |
+
+Release 1.5 is not signed off yet. The layouts above were built from commit
+7d84b0e by `make final eco eco2`, `make GRADE=148 final` and `make GRADE=5tap
+final`; the recording runs of commit 7d84b0e write the new rows of
+`runs/signoff.csv`. A clean `make signoff` and the release runs of this
+release have not been run, so release 1.4 (below), built from the RTL before
+the repair, is the last release signed off in full. On the way, the grade's
+recording run of the first repair (fcbca60) failed its power goal (39.69 mW
+against 39.25), because the repair's release stage clocked 60 snapshot
+registers every cycle; commit e3a8a2c took them off, and the base's sign-off
+of that commit in a clean clone read 37.80 mW where release 1.4 read 39.02
+(`runs/frame_boundaries.rst`, section 5).
+
+**Release 1.4** (build commit 059d4c6) added the five-tap derivative
 `duc_5tap`: the calibration revision's RTL built with `BLUR_TAPS` = 5 and ID
-0xDC03 through patches in `five_tap/` applied to a copy (the RTL and the
-locked bench stay as they are), 14 SRAMs, in its own outline of 3619.20 x
-744.66 um at 137.5 MHz with the late change's pins and port budgets
-(specification section 19, record `runs/five_tap.rst`). It was signed off at
-the first layout: setup +0.601 ns, hold +0.020 ns, clk_pix insertion 2.695 ns
-and skew 0.265 ns, 39.1 mW on the workload. The four released designs are
-rebuilt unchanged.
-
-| Design | Configuration | `make signoff` from a clean checkout | `signoff run --release` |
-|---|---|---|---|
-| base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS (release), 30 passed (release 1.2, same DEF) |
-| late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | SIGNOFF PASS, 30 passed | SIGNOFF PASS (release), 31 passed (release 1.2, same DEF) |
-| calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | SIGNOFF PASS, 30 passed | SIGNOFF PASS (release), 31 passed (release 1.2, same DEF) |
-| grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS (release), 30 passed, goal met (release 1.3, same DEF) |
-| five-tap derivative, 137.5 MHz (own outline, late change's pins and budgets) | `signoff/duc_5tap.toml` | SIGNOFF PASS, 29 passed | SIGNOFF PASS (release), 30 passed, at commit 059d4c6 |
-
-`make signoff` ran from a clean clone of commit 059d4c6, with an empty build
-folder and no lock folder beside it, in 145 minutes, and exited 0 with
-`signoff: failed: none`. It rebuilt all five designs with DEF files byte for
-byte equal to their recording runs' (MD5 base
-47e317dec0013640a9dfb9c4d2e6f631, late change
+0xDC03 through patches in `five_tap/` applied to a copy, 14 SRAMs, in its own
+outline of 3619.20 x 744.66 um at 137.5 MHz with the late change's pins and
+port budgets (specification section 19, record `runs/five_tap.rst`). Its
+`make signoff` of 059d4c6 gave SIGNOFF PASS for all five designs (DEF MD5
+base 47e317dec0013640a9dfb9c4d2e6f631, late change
 babe2aaa2dcab4b719b609a1568fbdaf, calibration revision
 0416c1af33043fb80bb2af0ce74e37de, grade 1d91abadde425d99edf1680982dca426,
-derivative 6f96aca9564951b7fa25a461e6ca5777), and gave SIGNOFF PASS for all
-five with every record, goal and own check passed, the derivative's seam
-check and final-netlist equivalence included. The derivative's release run
-at commit 059d4c6 passed with the lock folder beside the checkout
-(`runs/release.rst`, sections 14 to 16). Later commits change documents only.
-Continuous integration (`make ci`, through `.ci/run`) passed from a clean
-clone with an empty home folder at commit 9c974af in 16 minutes, under the
-load of the clean build, and at baaa7ca in 14 minutes.
-
-The derivative's recording run at commit 2b25a0b gave SIGNOFF PASS (29
-passed) on the same layout (DEF MD5 6f96aca9564951b7fa25a461e6ca5777). Its
-first synthesis gave 37,841 cells (36,800 logic cells) and 5,408 registers,
-574,594 um2 of cells, a starting utilization of 51.8% in the fixed core
-(52.16% as the floorplan is built, with tie cells). All twelve bench runs pass
-at five taps with 1 pixel per clock and latencies of 16 and 5 cycles; lines
-99.27%, branches 97.80%, mutants 28 of 30 and 18 of 20 in the recording run.
-The seam check passes 56 cases against k2/4096 of the level step plus one
-LSB. Placed with the base's settings, the west band where the blur engine
-sits holds 42.9% standard cells against the base's 39.4%, and routing was
-clean at the first attempt. Split by class, its power equals the base's to
-0.1 mW: 390 more gated registers and a 14th SRAM, 0.5 mW less in setup repair
-buffers.
+derivative 6f96aca9564951b7fa25a461e6ca5777; `runs/release.rst`, sections 14
+to 16).
 
 **Release 1.3** (build commit 87d8606) recovered the power of the 148.5 MHz
 grade `duc_148`: on the locked bench's workload it draws 38.94 mW against
@@ -94,8 +97,11 @@ releases); `tb/pending` is empty and there is no `signoff/pending`. Release
 1.3 was built from commit 87d8606, release 1.2 from commit 2c48204, release 1.1
 from commit c3ec18e and release 1.0 from commit 8bab51f.
 
-The RTL is frozen at commit bbd61a2, and the late change leaves it as it is.
-Frozen size: 31,360 logic cells (32,222 synthesized) and 13 SRAMs, 40,263
+The RTL was frozen at commit bbd61a2 and changed since only by the
+frame-boundary repair of release 1.5 (commits fcbca60, e3a8a2c and 7d84b0e);
+the late change leaves it as it is. The figures of this paragraph and the
+next are release 1.4's. Frozen size: 31,360 logic cells (32,222 synthesized)
+and 13 SRAMs, 40,263
 placed standard cells in the base with tree, repair buffers and antenna
 diodes. The die is 3443.52 x 706.86 um (2,434,087 um2) and the core
 3423.36 x 684.18 um (aspect 5.004). The late change adds 36 cells and removes
@@ -118,6 +124,15 @@ clock-tree cell is unchanged, and the only new sinks are the four registers
 
 Open:
 
+* Release 1.5 is not signed off: its clean `make signoff` and its five
+  release runs have not been run, and its recording runs are given in
+  `runs/frame_boundaries.rst`, section 6.
+* Two frame-boundary inputs are not covered: a frame in which both streams
+  stop early before either shows the other's frame end, and a packet sent for
+  a rear line that a malformed frame never carries, which holds its bank
+  until the next rear frame start, so the front lines of that frame find one
+  bank (`runs/frame_boundaries.rst`, section 7).
+* The extra DRC rules were not run on the release 1.5 layouts.
 * The KLayout extra DRC rules are left out of every full run, as a release
   leaves them out above 10,000 cells. Run on their own
   (`signoff/duc_drc.toml`, record `runs/extra_drc.rst`), the full deck passed
@@ -176,6 +191,8 @@ its tree is balanced to the blur engine's wider clock gates
 
 ## Targets and results
 
+The table gives release 1.4's figures, of the RTL before the frame-boundary
+repair; release 1.5's come from its recording runs (`runs/frame_boundaries.rst`).
 Timing is extracted, with 5% derates and the specification's uncertainties.
 Base figures come from the full sign-off at commit cb5d4ab
 (`runs/third_layout.rst`), late-change figures from its recording run at commit
