@@ -58,7 +58,10 @@ recording run of the first repair (fcbca60) failed its power goal (39.69 mW
 against 39.25), because the repair's release stage clocked 60 snapshot
 registers every cycle; commit e3a8a2c took them off, and the base's sign-off
 of that commit in a clean clone read 37.80 mW where release 1.4 read 39.02
-(`runs/frame_boundaries.rst`, section 5).
+(`runs/frame_boundaries.rst`, section 5). Continuous integration (`make ci`,
+through `.ci/run`) passed from a clean clone of 7d84b0e with an empty home
+folder, in about 80 minutes under the load of the five recording runs; later
+commits change documents only.
 
 **Release 1.4** (build commit 059d4c6) added the five-tap derivative
 `duc_5tap`: the calibration revision's RTL built with `BLUR_TAPS` = 5 and ID
