@@ -253,8 +253,39 @@ The grade's power on the layout of 7d84b0e is given by its recording run (sectio
 6. Sign-Off
 -----------
 
-The recording runs of 7d84b0e had not finished when this record was
-written; their verdicts and figures are added here when they have. A clean
+The recording runs of 7d84b0e ran five at a time, three checks each, in
+worktrees of that commit. The base's and the late change's passed and wrote
+their rows of runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS duc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS duc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The table below gives their main figures beside release 1.4's.
+
+==============================  ============  ==========  ============  ==========
+Figure                          Base, 1.4     Base        Late change,  Late
+                                                          1.4           change
+==============================  ============  ==========  ============  ==========
+Setup, func, slow (ns)          +0.775        +0.872      +0.799        +0.899
+Hold, worst (ns)                +0.041        +0.050      +0.045        +0.047
+Power on the workload (mW)      39.02         37.98       38.6          37.66
+Static drop, worst rail         0.042%        0.044%      0.042%        0.040%
+Clock-pin slew, typical (ps)    73.7          71.4        73.7          71.2
+Cells by sign-off's count       32,222        32,413      n/a           n/a
+Placed standard cells           40,263        40,119      40,205        40,051
+Mutants, all and control        28/30, 18/20  27/30,      n/a           27/30,
+                                              19/20                     19/20
+==============================  ============  ==========  ============  ==========
+
+Mutants 0 and 93 survive as before (doc/mutants.rst). Mutant 17 sets bit 0
+of the rear corrector's pixel count in its comparison with 8, which cannot
+change the result. Mutant 30 inverts a bit of the divider's last-line test,
+which under the source timing no longer decides the next line, because
+every rear frame start makes it line 0. Both are equivalent by reasoning
+only. The recording runs of the calibration revision, the grade and the
+derivative had not finished when this record was written, and a clean
 ``make signoff`` and the release runs of 7d84b0e have not been run.
 
 7. Not Run

@@ -2,20 +2,20 @@ name,figure,value
 duc,bench_front_latency_cycles,16
 duc,bench_pixels_per_cycle,1
 duc,bench_rear_latency_cycles,5
-duc,cell_area_um2,649474
+duc,cell_area_um2,644234
 duc,core_area_um2,2.34219e+06
 duc,core_aspect_ratio,5.0036
 duc,die_area_um2,2.43409e+06
-duc,excepted_endpoints,20236
+duc,excepted_endpoints,20032
 duc,exceptions,14
-duc,hold_slack_ns,0.040953
+duc,hold_slack_ns,0.050166
 duc,max_delays_ns,97.27
 duc,period_ns,7.27
-duc,power_mw,39.0211
-duc,setup_slack_ns,0.775332
-duc,synth_cells,32222
-duc,timed_endpoints,46378
-duc,wire_length_um,2.03516e+06
+duc,power_mw,37.9754
+duc,setup_slack_ns,0.872292
+duc,synth_cells,32413
+duc,timed_endpoints,45919
+duc,wire_length_um,2.02114e+06
 duc_148,bench_front_latency_cycles,16
 duc_148,bench_pixels_per_cycle,1
 duc_148,bench_rear_latency_cycles,5
@@ -53,21 +53,21 @@ duc_5tap,wire_length_um,2.24065e+06
 duc_eco,bench_front_latency_cycles,16
 duc_eco,bench_pixels_per_cycle,1
 duc_eco,bench_rear_latency_cycles,5
-duc_eco,cell_area_um2,649098
+duc_eco,cell_area_um2,643667
 duc_eco,core_area_um2,2.34219e+06
 duc_eco,core_aspect_ratio,5.0036
 duc_eco,die_area_um2,2.43409e+06
-duc_eco,disturbed_cells_pct,0.258469
-duc_eco,excepted_endpoints,20236
+duc_eco,disturbed_cells_pct,0.261937
+duc_eco,excepted_endpoints,20032
 duc_eco,exceptions,14
-duc_eco,hold_slack_ns,0.045208
+duc_eco,hold_slack_ns,0.047087
 duc_eco,max_delays_ns,97.27
 duc_eco,period_ns,7.27
-duc_eco,power_mw,38.6389
-duc_eco,setup_slack_ns,0.799457
-duc_eco,synth_cells,32222
-duc_eco,timed_endpoints,46378
-duc_eco,wire_length_um,1.93592e+06
+duc_eco,power_mw,37.6605
+duc_eco,setup_slack_ns,0.898642
+duc_eco,synth_cells,32413
+duc_eco,timed_endpoints,45919
+duc_eco,wire_length_um,1.92284e+06
 duc_eco2,bench_front_latency_cycles,16
 duc_eco2,bench_pixels_per_cycle,1
 duc_eco2,bench_rear_latency_cycles,5
