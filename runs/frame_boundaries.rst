@@ -291,7 +291,11 @@ derivative had not finished when this record was written, and a clean
 7. Not Run
 ----------
 
-The extra DRC rules were not run on the new layouts. The chip TopMetal2 grid
+The project's own checks (clock-tree comparisons, disturbed counts, scan
+shift, four-state reset, the ECOs' equivalence proofs, the seam check) were
+not run on the layouts of 7d84b0e; ``make signoff`` runs them. They passed on
+the layouts of fcbca60 for the base, the late change and the revision. The
+extra DRC rules were not run on the new layouts. The chip TopMetal2 grid
 stays assumed. Two inputs are not covered: a frame in which both streams stop
 early before either shows the other's frame end, and a packet sent for a rear
 line that a malformed frame never carries, which holds its bank until the next

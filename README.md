@@ -129,8 +129,8 @@ clock-tree cell is unchanged, and the only new sinks are the four registers
 
 Open:
 
-* Release 1.5 is not signed off: its clean `make signoff` and its five
-  release runs have not been run, and its recording runs are given in
+* Release 1.5 is not signed off: its clean `make signoff` (with the own
+  checks of each design) and its five release runs have not been run, and its recording runs are given in
   `runs/frame_boundaries.rst`, section 6.
 * In the recording runs of 7d84b0e mutants 17 and 30 survive beside 0 and
   93. Mutant 17 (bit 0 of the rear corrector's pixel count stuck at 1 in a
