@@ -248,7 +248,8 @@ base's register count fell from 5,024 to 4,954 and its power from 38.92 to
 mW follow the new placement (13 cloned gates in place of 7, 1,433 hold
 buffers in place of 1,224) and were not changed.
 
-The grade's power on the layout of 7d84b0e is given by its recording run (section 6).
+On the layout of 7d84b0e the grade's recording run passed its power goal
+with 38.27 mW, 0.67 mW under release 1.3's 38.94 mW (section 6).
 
 6. Sign-Off
 -----------
@@ -279,13 +280,26 @@ Mutants, all and control        28/30, 18/20  27/30,      n/a           27/30,
                                               19/20                     19/20
 ==============================  ============  ==========  ============  ==========
 
+The grade's recording run also passed, every goal included:
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS duc_148: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures, against release 1.3's: setup +0.433 ns (+0.547), hold +0.081
+ns (+0.061), power 38.27 mW (38.94), clk_pix latency 2.535 ns, clock-pin slew
+104.8 ps at the typical corner (108.2), drop 0.046%, 31,865 cells by
+sign-off's count, 27 of 30 and 19 of 20 mutants with the same survivors as
+the base.
+
 Mutants 0 and 93 survive as before (doc/mutants.rst). Mutant 17 sets bit 0
 of the rear corrector's pixel count in its comparison with 8, which cannot
 change the result. Mutant 30 inverts a bit of the divider's last-line test,
 which under the source timing no longer decides the next line, because
 every rear frame start makes it line 0. Both are equivalent by reasoning
-only. The recording runs of the calibration revision, the grade and the
-derivative had not finished when this record was written, and a clean
+only. The recording runs of the calibration revision and the derivative had
+not finished when this record was written, and a clean
 ``make signoff`` and the release runs of 7d84b0e have not been run.
 
 7. Not Run

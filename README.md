@@ -45,15 +45,15 @@ unused.
 | base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | b50c61d690ce0fba488c06ce42165f7d | SIGNOFF PASS, 29 passed: setup +0.872 ns, hold +0.050 ns, 37.98 mW | not run | not run |
 | late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | 92d76832f3bb28be7c8364c10e2ff1f5 | SIGNOFF PASS, 30 passed: setup +0.899 ns, hold +0.047 ns, 37.66 mW | not run | not run |
 | calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | 2972f605a11d3a63abc7261b38f2d6f2 | not finished | not run | not run |
-| grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | 91e42e683dd24f1b5a5d0419dac5bef3 | not finished | not run | not run |
+| grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | 91e42e683dd24f1b5a5d0419dac5bef3 | SIGNOFF PASS, 29 passed, goal met: setup +0.433 ns, hold +0.081 ns, 38.27 mW | not run | not run |
 | five-tap derivative, 137.5 MHz (own outline, late change's pins and budgets) | `signoff/duc_5tap.toml` | ec162b5e7f60df39d2d1ac4315a5539a | not finished | not run | not run |
 
 Release 1.5 is not signed off yet. The layouts above were built from commit
 7d84b0e by `make final eco eco2`, `make GRADE=148 final` and `make GRADE=5tap
-final`. The recording runs of the base and the late change at 7d84b0e passed
-and wrote their rows of `runs/signoff.csv`; those of the calibration
-revision, the grade and the derivative had not finished, so their rows are
-still release 1.4's. A clean `make signoff` and the release runs of this
+final`. The recording runs of the base, the late change and the grade at 7d84b0e
+passed and wrote their rows of `runs/signoff.csv`, the grade with 38.27 mW
+under its goal of 39.25 mW; those of the calibration revision and the
+derivative had not finished, so their rows are still release 1.4's. A clean `make signoff` and the release runs of this
 release have not been run, so release 1.4 (below), built from the RTL before
 the repair, is the last release signed off in full. On the way, the grade's
 recording run of the first repair (fcbca60) failed its power goal (39.69 mW
