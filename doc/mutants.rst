@@ -29,7 +29,9 @@ Mutant  Place                            Change                                 
                                          the first line of a coarse row included    the SRAM pins changed
 ======  ===============================  =========================================  ===================================
 
-The RTL is frozen, so every mutant is answered by the bench or by a proof.
+Every mutant of the RTL as frozen at commit bbd61a2 is answered by the bench or
+by a proof. The survivors of the repaired RTL of release 1.5 are given in
+section 9.
 
 2. Mutant 23: Rear Line Counter
 ===============================
@@ -300,8 +302,45 @@ proof gives up at that depth and counts it as a control survivor, beside
 mutant 93. The recording run caught 28 of 30 mutants over all modules and 18
 of 20 in control logic, with mutants 0 and 16 undecided by its proof.
 
-9. Open Points
-==============
+9. Frame-Boundary Repair
+========================
+
+The frame-boundary repair of release 1.5 changed the RTL, so sign-off draws
+its mutants anew. The recording runs of commit 7d84b0e caught 27 of 30
+mutants over all modules in the base and the late change (2 proved
+equivalent by sign-off, 1 set aside) and 19 of 20 in control logic. The
+survivors are mutants 0 and 93, as before (sections 3 and 4), and the two
+below, which are new places in the draw.
+
+======  ================================  ==========================================  ========================
+Mutant  Place                             Change                                      Outcome
+======  ================================  ==========================================  ========================
+17      ``rtl/rear_corrector.sv:215``     bit 0 of ``level_pixel`` stuck at 1 in      equivalent, by reasoning
+                                          ``level_pixel >= FIRST_OWN_PIXEL``
+30      ``rtl/residual_divider.sv:53``    bit 8 of ``frame_lines - 12'd1`` inverted   equivalent under the
+                                          in the divider's last-line test             source timing, by
+                                                                                      reasoning
+======  ================================  ==========================================  ========================
+
+Mutant 17: ``FIRST_OWN_PIXEL`` is 8. For a count v, v with bit 0 set is at
+least 8 exactly when v is, since 7 with bit 0 set is 7 and setting a bit
+never lowers a value. The comparison therefore never changes.
+
+Mutant 30: with the bit inverted, ``last_line_started`` is not set by the
+front stream's last line in a frame of fewer than 257 lines, so after that
+line ends the divider reads ahead the rows of a line beyond the frame. No
+front line starts before the next rear frame start, because the
+specification's source timing (section 2.3) starts a rear frame only after
+the front frame has ended, and a rear frame start sets ``front_frame_ended``,
+which makes line 0 the divider's next line. The rows of line 0 are then read
+ahead well before front line 0 starts, 16 rear lines later, as without the
+mutant. The last-line test thus decides nothing for legal input, and no
+bench run can catch the mutant. It is kept in the RTL as a guard for a rear
+frame start that a malformed source delays. No proof was run for either
+mutant.
+
+10. Open Points
+===============
 
 * Mutant 93 is a survivor with no port effect. It cannot be caught by a bench
   run, and no proof of port equivalence was reached.
@@ -317,3 +356,5 @@ of 20 in control logic, with mutants 0 and 16 undecided by its proof.
   not caught (section 7).
 * In the derivative, mutant 105 is shown equivalent by reasoning and by a
   planted run, not by a proof (section 8).
+* Mutants 17 and 30 of the repaired RTL are equivalent by reasoning only
+  (section 9).
