@@ -71,18 +71,18 @@ duc_eco,wire_length_um,1.92284e+06
 duc_eco2,bench_front_latency_cycles,16
 duc_eco2,bench_pixels_per_cycle,1
 duc_eco2,bench_rear_latency_cycles,5
-duc_eco2,cell_area_um2,649740
+duc_eco2,cell_area_um2,644303
 duc_eco2,core_area_um2,2.34219e+06
 duc_eco2,core_aspect_ratio,5.0036
 duc_eco2,die_area_um2,2.43409e+06
-duc_eco2,disturbed_cells_pct,0.106952
-duc_eco2,excepted_endpoints,20254
+duc_eco2,disturbed_cells_pct,0.104866
+duc_eco2,excepted_endpoints,20050
 duc_eco2,exceptions,14
-duc_eco2,hold_slack_ns,0.045277
+duc_eco2,hold_slack_ns,0.047087
 duc_eco2,max_delays_ns,97.27
 duc_eco2,period_ns,7.27
-duc_eco2,power_mw,38.6444
-duc_eco2,setup_slack_ns,0.799457
-duc_eco2,synth_cells,32289
-duc_eco2,timed_endpoints,46411
-duc_eco2,wire_length_um,1.93964e+06
+duc_eco2,power_mw,37.667
+duc_eco2,setup_slack_ns,0.897698
+duc_eco2,synth_cells,32454
+duc_eco2,timed_endpoints,45952
+duc_eco2,wire_length_um,1.92624e+06
