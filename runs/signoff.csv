@@ -36,20 +36,20 @@ duc_148,wire_length_um,1.92587e+06
 duc_5tap,bench_front_latency_cycles,16
 duc_5tap,bench_pixels_per_cycle,1
 duc_5tap,bench_rear_latency_cycles,5
-duc_5tap,cell_area_um2,731510
+duc_5tap,cell_area_um2,726355
 duc_5tap,core_area_um2,2.59843e+06
 duc_5tap,core_aspect_ratio,4.98496
 duc_5tap,die_area_um2,2.69507e+06
-duc_5tap,excepted_endpoints,21878
+duc_5tap,excepted_endpoints,21674
 duc_5tap,exceptions,14
-duc_5tap,hold_slack_ns,0.019988
+duc_5tap,hold_slack_ns,0.045208
 duc_5tap,max_delays_ns,97.27
 duc_5tap,period_ns,7.27
-duc_5tap,power_mw,39.1212
-duc_5tap,setup_slack_ns,0.600898
-duc_5tap,synth_cells,37841
-duc_5tap,timed_endpoints,50073
-duc_5tap,wire_length_um,2.24065e+06
+duc_5tap,power_mw,38.4558
+duc_5tap,setup_slack_ns,0.581786
+duc_5tap,synth_cells,38011
+duc_5tap,timed_endpoints,49614
+duc_5tap,wire_length_um,2.22695e+06
 duc_eco,bench_front_latency_cycles,16
 duc_eco,bench_pixels_per_cycle,1
 duc_eco,bench_rear_latency_cycles,5
