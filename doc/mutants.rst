@@ -310,7 +310,13 @@ its mutants anew. The recording runs of commit 7d84b0e caught 27 of 30
 mutants over all modules in the base and the late change (2 proved
 equivalent by sign-off, 1 set aside) and 19 of 20 in control logic. The
 survivors are mutants 0 and 93, as before (sections 3 and 4), and the two
-below, which are new places in the draw.
+below, which are new places in the draw. The release run of the base proved
+mutant 0 equivalent and caught 28 of 30. The calibration revision's
+recording run caught 29 of 30 (survivor 30) and 19 of 20 (survivor 93). The
+derivative's caught 27 of 30 (survivors 0, 17 and 30) and 18 of 20: its
+control survivors are 93 and 104, the deferred-target mutant of section 8
+under a new number (the condition at ``blur_engine.sv`` line 690 stuck at 1,
+in the logic of ``deferred_target`` alone).
 
 ======  ================================  ==========================================  ========================
 Mutant  Place                             Change                                      Outcome

@@ -293,14 +293,45 @@ ns (+0.061), power 38.27 mW (38.94), clk_pix latency 2.535 ns, clock-pin slew
 sign-off's count, 27 of 30 and 19 of 20 mutants with the same survivors as
 the base.
 
+The first recording runs of the calibration revision and the derivative
+were ended by a stop of the machine before they finished. They were run
+again at 7d84b0e, two at a time beside the base's release run, five checks
+each, and both passed and wrote their rows of runs/signoff.csv (commits
+a7bb897 and d1b8d6e):
+
+.. code-block:: text
+
+   SIGNOFF PASS duc_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS duc_5tap: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==============================  ============  ==========  ============  ==========
+Figure                          Revision,     Revision    Derivative,   Derivative
+                                1.4                       1.4
+==============================  ============  ==========  ============  ==========
+Setup, func, slow (ns)          +0.799        +0.898      +0.601        +0.582
+Hold, worst (ns)                +0.045        +0.047      +0.020        +0.045
+Power on the workload (mW)      38.64         37.67       39.12         38.46
+Static drop, worst rail         0.042%        0.040%      0.063%        0.071%
+Clock-pin slew, typical (ps)    73.7          72.8        72.4          73.0
+Cells by sign-off's count       32,289        32,454      37,841        38,011
+Cells added, disturbed          43, 0.107%    42, 0.105%  n/a           n/a
+Placed standard cells           40,248        40,093      n/a           46,351
+Mutants, all and control        30/30, 19/20  29/30,      28/30, 18/20  27/30,
+                                              19/20                     18/20
+==============================  ============  ==========  ============  ==========
+
+The revision's frozen check found no change of its clock tree, placement,
+outline, ports or pins beyond the four new registers that its configuration
+allows. The derivative met every goal (die 2,695,073 um2, aspect 4.985,
+latencies 16 and 5 cycles, one pixel a cycle).
+
 Mutants 0 and 93 survive as before (doc/mutants.rst). Mutant 17 sets bit 0
 of the rear corrector's pixel count in its comparison with 8, which cannot
 change the result. Mutant 30 inverts a bit of the divider's last-line test,
 which under the source timing no longer decides the next line, because
 every rear frame start makes it line 0. Both are equivalent by reasoning
-only. The recording runs of the calibration revision and the derivative had
-not finished when this record was written, and a clean
-``make signoff`` and the release runs of 7d84b0e have not been run.
+only (doc/mutants.rst, section 9). The derivative's control survivor 104 is
+the deferred-target mutant of release 1.4 under a new number.
 
 7. Not Run
 ----------

@@ -40,30 +40,31 @@ change and the calibration revision are their unchanged scripts run on the
 new base and late-change databases, and no earlier script or patch became
 unused.
 
-| Design | Configuration | Layout of 7d84b0e (DEF MD5) | Recording run | `make signoff`, clean | `signoff run --release` |
+| Design | Configuration | Layout of 7d84b0e (DEF MD5) | Recording run of 7d84b0e | `make signoff`, clean | `signoff run --release` |
 |---|---|---|---|---|---|
-| base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | b50c61d690ce0fba488c06ce42165f7d | SIGNOFF PASS, 29 passed: setup +0.872 ns, hold +0.050 ns, 37.98 mW | not run | not run |
-| late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | 92d76832f3bb28be7c8364c10e2ff1f5 | SIGNOFF PASS, 30 passed: setup +0.899 ns, hold +0.047 ns, 37.66 mW | not run | not run |
-| calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | 2972f605a11d3a63abc7261b38f2d6f2 | not finished | not run | not run |
-| grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | 91e42e683dd24f1b5a5d0419dac5bef3 | SIGNOFF PASS, 29 passed, goal met: setup +0.433 ns, hold +0.081 ns, 38.27 mW | not run | not run |
-| five-tap derivative, 137.5 MHz (own outline, late change's pins and budgets) | `signoff/duc_5tap.toml` | ec162b5e7f60df39d2d1ac4315a5539a | not finished | not run | not run |
+| base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | b50c61d690ce0fba488c06ce42165f7d | SIGNOFF PASS, 29 passed: setup +0.872 ns, hold +0.050 ns, 37.98 mW | running | SIGNOFF PASS, 30 passed |
+| late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | 92d76832f3bb28be7c8364c10e2ff1f5 | SIGNOFF PASS, 30 passed: setup +0.899 ns, hold +0.047 ns, 37.66 mW | running | running |
+| calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | 2972f605a11d3a63abc7261b38f2d6f2 | SIGNOFF PASS, 30 passed: setup +0.898 ns, hold +0.047 ns, 37.67 mW | running | not run |
+| grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | 91e42e683dd24f1b5a5d0419dac5bef3 | SIGNOFF PASS, 29 passed, goals met: setup +0.433 ns, hold +0.081 ns, 38.27 mW | running | running |
+| five-tap derivative, 137.5 MHz (own outline, late change's pins and budgets) | `signoff/duc_5tap.toml` | ec162b5e7f60df39d2d1ac4315a5539a | SIGNOFF PASS, 29 passed, goals met: setup +0.582 ns, hold +0.045 ns, 38.46 mW | running | not run |
 
 Release 1.5 is not signed off yet. The layouts above were built from commit
 7d84b0e by `make final eco eco2`, `make GRADE=148 final` and `make GRADE=5tap
-final`. The recording runs of the base, the late change and the grade at 7d84b0e
-passed and wrote their rows of `runs/signoff.csv`, the grade with 38.27 mW
-under its goal of 39.25 mW; those of the calibration revision and the
-derivative had not finished, so their rows are still release 1.4's. A clean `make signoff` and the release runs of this
-release have not been run, so release 1.4 (below), built from the RTL before
-the repair, is the last release signed off in full. On the way, the grade's
-recording run of the first repair (fcbca60) failed its power goal (39.69 mW
-against 39.25), because the repair's release stage clocked 60 snapshot
-registers every cycle; commit e3a8a2c took them off, and the base's sign-off
-of that commit in a clean clone read 37.80 mW where release 1.4 read 39.02
+final`. The recording runs of the five designs at 7d84b0e passed and wrote
+their rows of `runs/signoff.csv` (the calibration revision's and the
+derivative's at commits a7bb897 and d1b8d6e), the grade with 38.27 mW under
+its goal of 39.25 mW. The base's release run passed at commit 481b1e6. The
+clean `make signoff` and the other release runs had not ended when this was
+written, so release 1.4 (below), built from the RTL before the repair, is the
+last release signed off in full. On the way, the grade's recording run of
+the first repair (fcbca60) failed its power goal (39.69 mW against 39.25),
+because the repair's release stage clocked 60 snapshot registers every
+cycle; commit e3a8a2c took them off, and the base's sign-off of that commit
+in a clean clone read 37.80 mW where release 1.4 read 39.02
 (`runs/frame_boundaries.rst`, section 5). Continuous integration (`make ci`,
 through `.ci/run`) passed from a clean clone of 7d84b0e with an empty home
 folder, in about 80 minutes under the load of the five recording runs; later
-commits change documents only.
+commits change documents and `runs/signoff.csv` only.
 
 **Release 1.4** (build commit 059d4c6) added the five-tap derivative
 `duc_5tap`: the calibration revision's RTL built with `BLUR_TAPS` = 5 and ID
@@ -130,16 +131,19 @@ clock-tree cell is unchanged, and the only new sinks are the four registers
 Open:
 
 * Release 1.5 is not signed off: its clean `make signoff` (with the own
-  checks of each design) and its five release runs have not been run, and its recording runs are given in
+  checks of each design) and four of its five release runs had not ended
+  when this was written; its recording runs are given in
   `runs/frame_boundaries.rst`, section 6.
 * In the recording runs of 7d84b0e mutants 17 and 30 survive beside 0 and
-  93. Mutant 17 (bit 0 of the rear corrector's pixel count stuck at 1 in a
-  comparison with 8) cannot change the comparison. Mutant 30 (a bit of the
-  divider's last-line test) changes nothing under the source timing of
-  specification section 2.3, because every rear frame start now also makes
-  line 0 the divider's next line, so that last-line test no longer decides
-  anything for legal input. Both are equivalent by reasoning only, and the
-  mutant bars are met (27 of 30, 19 of 20).
+  93 (and, in the derivative, 104, the deferred-target mutant of release 1.4
+  under a new number). Mutant 17 (bit 0 of the rear corrector's pixel count
+  stuck at 1 in a comparison with 8) cannot change the comparison. Mutant 30
+  (a bit of the divider's last-line test) changes nothing under the source
+  timing of specification section 2.3, because every rear frame start now
+  also makes line 0 the divider's next line, so that last-line test no
+  longer decides anything for legal input. Both are equivalent by reasoning
+  only (`doc/mutants.rst`, section 9), and the mutant bars are met (27 of 30
+  and 19 of 20 in the base; 18 of 20 in the derivative).
 * Two frame-boundary inputs are not covered: a frame in which both streams
   stop early before either shows the other's frame end, and a packet sent for
   a rear line that a malformed frame never carries, which holds its bank
