@@ -1,5 +1,5 @@
 .. =============================================================================
-.. release.rst    Releases 1.0, 1.1 and 1.2 of duc
+.. release.rst    Releases 1.0 to 1.5 of duc
 .. =============================================================================
 
 Release 1.0
@@ -499,3 +499,82 @@ under the load of the clean build.
   that resets to 1 is not caught (doc/mutants.rst).
 * The locked bench draws its random kernels in an order that differs between
   the two simulators; the derivative's bench patch does not.
+
+Release 1.5
+===========
+
+17. Build
+---------
+
+Release 1.5 repairs the coefficient path at frame boundaries
+(runs/frame_boundaries.rst) and lays out all five designs again from the
+repaired RTL of commit 7d84b0e. The recording runs of that commit passed for
+all five (section 6 of that record), and the commits after it change
+documents and runs/signoff.csv only.
+
+In a fresh clone of commit d1b8d6e, with an empty build folder and no lock
+folder beside it, the five layouts were built side by side by ``make final
+eco eco2-sources eco2-synth eco2``, ``make GRADE=148 final`` and ``make
+GRADE=5tap final`` (fifteen shared cores, eight threads each, 623 s). Every
+DEF file came out equal to the one that the recording runs signed off:
+
+===========================================  ==================================
+DEF                                          MD5
+===========================================  ==================================
+base, ``build/flow/results/6_final.def``     b50c61d690ce0fba488c06ce42165f7d
+late change, ``build/eco/results/``          92d76832f3bb28be7c8364c10e2ff1f5
+``6_final.def``
+calibration revision, ``build/eco2/``        2972f605a11d3a63abc7261b38f2d6f2
+``results/6_final.def``
+grade, ``build/g148/flow/results/``          91e42e683dd24f1b5a5d0419dac5bef3
+``6_final.def``
+derivative, ``build/five_tap/flow/``         ec162b5e7f60df39d2d1ac4315a5539a
+``results/6_final.def``
+===========================================  ==================================
+
+``make signoff`` was then started in that clone and stopped during the
+base's sign-off, because beside four release runs it could not end within
+the session. The own checks of the five designs, the targets that ``make
+signoff`` runs after each sign-off, were run one by one in the same clone
+(``make`` with each target, ``GRADE=148`` or ``GRADE=5tap`` where the design
+needs it). The endpoint reports, the grade's and the derivative's power
+splits and the grade's hold comparison read a sign-off's parasitics and
+activity; they were pointed at the recording runs of the same DEF files
+(``ENDPOINT_SIGNOFF``, ``POWER_SPLIT_RUN``, ``HOLD_SIGNOFF``). Every target
+exited 0:
+
+=================================  ===================================================
+Design                             Own checks, results
+=================================  ===================================================
+base                               clock tree report (clk_pix 2.366 ns, skew 0.186 ns
+                                   slow), floorplan and scan, own checks (reset X 20
+                                   passed, scan shift 12 passed, utilization 52.44% of
+                                   the floorplan, each with its failure test),
+                                   endpoint report
+late change                        equivalence to the RTL (EQUIVALENT, exit 0), clock
+                                   tree comparison (2,310 tree cells, 4,966 sinks and
+                                   2,312 clock nets identical), disturbed count (138 of
+                                   40,119, 0.344%), clock tree report and comparison
+                                   (clk_pix 2.352 ns, skew 0.217 ns), floorplan and
+                                   scan, scan shift (12 passed), reset X (20 passed),
+                                   with the failure tests
+calibration revision               equivalence to the patched RTL (exit 0), clock tree
+                                   comparison (4 named new sinks, the rest identical),
+                                   disturbed count (42 of 40,051, 0.105%; 180 of the
+                                   base's 40,119, 0.449%), clock tree report, floorplan
+                                   and scan, scan shift, reset X and utilization, each
+                                   with its failure test
+grade                              clock tree report (clk_pix 2.684 ns, skew 0.246
+                                   ns), floorplan and scan, own checks (utilization
+                                   52.35%), endpoint report, power split (38.266 mW in
+                                   total), hold comparison (88 of 647 endpoints within
+                                   5 ps), with the failure tests
+derivative                         clock tree report (clk_pix 2.371 ns, skew 0.314
+                                   ns), floorplan and scan, own checks (utilization
+                                   52.09%), equivalence to the patched RTL (exit 0),
+                                   seam check (56 passed), endpoint report, power split,
+                                   with the failure tests
+=================================  ===================================================
+
+A clean ``make signoff`` of release 1.5, which runs the five sign-offs in
+that clone, has not been run to its end.

@@ -40,27 +40,31 @@ change and the calibration revision are their unchanged scripts run on the
 new base and late-change databases, and no earlier script or patch became
 unused.
 
-| Design | Configuration | Layout of 7d84b0e (DEF MD5) | Recording run of 7d84b0e | `make signoff`, clean | `signoff run --release` |
+| Design | Configuration | Layout of 7d84b0e (DEF MD5) | Recording run of 7d84b0e | Clean clone of d1b8d6e: layout, own checks | `signoff run --release` |
 |---|---|---|---|---|---|
-| base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | b50c61d690ce0fba488c06ce42165f7d | SIGNOFF PASS, 29 passed: setup +0.872 ns, hold +0.050 ns, 37.98 mW | running | SIGNOFF PASS, 30 passed |
-| late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | 92d76832f3bb28be7c8364c10e2ff1f5 | SIGNOFF PASS, 30 passed: setup +0.899 ns, hold +0.047 ns, 37.66 mW | running | running |
-| calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | 2972f605a11d3a63abc7261b38f2d6f2 | SIGNOFF PASS, 30 passed: setup +0.898 ns, hold +0.047 ns, 37.67 mW | running | not run |
-| grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | 91e42e683dd24f1b5a5d0419dac5bef3 | SIGNOFF PASS, 29 passed, goals met: setup +0.433 ns, hold +0.081 ns, 38.27 mW | running | running |
-| five-tap derivative, 137.5 MHz (own outline, late change's pins and budgets) | `signoff/duc_5tap.toml` | ec162b5e7f60df39d2d1ac4315a5539a | SIGNOFF PASS, 29 passed, goals met: setup +0.582 ns, hold +0.045 ns, 38.46 mW | running | not run |
+| base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | b50c61d690ce0fba488c06ce42165f7d | SIGNOFF PASS, 29 passed: setup +0.872 ns, hold +0.050 ns, 37.98 mW | DEF equal, own checks pass | SIGNOFF PASS, 30 passed |
+| late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | 92d76832f3bb28be7c8364c10e2ff1f5 | SIGNOFF PASS, 30 passed: setup +0.899 ns, hold +0.047 ns, 37.66 mW | DEF equal, own checks pass | running |
+| calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | 2972f605a11d3a63abc7261b38f2d6f2 | SIGNOFF PASS, 30 passed: setup +0.898 ns, hold +0.047 ns, 37.67 mW | DEF equal, own checks pass | running |
+| grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | 91e42e683dd24f1b5a5d0419dac5bef3 | SIGNOFF PASS, 29 passed, goals met: setup +0.433 ns, hold +0.081 ns, 38.27 mW | DEF equal, own checks pass | running |
+| five-tap derivative, 137.5 MHz (own outline, late change's pins and budgets) | `signoff/duc_5tap.toml` | ec162b5e7f60df39d2d1ac4315a5539a | SIGNOFF PASS, 29 passed, goals met: setup +0.582 ns, hold +0.045 ns, 38.46 mW | DEF equal, own checks pass | running |
 
 Release 1.5 is not signed off yet. The layouts above were built from commit
 7d84b0e by `make final eco eco2`, `make GRADE=148 final` and `make GRADE=5tap
 final`. The recording runs of the five designs at 7d84b0e passed and wrote
 their rows of `runs/signoff.csv` (the calibration revision's and the
 derivative's at commits a7bb897 and d1b8d6e), the grade with 38.27 mW under
-its goal of 39.25 mW. The base's release run passed at commit 481b1e6. The
-clean `make signoff` and the other release runs had not ended when this was
-written, so release 1.4 (below), built from the RTL before the repair, is the
-last release signed off in full. On the way, the grade's recording run of
-the first repair (fcbca60) failed its power goal (39.69 mW against 39.25),
-because the repair's release stage clocked 60 snapshot registers every
-cycle; commit e3a8a2c took them off, and the base's sign-off of that commit
-in a clean clone read 37.80 mW where release 1.4 read 39.02
+its goal of 39.25 mW. In a fresh clone of d1b8d6e with an empty build folder
+the same make targets gave all five DEF files byte for byte, and every own
+check of the five designs passed there (`runs/release.rst`, section 17); a
+clean `make signoff`, which also runs the five sign-offs, was stopped before
+its end and has not been run. The base's release run passed at commit
+481b1e6, and the other four release runs had not ended when this was
+written. Release 1.4 (below), built from the RTL before the repair, is
+therefore the last release signed off in full. On the way, the grade's
+recording run of the first repair (fcbca60) failed its power goal (39.69 mW
+against 39.25), because the repair's release stage clocked 60 snapshot
+registers every cycle; commit e3a8a2c took them off, and the base's sign-off
+of that commit in a clean clone read 37.80 mW where release 1.4 read 39.02
 (`runs/frame_boundaries.rst`, section 5). Continuous integration (`make ci`,
 through `.ci/run`) passed from a clean clone of 7d84b0e with an empty home
 folder, in about 80 minutes under the load of the five recording runs; later
@@ -130,9 +134,10 @@ clock-tree cell is unchanged, and the only new sinks are the four registers
 
 Open:
 
-* Release 1.5 is not signed off: its clean `make signoff` (with the own
-  checks of each design) and four of its five release runs had not ended
-  when this was written; its recording runs are given in
+* Release 1.5 is not signed off: a clean `make signoff` has not been run to
+  its end (the layouts and own checks of a clean clone are in
+  `runs/release.rst`, section 17), and four of its five release runs had not
+  ended when this was written; its recording runs are given in
   `runs/frame_boundaries.rst`, section 6.
 * In the recording runs of 7d84b0e mutants 17 and 30 survive beside 0 and
   93 (and, in the derivative, 104, the deferred-target mutant of release 1.4
@@ -208,42 +213,38 @@ its tree is balanced to the blur engine's wider clock gates
 
 ## Targets and results
 
-The table gives release 1.4's figures, of the RTL before the frame-boundary
-repair; release 1.5's come from its recording runs (`runs/frame_boundaries.rst`).
-Timing is extracted, with 5% derates and the specification's uncertainties.
-Base figures come from the full sign-off at commit cb5d4ab
-(`runs/third_layout.rst`), late-change figures from its recording run at commit
-3edeb29 (`runs/late_change.rst`) and grade figures from its recording run at
-commit 7f801c6 (`runs/power_recovery.rst`, release 1.3) and calibration-revision
-figures from its recording run at commit bad8f92
-(`runs/calibration_revision.rst`) and derivative figures from its recording
-run at commit 2b25a0b (`runs/five_tap.rst`), unless a row names another
-source. The sign-offs of `make signoff` and the release runs at commit 8bab51f
-(base, late change) and c3ec18e (base and late change, release runs; all
-three, `make signoff`) gave the same figures on the same layouts.
+The table gives release 1.5's figures, of the layouts of commit 7d84b0e, from
+the recording runs of that commit (`runs/frame_boundaries.rst`, section 6)
+unless a row names another source. The own checks named in the table ran
+in a fresh clone of commit d1b8d6e whose five layouts came out equal to
+those of the recording runs (`runs/release.rst`, section 17); clock insertion
+and skew are the project's clock tree report, extracted at the slow corner,
+with sign-off's own figure beside it. Timing is extracted, with 5% derates and the
+specification's uncertainties. Release 1.4's figures, of the RTL before the
+repair, are in `runs/release.rst` and the records named there.
 
 | Target | Specification | Base | Late change | 148.5 MHz grade | Calibration revision | Five-tap derivative |
 |---|---|---|---|---|---|---|
-| clk_pix setup, slow 1.08 V 125 C, func | base 7.27 ns, grade 6.734 ns, WNS >= 0 | +0.775 ns, TNS 0 | +0.799 ns, TNS 0 | +0.547 ns, TNS 0 (>= +0.10 kept) | +0.799 ns, TNS 0 | +0.601 ns, TNS 0 |
-| Placed setup, slow, ideal clocks | grade within about 5% of the period | n/a | n/a | release 1.1: +0.451 ns (`make GRADE=148 placed-timing`) | +0.655 ns, patch placed, propagated clocks (script) | +0.708 ns (`make GRADE=5tap placed-timing`) |
-| Hold, slow and fast, every mode | >= 0; grade >= +0.041 ns | +0.041 ns (func, fast) | +0.045 ns (func, fast) | +0.061 ns (every mode, fast; >= +0.04 kept) | +0.045 ns (every mode, fast) | +0.020 ns (func and capture, fast) |
-| ring_clk, shift and capture | 40 ns, 50 ns | met (WNS above +22 ns) | met (WNS above +22 ns) | met (shift and capture setup +28.2 ns and more) | met (shift and capture setup +28.3 ns and more) | met (shift and capture setup +28.2 ns and more) |
+| clk_pix setup, slow 1.08 V 125 C, func | base 7.27 ns, grade 6.734 ns, WNS >= 0 | +0.872 ns, TNS 0 | +0.899 ns, TNS 0 | +0.433 ns, TNS 0 (>= +0.10 kept) | +0.898 ns, TNS 0 | +0.582 ns, TNS 0 |
+| Placed setup, slow, ideal clocks | grade within about 5% of the period | n/a | n/a | not run on release 1.5 (release 1.1: +0.451 ns) | not run on release 1.5 | not run on release 1.5 (release 1.4: +0.708 ns) |
+| Hold, slow and fast, every mode | >= 0; grade >= +0.041 ns | +0.050 ns (func and capture, fast) | +0.047 ns (same) | +0.081 ns (same) | +0.047 ns (same) | +0.045 ns (same) |
+| ring_clk, shift and capture | 40 ns, 50 ns | met (setup +26.96 ns and more) | met (+28.12 ns and more) | met (+28.24 ns and more) | met (+28.12 ns and more) | met (+27.92 ns and more) |
 | Port budgets, func | base 2.9 ns; late change video 3.6, coefficients 4.0 ns; grade coefficients 55%, video 50%, other ports 40% of their clock; ring 16 ns | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass (3.704, 3.367, 2.694 ns) | sdc and slack checks pass (late change's budgets) | sdc and slack checks pass (late change's budgets) |
-| Clock insertion delay, clk_pix (slow) | <= 3.0 ns | 2.266 ns | 2.244 ns (clock tree report, `make clock-tree-compare`) | 2.765 ns (`make GRADE=148 clock-tree-report`) | 2.250 ns (`make clock-tree-compare-eco2`) | 2.695 ns (`make GRADE=5tap clock-tree-report`) |
-| Clock skew, clk_pix (slow) | <= 0.6 ns | 0.193 ns | 0.182 ns (same) | 0.238 ns (same) | 0.188 ns (same) | 0.265 ns (same) |
-| Clock-pin slew, typical | <= 150 ps | 73.7 ps | 73.7 ps | 108.2 ps | 73.7 ps | 72.4 ps |
-| Clock tree | frozen in the late change and the revision | n/a | 2,344 tree cells and 5,017 sinks identical (`make compare-clock-tree`) | built anew | 2,344 tree cells and 5,017 sinks identical to the late change, 4 named new sinks (`make compare-clock-tree-eco2`) | built anew |
-| Disturbed standard cells | <= 3% in the late change; revision <= 1% of the late change, <= 3% of the base | n/a | 0.32% (`make count-disturbed`), 0.258% (sign-off) | n/a | 0.107% of the late change (`make count-disturbed-eco2` and sign-off), 0.430% of the base | n/a |
+| Clock insertion delay, clk_pix (slow) | <= 3.0 ns | 2.366 ns (`make clock-tree-report`; sign-off 2.270 ns) | 2.352 ns (`make clock-tree-compare`; 2.240 ns) | 2.684 ns (`make GRADE=148 clock-tree-report`; 2.535 ns) | 2.353 ns (`make clock-tree-compare-eco2`; 2.240 ns) | 2.371 ns (`make GRADE=5tap clock-tree-report`; 2.168 ns) |
+| Clock skew, clk_pix (slow) | <= 0.6 ns | 0.186 ns (same; sign-off 0.216 ns) | 0.217 ns (0.233 ns) | 0.246 ns (0.254 ns) | 0.212 ns (0.225 ns) | 0.314 ns (0.347 ns) |
+| Clock-pin slew, typical | <= 150 ps | 71.4 ps | 71.2 ps | 104.8 ps | 72.8 ps | 73.0 ps |
+| Clock tree | frozen in the late change and the revision | n/a | 2,310 tree cells and 4,966 sinks identical, 2,312 clock nets wired identically (`make compare-clock-tree`); sign-off's frozen check passes | built anew | 2,310 tree cells and 4,966 sinks identical to the late change, 4 named new sinks (`make compare-clock-tree-eco2`); frozen check passes | built anew |
+| Disturbed standard cells | <= 3% in the late change; revision <= 1% of the late change, <= 3% of the base | n/a | 138 of 40,119, 0.344% (`make count-disturbed`), 0.262% (sign-off) | n/a | 42 of 40,051, 0.105% of the late change (`make count-disturbed-eco2` and sign-off), 180 of the base's 40,119, 0.449% | n/a |
 | Equivalence to the RTL | proved | sign-off equiv and rtl pass | sign-off equiv and rtl pass; `make equivalence-eco` exit 0 | sign-off equiv and rtl pass | sign-off equiv and rtl pass against the patched RTL; `make equivalence-eco2` exit 0 | sign-off equiv and rtl pass against the patched RTL; `make GRADE=5tap equivalence-final` exit 0 |
 | Front latency | <= 18 cycles | 16 (bench workload) | 16 | 16 | 16 | 16 |
 | Rear latency | <= 6 cycles | 5 (bench workload) | 5 | 5 | 5 | 5 |
 | Throughput | 1 pixel per clock | 1.000 (bench workload) | 1.000 | 1.000 | 1.000 | 1.000 |
 | Outline | die <= 2,434,100 um2, core 4.9 to 5.1:1 | 2,434,087 um2, 5.004:1 | unchanged | unchanged | unchanged | die <= 2,695,100 um2: 2,695,073 um2, 4.985:1 |
-| Starting utilization | 52% | 52.5% of the floorplan (check-utilization); 55.2% final | 55.2% final | 52.4%; 55.2% final | 55.2% final | 51.8% of the synthesis; 52.16% of the floorplan; 54.8% final |
+| Starting utilization | 52% | 52.44% of the floorplan (check-utilization); 55.0% final | 54.9% final | 52.35%; 55.3% final | 55.0% final | 52.09% of the floorplan; 54.6% final |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | routing check passes | routing check passes | routing check passes | routing check passes | routing check passes |
-| Static IR drop | <= 3% per rail | 0.042% VDD, 0.041% VSS (assumed TopMetal2 feed) | 0.042% VDD, 0.041% VSS | 0.069% VDD, 0.057% VSS | 0.042% VDD, 0.041% VSS | 0.063% VDD, 0.037% VSS (feed over its width) |
-| DRC, LVS | clean | 0 markers (main and well rules), LVS clean | 0 markers, LVS clean | 0 markers, LVS clean, with decap cells | 0 markers, LVS clean | 0 markers (main, well and extra rules), LVS clean, with decap cells |
-| Power on the workload | grade <= 39.25 mW | 39.0 mW | 38.6 mW | 38.94 mW (41.32 mW in release 1.1) | 38.6 mW | 39.1 mW (no goal) |
+| Static IR drop | <= 3% per rail | 0.044% VDD, 0.038% VSS (assumed TopMetal2 feed) | 0.040% VDD, 0.038% VSS | 0.046% VDD, 0.040% VSS | 0.040% VDD, 0.038% VSS | 0.071% VDD, 0.040% VSS (feed over its width) |
+| DRC, LVS | clean | 0 markers (main and well rules), LVS clean | 0 markers, LVS clean | 0 markers, LVS clean, with decap cells | 0 markers, LVS clean | 0 markers (main and well rules), LVS clean, with decap cells |
+| Power on the workload | grade <= 39.25 mW | 37.98 mW | 37.66 mW | 38.27 mW (38.94 mW in release 1.3) | 37.67 mW | 38.46 mW (no goal) |
 
 ## Building and testing
 
