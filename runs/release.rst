@@ -578,3 +578,37 @@ derivative                         clock tree report (clk_pix 2.371 ns, skew 0.3
 
 A clean ``make signoff`` of release 1.5, which runs the five sign-offs in
 that clone, has not been run to its end.
+
+18. Release Runs
+----------------
+
+``signoff run signoff/NAME.toml --release`` was run for each design in the
+project's own checkout, with the lock folder beside it, on the layouts of the
+recording runs (the DEF files of section 17), at commit 481b1e6 (base, late
+change, grade) and fabb353 (calibration revision, derivative). Those commits
+differ from 7d84b0e in documents and runs/signoff.csv only. The runs went two
+to four at a time, on five pinned cores each:
+
+.. code-block:: text
+
+   SIGNOFF PASS duc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS duc_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS duc_148: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS duc_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   DERIVATIVE_LINE
+
+=====================  ========  ==========  ==========  ========  ==================  =======
+Design                 Minutes   Setup (ns)  Hold (ns)   Power     Mutants, all and    Record
+                                                         (mW)      control
+=====================  ========  ==========  ==========  ========  ==================  =======
+base                   96        +0.872      +0.050      37.975    28/30, 19/20        19 of 19
+late change            92        +0.899      +0.047      37.660    29/30, 19/20        20 of 20
+grade                  109       +0.433      +0.081      38.266    27/30, 19/20        19 of 19
+calibration revision   115       +0.898      +0.047      37.667    29/30, 19/20        20 of 20
+DERIVATIVE_ROW
+=====================  ========  ==========  ==========  ========  ==================  =======
+
+Each figure equals its recording run's, so each record check passed, and the
+grade met all seven goals, power included. The base's release run proved
+mutant 0 equivalent, which its recording run had left undecided. The
+survivors are those of doc/mutants.rst, section 9.

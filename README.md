@@ -44,8 +44,8 @@ unused.
 |---|---|---|---|---|---|
 | base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | b50c61d690ce0fba488c06ce42165f7d | SIGNOFF PASS, 29 passed: setup +0.872 ns, hold +0.050 ns, 37.98 mW | DEF equal, own checks pass | SIGNOFF PASS, 30 passed |
 | late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | 92d76832f3bb28be7c8364c10e2ff1f5 | SIGNOFF PASS, 30 passed: setup +0.899 ns, hold +0.047 ns, 37.66 mW | DEF equal, own checks pass | SIGNOFF PASS, 31 passed |
-| calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | 2972f605a11d3a63abc7261b38f2d6f2 | SIGNOFF PASS, 30 passed: setup +0.898 ns, hold +0.047 ns, 37.67 mW | DEF equal, own checks pass | running |
-| grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | 91e42e683dd24f1b5a5d0419dac5bef3 | SIGNOFF PASS, 29 passed, goals met: setup +0.433 ns, hold +0.081 ns, 38.27 mW | DEF equal, own checks pass | running |
+| calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | 2972f605a11d3a63abc7261b38f2d6f2 | SIGNOFF PASS, 30 passed: setup +0.898 ns, hold +0.047 ns, 37.67 mW | DEF equal, own checks pass | SIGNOFF PASS, 31 passed |
+| grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | 91e42e683dd24f1b5a5d0419dac5bef3 | SIGNOFF PASS, 29 passed, goals met: setup +0.433 ns, hold +0.081 ns, 38.27 mW | DEF equal, own checks pass | SIGNOFF PASS, 30 passed, goals met |
 | five-tap derivative, 137.5 MHz (own outline, late change's pins and budgets) | `signoff/duc_5tap.toml` | ec162b5e7f60df39d2d1ac4315a5539a | SIGNOFF PASS, 29 passed, goals met: setup +0.582 ns, hold +0.045 ns, 38.46 mW | DEF equal, own checks pass | running |
 
 Release 1.5 is not signed off yet. The layouts above were built from commit
@@ -58,8 +58,9 @@ the same make targets gave all five DEF files byte for byte, and every own
 check of the five designs passed there (`runs/release.rst`, section 17); a
 clean `make signoff`, which also runs the five sign-offs, was started there
 and stopped during the base's sign-off, so it has not been run to its end.
-The release runs of the base and the late change passed at commit 481b1e6;
-the other three had not ended when this was written. Release 1.4 (below), built from the RTL before the repair, is
+The release runs of the base, the late change and the grade passed at
+commit 481b1e6 and the calibration revision's at fabb353 (`runs/release.rst`,
+section 18); the derivative's had not ended when this was written. Release 1.4 (below), built from the RTL before the repair, is
 therefore the last release signed off in full. On the way, the grade's
 recording run of the first repair (fcbca60) failed its power goal (39.69 mW
 against 39.25), because the repair's release stage clocked 60 snapshot
@@ -136,7 +137,7 @@ Open:
 
 * Release 1.5 is not signed off: a clean `make signoff` has not been run to
   its end (the layouts and own checks of a clean clone are in
-  `runs/release.rst`, section 17), and three of its five release runs had not
+  `runs/release.rst`, section 17), and the derivative's release run had not
   ended when this was written; its recording runs are given in
   `runs/frame_boundaries.rst`, section 6.
 * In the recording runs of 7d84b0e mutants 17 and 30 survive beside 0 and
