@@ -595,7 +595,6 @@ to four at a time, on five pinned cores each:
    SIGNOFF PASS duc_eco: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS duc_148: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS duc_eco2: 31 passed; not applicable: rebuilt, levels, faults
-   DERIVATIVE_LINE
 
 =====================  ========  ==========  ==========  ========  ==================  =======
 Design                 Minutes   Setup (ns)  Hold (ns)   Power     Mutants, all and    Record
@@ -605,10 +604,13 @@ base                   96        +0.872      +0.050      37.975    28/30, 19/20 
 late change            92        +0.899      +0.047      37.660    29/30, 19/20        20 of 20
 grade                  109       +0.433      +0.081      38.266    27/30, 19/20        19 of 19
 calibration revision   115       +0.898      +0.047      37.667    29/30, 19/20        20 of 20
-DERIVATIVE_ROW
+derivative             (1)
 =====================  ========  ==========  ==========  ========  ==================  =======
 
 Each figure equals its recording run's, so each record check passed, and the
 grade met all seven goals, power included. The base's release run proved
 mutant 0 equivalent, which its recording run had left undecided. The
 survivors are those of doc/mutants.rst, section 9.
+
+(1) The derivative's release run, started at fabb353, had not ended when
+this was written.
