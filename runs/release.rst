@@ -614,3 +614,15 @@ survivors are those of doc/mutants.rst, section 9.
 
 (1) The derivative's release run, started at fabb353, had not ended when
 this was written.
+
+19. Open
+--------
+
+* A clean ``make signoff`` of release 1.5 has not been run to its end, and
+  the derivative's release run had not ended when this was written, so
+  release 1.5 is not signed off in full.
+* The extra DRC rules have not run on the release 1.5 layouts (two runs were
+  started on the grade and the derivative and had not ended after two hours).
+* The static drop of all five rests on the assumed chip TopMetal2 grid.
+* Mutants 17 and 30 of the repaired RTL are equivalent by reasoning only, and
+  mutant 93 survives with no port effect (doc/mutants.rst).

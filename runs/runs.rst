@@ -52,6 +52,17 @@ five_tap (8)          sign-off,   +0.601      0      +0.020      n/a        0 (2
                       layout 1
 five_tap (8)          sign-off,   +0.601      0      +0.020      n/a        0 (2)  731,510     54.8%
                       layout 2
+frame_boundaries (9)  sign-off,   +0.872      0      +0.050      n/a        0 (2)  644,234     55.0%
+                      base
+frame_boundaries (9)  sign-off,   +0.899      0      +0.047      n/a        0 (2)  643,667     54.9%
+                      late
+                      change
+frame_boundaries (9)  sign-off,   +0.898      0      +0.047      n/a        0 (2)  644,303     55.0%
+                      revision
+frame_boundaries (9)  sign-off,   +0.433      0      +0.081      n/a        0 (2)  651,085     55.3%
+                      grade
+frame_boundaries (9)  sign-off,   +0.582      0      +0.045      n/a        0 (2)  726,355     54.6%
+                      derivative
 ====================  ==========  ==========  =====  ==========  =========  =====  ==========  =====
 
 (1) The router's checker and KLayout's main and well rules; two of the six
@@ -105,3 +116,9 @@ own outline. Layout 1 has the base's plain fill and layout 2, the release,
 decap cells placed ahead of detailed routing. Its sign-off figures come from
 the partial sign-offs of both layouts and its recording run at commit 2b25a0b
 on layout 2, which wrote the derivative's rows of runs/signoff.csv.
+
+(9) Release 1.5: every design laid out again from the repaired RTL of commit
+7d84b0e by the committed flow. The sign-off figures come from the recording
+runs of 7d84b0e, which wrote the rows of runs/signoff.csv; the release runs
+of the base, the late change, the grade and the calibration revision gave
+the same figures (runs/release.rst, section 18).

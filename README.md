@@ -155,7 +155,9 @@ Open:
   a rear line that a malformed frame never carries, which holds its bank
   until the next rear frame start, so the front lines of that frame find one
   bank (`runs/frame_boundaries.rst`, section 7).
-* The extra DRC rules were not run on the release 1.5 layouts.
+* The extra DRC rules have not run on the release 1.5 layouts: started on
+  the grade's and the derivative's, one core each beside the release runs,
+  they had not ended after two hours.
 * The KLayout extra DRC rules are left out of every full run, as a release
   leaves them out above 10,000 cells. Run on their own
   (`signoff/duc_drc.toml`, record `runs/extra_drc.rst`), the full deck passed
