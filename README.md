@@ -46,7 +46,7 @@ unused.
 | late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | 92d76832f3bb28be7c8364c10e2ff1f5 | SIGNOFF PASS, 30 passed: setup +0.899 ns, hold +0.047 ns, 37.66 mW | DEF equal, own checks pass | SIGNOFF PASS, 31 passed |
 | calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | 2972f605a11d3a63abc7261b38f2d6f2 | SIGNOFF PASS, 30 passed: setup +0.898 ns, hold +0.047 ns, 37.67 mW | DEF equal, own checks pass | SIGNOFF PASS, 31 passed |
 | grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | 91e42e683dd24f1b5a5d0419dac5bef3 | SIGNOFF PASS, 29 passed, goals met: setup +0.433 ns, hold +0.081 ns, 38.27 mW | DEF equal, own checks pass | SIGNOFF PASS, 30 passed, goals met |
-| five-tap derivative, 137.5 MHz (own outline, late change's pins and budgets) | `signoff/duc_5tap.toml` | ec162b5e7f60df39d2d1ac4315a5539a | SIGNOFF PASS, 29 passed, goals met: setup +0.582 ns, hold +0.045 ns, 38.46 mW | DEF equal, own checks pass | running |
+| five-tap derivative, 137.5 MHz (own outline, late change's pins and budgets) | `signoff/duc_5tap.toml` | ec162b5e7f60df39d2d1ac4315a5539a | SIGNOFF PASS, 29 passed, goals met: setup +0.582 ns, hold +0.045 ns, 38.46 mW | DEF equal, own checks pass | started at fabb353, not ended |
 
 Release 1.5 is not signed off yet. The layouts above were built from commit
 7d84b0e by `make final eco eco2`, `make GRADE=148 final` and `make GRADE=5tap
