@@ -201,12 +201,12 @@ of specification section 7.3.
 | Packet                                       | Outcome                                  | Status bit   |
 +==============================================+==========================================+==============+
 | 733 words, ``coef_tlast`` on word 733,       | committed and held                       | none         |
-| consistent header, a named line not started  |                                          |              |
+| consistent header, a side held at commit     |                                          |              |
 +----------------------------------------------+------------------------------------------+--------------+
-| as above, every named line already started   | discarded at commit                      | COEF_STALE   |
+| as above, every named line started or passed | discarded at commit                      | COEF_STALE   |
 +----------------------------------------------+------------------------------------------+--------------+
-| committed, every side released at a line     | discarded at that line start             | COEF_STALE   |
-| start before any of its lines started        |                                          |              |
+| committed, every side released before any of | discarded at the release of its last     | COEF_STALE   |
+| its lines started                            | side                                     |              |
 +----------------------------------------------+------------------------------------------+--------------+
 | ``coef_tlast`` before word 733               | discarded, and the next word starts a    | PACKET_ERROR |
 |                                              | new packet                               |              |
@@ -220,27 +220,28 @@ of specification section 7.3.
 |                                              | ``coef_tlast``                           |              |
 +----------------------------------------------+------------------------------------------+--------------+
 
-A committed packet has a side for each line that its header names. A side is
-released when its line ends, when its stream starts another line that lies at
-most half a frame after it, and, for a front side, at every rear frame start.
-At commit only the side of a line that has already started is released, and a
-packet whose last word is transferred in the cycle of its line's first pixel,
-or later, counts as still arriving. A line of a frame that the other stream
-shows to have ended (a front line among the last 16, or a rear frame start)
-no longer counts as started. A side whose line lies behind the current
-line is held until its stream starts a line, so that a frame that ended early
-or a change of ``frame_lines`` does not discard the packets of the next frame's
-first lines. The bank is free again when every side is released. Specification
-section 7.3 gives the exact rules, including the cycle from which a freed bank
-takes a header.
+A committed packet has a side for each line that its header names, and the
+bank is free again when every side is released. At commit a side is released
+if its line has started or passed. It is held for the present frame if its line
+lies after the current line of a running frame, and for the next frame if it
+names line 0 or 1, the lines whose packets are sent during the vertical
+blanking. A packet whose last word is transferred no earlier than one cycle
+before its line's first pixel counts as still arriving. A held side is released
+when its line ends, a side held for the present frame at its stream's next
+frame start, a side held for the next frame at its stream's next line start
+that is not a frame start, and a front side at every rear frame start. A
+packet held for one frame also releases the other bank's side of the same
+stream that is held for the other frame, because packets arrive in order.
+Specification section 7.3 gives the exact rules, including when a frame is
+running and the cycle from which a freed bank takes a header.
 
 ``coef_tready`` is high while a bank is free or being written, or while words
 are being dropped. It is low while both banks hold committed packets, and from
 the assertion of ``pix_rst_n`` until the pixel domain has left reset.
 ``coef_tready`` rises at most 5 cycles after the edge that frees a bank (the
 last pixel of the line that releases its last side, the first pixel of a later
-line, the first pixel of a rear frame, or the last word of a discarded packet),
-and falls 2 cycles after the edge that transfers the last word of the packet
+line, the first pixel of a rear frame, or the last word of a packet that is
+discarded or releases the bank's last side), and falls 2 cycles after the edge that transfers the last word of the packet
 that fills the second bank, both counted to the first edge at which the pins
 show the new value. The words transferred in between are held and taken. The
 header check and the line tests use ``frame_lines`` of the working
@@ -254,8 +255,9 @@ packet that names it, and a front line its gains from the front fields of the
 packet that names it. The packet's last word must have been transferred at
 least 32 cycles before the line's first pixel is on the pins. For a packet that
 ends later, the line is corrected with either the packet or unity gains, and
-once the line has started the packet is stale for that line, also when its last
-word is transferred in the cycle of the line's first pixel. If both banks name
+once the line has started the packet is stale for that line. A packet whose
+last word is transferred no earlier than one cycle before its line's first
+pixel counts as still arriving. If both banks name
 the same line, bank A serves it, also when its packet was committed after bank
 B's, and both sides are released when the line ends. After a frame that ended
 early, or whose last line was not sent, line 0 of the next frame takes its
@@ -505,10 +507,11 @@ or resource.
 |                                    | free only after every line that it serves has ended.         |
 +------------------------------------+--------------------------------------------------------------+
 | Line start against a packet for    | The line runs at unity gain and sets COEF_MISSING. At commit |
-| that line that is still arriving,  | the line has started, so its side is released, and a packet  |
-| also one whose last word is        | whose lines have all started is discarded with COEF_STALE.   |
-| transferred in the cycle of the    |                                                              |
-| line's first pixel                 |                                                              |
+| that line that is still arriving   | the line has started, so its side is released, and a packet  |
+|                                    | whose lines have all started is discarded with COEF_STALE. A |
+|                                    | packet whose last word is transferred no earlier than one    |
+|                                    | cycle before its line's first pixel counts as still          |
+|                                    | arriving.                                                    |
 +------------------------------------+--------------------------------------------------------------+
 | Line start against a packet whose  | The order is free. The line uses the packet, or it runs at   |
 | last word was transferred less     | unity gain with COEF_MISSING and the packet is stale for     |

@@ -419,42 +419,68 @@ A full bank has a side for each line that it names, and the bank is free again
 when every side is released. A stream is within a frame from its first
 accepted frame start after a pixel-domain reset on, the blanking after each
 frame included, and its current line is the line that it started most
-recently. The distance from line ``n`` to a later start of line ``L`` on the
-same stream is ``L - n`` when ``n <= L`` and ``L - n + frame_lines`` when
-``n > L``. A side for line ``n`` is released
+recently. The other stream shows that a frame has ended: the rear frame once
+the front stream starts one of its frame's last 16 lines, and the front frame
+once a rear frame start is accepted (section 2.3). A stream's frame is running
+while the stream is within a frame, its current line is below
+``frame_lines - 1``, and the other stream has not shown the frame to have
+ended.
 
-* when line ``n`` ends, at its last pixel or at the stream's next line start,
-* when its stream starts another line ``L``, if ``n`` is not below
-  ``frame_lines`` or the distance from ``n`` to ``L`` is at most
-  ``frame_lines / 2``,
+At commit each side is judged against its stream as the stream stands in the
+commit cycle, a line that starts in that cycle included. A packet whose last
+word is transferred no earlier than one cycle before its line's first pixel
+counts as still arriving. The first of the following cases that applies
+decides. The side is
+
+* released if its line has started, that is, if it names the current line and
+  the other stream has not shown that frame to have ended,
+* held for the present frame if the frame is running and the line lies after
+  the current line,
+* held for the next frame if the line is 0 or 1, because two banks can take
+  the packets of a frame's first two lines during the vertical blanking, also
+  after a frame that ended early without the other stream showing it,
+* released in every other case, because its line has passed.
+
+Packets arrive in the order of interface section 4.2, so the later of two
+packets shows which frame the source has reached. A side held for the next
+frame therefore releases, at its commit, the other bank's side of the same
+stream that is held for the present frame, and a side held for the present
+frame releases the other bank's side of the same stream that is held for the
+next frame. A held side is released later
+
+* when its line ends, at its last pixel or at the stream's next line start,
+* if held for the present frame, at the stream's next frame start, because the
+  frame has then ended before the line,
+* if held for the next frame, at the stream's next line start that is not a
+  frame start, because the frame has then not ended,
 * for a front side, at every accepted rear frame start, because the front
   frame has then ended (section 2.3).
 
-At a line start, ``frame_lines`` is the value in force in the cycle of the
-line's first pixel, which at a rear frame start is still that of the ending
-frame. At commit only the side of a line that has already started is released,
-that is the stream's current line while the stream is within a frame and the
-other stream has not shown that frame to have ended: the rear frame has ended
-once the front stream starts one of its frame's last 16 lines, and the front
-frame once a rear frame start is accepted (section 2.3). A packet
-whose last word is transferred in the cycle of its line's first pixel, or
-later, counts as still arriving. Every other side is held until one of the
-events above, also a side whose line lies up to half a frame behind the
-current line, because the stream's frame may have ended early and the packet
-may serve the next frame. A packet whose sides are all released before any of
-its lines has started is discarded with COEF_STALE, at commit or at the line
-start that releases its last side. A late source therefore holds a bank for at
-most one line period, and the packets for the first lines of a frame, sent
-during vertical blanking, are kept also after a frame that ended early or had
-another ``frame_lines``.
+At the stream's next frame start a side held for the next frame belongs to the
+new frame, and it is held for the present frame unless it names line 0. A
+packet whose sides are all released before any of its lines has started is
+discarded with COEF_STALE, at commit or at the event that releases its last
+side.
 
-A bank freed by a line end, by a rear frame start or by a discard at commit
+A packet that arrives after its lines have started is therefore discarded at
+commit, and one for line 0 or 1 waits at most until its stream's next line
+start, so a late source holds a bank for at most one line period within a
+frame. The packets for the first two lines of a frame, sent during the
+vertical blanking, are kept also after a frame that ended early or had another
+``frame_lines``. A source that has stalled catches up by sending packets that
+are discarded. Each takes at least 733 cycles, so at a line period of P cycles
+a source that stalls for k line periods and then sends at full rate is in time
+again within k x 733 / (P - 733) + 5 line periods of resuming, 13 at the
+product's 1031 cycles for k = 3.
+
+A bank freed by a line end, by the release of front sides at a rear frame
+start, or at a commit (a discard, or a release by the packet just committed)
 counts as free for a header transferred at the second rising edge after the
 edge of that event (the line's last pixel, the frame's first pixel or the
-packet's last word) or later. A bank freed by a line start counts as free for
-a header transferred at the third edge after the edge of the line's first
-pixel or later. A header transferred earlier goes to the other bank if that
-one is free, or waits.
+packet's last word) or later. A bank freed by any other release at a line
+start, a frame start included, counts as free for a header transferred at the
+third edge after the edge of the line's first pixel or later. A header
+transferred earlier goes to the other bank if that one is free, or waits.
 
 ``coef_tready`` is high when a word can be taken: while a bank is free or being
 written, or while words are being dropped. It is low during a pixel-domain
@@ -469,19 +495,19 @@ A line takes its coefficients from the full bank that names it if the
 packet's last word was transferred at least 32 cycles before the line's first
 pixel reached the pins. The commit and the read ahead of the line's first
 record fit in those cycles. For a packet that ends later the outcome is free
-until the line has started, and from then on the packet is stale, also when
-its last word is transferred in the cycle of the line's first pixel. A line
-that finds no packet is corrected with unity gains (512) and zero offset
-throughout, and COEF_MISSING is set. If both banks name the same line, bank A
-serves it, also when bank A's packet was committed after bank B's, and both
-sides are released when the line ends.
+until the line has started, and from then on the packet is stale. A packet
+whose last word is transferred no earlier than one cycle before its line's
+first pixel counts as still arriving. A line that finds no packet is corrected
+with unity gains (512) and zero offset throughout, and COEF_MISSING is set. If
+both banks name the same line, bank A serves it, also when bank A's packet was
+committed after bank B's, and both sides are released when the line ends.
 
-The first record is read ahead for the line that the stream expects next. That
-is the current line + 1, or line 0 before the first frame, once the frame's
-last line has started, and once the other stream shows that the frame has
-ended (section 7.3). When no bank names the expected
-line, the record of line 0 is read ahead, so that line 0 of the next frame is
-served after a frame that ended early.
+The first record is read ahead for the line that the stream expects next,
+which is the current line + 1 while the frame is running (section 7.3) and
+line 0 otherwise. When no bank names the expected line, the record of line 0
+is read ahead. A side held for the next frame never stands beside one held for
+the present frame on the same stream, so line 0 of the next frame is read ahead
+also after a frame that ended early without the other stream showing it.
 
 8. Configuration
 ================
