@@ -178,15 +178,24 @@ package duc_model_pkg;
     return 1;
   endfunction
 
-  // a side for line n is released when its stream starts line L, unless n is L
-  function automatic bit side_expires(int line, int start, int previous, int frame_lines);
-    int distance;
-    if (line == start)
-      return 0;
-    if (line >= frame_lines || line == previous)
-      return 1;
-    distance = start >= line ? start - line : start - line + frame_lines;
-    return distance >= 1 && distance <= frame_lines / 2;
+  // side of a committed bank
+  localparam int SIDE_RELEASED = 0;
+  localparam int SIDE_PRESENT  = 1;
+  localparam int SIDE_NEXT     = 2;
+  localparam int SIDE_STARTED  = 3;
+
+  // A side is judged at commit against its stream's current line, -1 before the first frame.
+  // ended tells that the other stream has shown the current line's frame to have ended.
+  function automatic int side_at_commit(int line, int current, bit ended, int frame_lines);
+    bit running;
+    running = current >= 0 && current < frame_lines - 1 && !ended;
+    if (current >= 0 && !ended && line == current)
+      return SIDE_RELEASED;
+    if (running && line > current)
+      return SIDE_PRESENT;
+    if (line <= 1)
+      return SIDE_NEXT;
+    return SIDE_RELEASED;
   endfunction
 
   // ===========================================================================
@@ -334,14 +343,22 @@ package duc_model_pkg;
     if (dpcm_value({{7{4'd7}}, 10'd1020}, 1) != 3)   failures++;
     if (dpcm_value({{7{4'hF}}, 10'd0}, 7) != 1017)   failures++;
 
-    // line bookkeeping
-    if (!side_expires(11, 13, 12, 32))                     failures++;
-    if (side_expires(0, 31, 30, 32))                       failures++;
-    if (!side_expires(0, 16, 15, 32))                      failures++;
-    if (side_expires(1, 0, 5, 16))                         failures++;
-    if (!side_expires(15, 0, 15, 16))                      failures++;
-    if (side_expires(0, 0, 7, 16))                         failures++;
-    if (!side_expires(40, 3, 2, 16))                       failures++;
+    // sides at commit
+    if (side_at_commit(12, 11, 0, 32) != SIDE_PRESENT)     failures++;
+    if (side_at_commit(11, 11, 0, 32) != SIDE_RELEASED)    failures++;
+    if (side_at_commit(11, 11, 1, 32) != SIDE_RELEASED)    failures++;
+    if (side_at_commit(10, 11, 0, 32) != SIDE_RELEASED)    failures++;
+    if (side_at_commit(0, 31, 0, 32) != SIDE_NEXT)         failures++;
+    if (side_at_commit(1, 31, 0, 32) != SIDE_NEXT)         failures++;
+    if (side_at_commit(2, 31, 0, 32) != SIDE_RELEASED)     failures++;
+    if (side_at_commit(0, 5, 0, 16) != SIDE_NEXT)          failures++;
+    if (side_at_commit(6, 5, 1, 16) != SIDE_RELEASED)      failures++;
+    if (side_at_commit(1, 1, 1, 16) != SIDE_NEXT)          failures++;
+    if (side_at_commit(1, 0, 0, 16) != SIDE_PRESENT)       failures++;
+    if (side_at_commit(0, -1, 0, 16) != SIDE_NEXT)         failures++;
+    if (side_at_commit(3, -1, 0, 16) != SIDE_RELEASED)     failures++;
+    if (side_at_commit(15, 14, 0, 16) != SIDE_PRESENT)     failures++;
+    if (side_at_commit(15, 15, 0, 16) != SIDE_RELEASED)    failures++;
     if (!header_consistent(32'h1000_1000 | 32'd20 | (32'd4 << 16), 32)) failures++;
     if (header_consistent(32'h1000_1000 | 32'd20 | (32'd5 << 16), 32))  failures++;
     return failures;
@@ -508,8 +525,11 @@ package duc_model_pkg;
       return bits[38 * field +: 38];
     endfunction
 
-    bit          rear_live;
-    bit          front_live;
+    bit          rear_present;
+    bit          front_present;
+    int          rear_side;
+    int          front_side;
+    bit          judged;
     bit          rear_in_use;
     bit          front_in_use;
     bit          served;
@@ -993,6 +1013,7 @@ package duc_model_pkg;
         rear_pixel(cycle, now, pins.rear_sof, pins.rear_sol, int'(pins.rear_data));
       if (pins.front_valid && !sync_window)
         front_pixel(cycle, now, pins.front_sof, pins.front_sol, pins.front_data);
+      judge_commits(cycle, now);
     endfunction
 
     // -------------------------------------------------------------------------
@@ -1003,10 +1024,17 @@ package duc_model_pkg;
       return banks.size();
     endfunction
 
+    function bit side_held(coef_bank bank, bit front);
+      return bank.judged && (front ? bank.front_side : bank.rear_side) != SIDE_RELEASED;
+    endfunction
+
+    function int side_line_of(coef_bank bank, bit front);
+      return front ? bank.front_line : bank.rear_line;
+    endfunction
+
     function bit bank_names(bit front, int line);
       foreach (banks[i])
-        if (front ? banks[i].front_live && banks[i].front_line == line
-                  : banks[i].rear_live && banks[i].rear_line == line)
+        if (side_held(banks[i], front) && side_line_of(banks[i], front) == line)
           return 1;
       return 0;
     endfunction
@@ -1082,44 +1110,71 @@ package duc_model_pkg;
         status_event(PACKET_ERROR, now);
         return;
       end
-      bank = new();
-      foreach (packet[i])
-        bank.words[i] = packet[i];
-      bank.rear_live    = header[12];
-      bank.front_live   = header[28];
-      bank.rear_in_use  = 0;
-      bank.front_in_use = 0;
-      bank.served       = 0;
-      bank.rear_line    = header_rear_line(header);
-      bank.front_line   = header_front_line(header);
-      bank.id           = writing_bank;
-      bank.id_sure      = writing_sure;
-      bank.commit_cycle = cycle;
-
-      // a side whose line is in progress is released at once, every other side is held; a
-      // line of a frame that the other stream shows to have ended is not in progress
-      if (bank.rear_live && rear_current >= 0 && !rear_ended && bank.rear_line == rear_current)
-        bank.rear_live = 0;
-      if (bank.front_live && front_current >= 0 && !front_ended && bank.front_line == front_current)
-        bank.front_live = 0;
-      if (!bank.rear_live && !bank.front_live) begin
-        packets_stale++;
-        status_event(COEF_STALE, now);
-        return;
-      end
       if (banks.size() >= 2 || writing_bank < 0) begin
         fail_in("coefficient stream", "a complete packet was taken while both banks were full");
         return;
       end
-      packets_committed++;
+      bank = new();
+      foreach (packet[i])
+        bank.words[i] = packet[i];
+      bank.rear_present  = header[12];
+      bank.front_present = header[28];
+      bank.rear_side     = SIDE_RELEASED;
+      bank.front_side    = SIDE_RELEASED;
+      bank.judged        = 0;
+      bank.rear_in_use   = 0;
+      bank.front_in_use  = 0;
+      bank.served        = 0;
+      bank.rear_line     = header_rear_line(header);
+      bank.front_line    = header_front_line(header);
+      bank.id            = writing_bank;
+      bank.id_sure       = writing_sure;
+      bank.commit_cycle  = cycle;
       banks.push_back(bank);
       last_commit_cycle = cycle;
     endfunction
 
-    // a packet released before any of its lines started while it was held is stale
+    // The sides of a packet are judged in the cycle after its last word, once that cycle's line
+    // starts are taken, because a line that starts then counts as started at commit.
+    function void judge_commits(longint cycle, real now);
+      foreach (banks[i]) begin
+        coef_bank bank;
+        bank = banks[i];
+        if (bank.judged || bank.commit_cycle >= cycle)
+          continue;
+        bank.judged = 1;
+        if (bank.rear_present)
+          bank.rear_side = side_at_commit(bank.rear_line, rear_current, rear_ended, int'(working.frame_lines));
+        if (bank.front_present)
+          bank.front_side = side_at_commit(bank.front_line, front_current, front_ended, int'(working.frame_lines));
+        if (trace)
+          $display("TRACE cycle %0d: packet committed %0d, rear %0d side %0d, front %0d side %0d, bank %0d", cycle,
+                   bank.commit_cycle, bank.rear_present ? bank.rear_line : -1, bank.rear_side,
+                   bank.front_present ? bank.front_line : -1, bank.front_side, bank.id);
+        if (bank.rear_side == SIDE_RELEASED && bank.front_side == SIDE_RELEASED)
+          continue;
+        packets_committed++;
+
+        // the later packet shows which frame the source has reached
+        foreach (banks[j])
+          if (j != i && banks[j].judged) begin
+            if (opposite_holds(bank.rear_side, banks[j].rear_side))
+              banks[j].rear_side = SIDE_RELEASED;
+            if (opposite_holds(bank.front_side, banks[j].front_side))
+              banks[j].front_side = SIDE_RELEASED;
+          end
+      end
+      drop_released_banks(cycle, now);
+    endfunction
+
+    function bit opposite_holds(int committed, int other);
+      return (committed == SIDE_NEXT && other == SIDE_PRESENT) || (committed == SIDE_PRESENT && other == SIDE_NEXT);
+    endfunction
+
+    // a packet released before any of its lines started is stale
     function void drop_released_banks(longint cycle, real now);
       for (int i = banks.size() - 1; i >= 0; i--)
-        if (!banks[i].rear_live && !banks[i].front_live) begin
+        if (banks[i].judged && banks[i].rear_side == SIDE_RELEASED && banks[i].front_side == SIDE_RELEASED) begin
           if (!banks[i].served) begin
             packets_stale++;
             status_event(COEF_STALE, now);
@@ -1137,35 +1192,49 @@ package duc_model_pkg;
         place_packet(cycle);
     endfunction
 
-    // sides of one stream at its line start: the frame_lines in force is passed in, because at
-    // a rear frame start it is still the ending frame's
-    function void bank_line_start(bit front, bit frame_start, int line, int frame_lines, longint cycle, real now);
-      int previous;
-      previous = front ? front_current : rear_current;
+    // sides of one stream at its line start
+    function void bank_line_start(bit front, bit frame_start, int line, longint cycle, real now);
       foreach (banks[i]) begin
-        if (!front && banks[i].rear_live) begin
-          // the last word came in this cycle or one cycle before the first pixel
-          if (banks[i].rear_line == line && !banks[i].served && banks[i].commit_cycle >= cycle - 1)
-            banks[i].rear_live = 0;
-          else if (side_expires(banks[i].rear_line, line, previous, frame_lines))
-            banks[i].rear_live = 0;
-        end
-        if (front && banks[i].front_live) begin
-          if (banks[i].front_line == line && !banks[i].served && banks[i].commit_cycle >= cycle - 1)
-            banks[i].front_live = 0;
-          else if (side_expires(banks[i].front_line, line, previous, frame_lines))
-            banks[i].front_live = 0;
-        end
+        int side;
+        int side_line;
+        if (!banks[i].judged)
+          continue;
+        side      = front ? banks[i].front_side : banks[i].rear_side;
+        side_line = front ? banks[i].front_line : banks[i].rear_line;
+        case (side)
+          SIDE_STARTED:
+            side = SIDE_RELEASED;
+          SIDE_PRESENT:
+            if (frame_start)
+              side = SIDE_RELEASED;
+            else if (side_line == line)
+              side = SIDE_STARTED;
+          SIDE_NEXT:
+            if (side_line == line)
+              side = SIDE_STARTED;
+            else if (frame_start)
+              side = SIDE_PRESENT;
+            else
+              side = SIDE_RELEASED;
+          default: ;
+        endcase
+        if (side == SIDE_STARTED)
+          banks[i].served = 1;
+        if (front)
+          banks[i].front_side = side;
+        else
+          banks[i].rear_side = side;
       end
 
       // the front frame has ended before a rear frame start, and the rear frame once the front
       // starts one of its last 16 lines
       if (!front && frame_start)
         foreach (banks[i])
-          banks[i].front_live = 0;
+          if (banks[i].judged)
+            banks[i].front_side = SIDE_RELEASED;
       if (front) begin
         front_ended = 0;
-        if (line >= frame_lines - FRONT_LEAD)
+        if (line >= int'(working.frame_lines) - FRONT_LEAD)
           rear_ended = 1;
       end else begin
         rear_ended = 0;
@@ -1173,10 +1242,6 @@ package duc_model_pkg;
           front_ended = 1;
       end
 
-      foreach (banks[i])
-        if ((!front && banks[i].rear_live && banks[i].rear_line == line)
-            || (front && banks[i].front_live && banks[i].front_line == line))
-          banks[i].served = 1;
       if (front)
         front_current = line;
       else
@@ -1187,24 +1252,45 @@ package duc_model_pkg;
     // a side is released when its line ends with its last pixel
     function void bank_line_end(bit front, int line, longint cycle, real now);
       foreach (banks[i]) begin
+        if (!banks[i].judged)
+          continue;
         if (!front && banks[i].rear_line == line)
-          banks[i].rear_live = 0;
+          banks[i].rear_side = SIDE_RELEASED;
         if (front && banks[i].front_line == line)
-          banks[i].front_live = 0;
+          banks[i].front_side = SIDE_RELEASED;
       end
       drop_released_banks(cycle, now);
     endfunction
 
-    // bank A serves a line that both banks name
-    function coef_bank find_bank(bit front, int line, longint cycle);
+    function bit frame_running(bit front, int frame_lines);
+      int current;
+      current = front ? front_current : rear_current;
+      return current >= 0 && current < frame_lines - 1 && !(front ? front_ended : rear_ended);
+    endfunction
+
+    // The first record is read ahead for the expected line, or for line 0 when no bank names
+    // that one, so a line that is neither finds no coefficients. A bank that names the expected
+    // line and ended less than 32 cycles before the start may or may not have been seen.
+    function coef_bank find_bank(bit front, int line, int frame_lines, longint cycle);
       coef_bank found[$];
       coef_bank chosen;
-      foreach (banks[i]) begin
-        if (!front && banks[i].rear_live && !banks[i].rear_in_use && banks[i].rear_line == line)
+      int expected;
+      expected = frame_running(front, frame_lines) ? (front ? front_current : rear_current) + 1 : 0;
+      if (expected != line)
+        foreach (banks[i])
+          if (side_held(banks[i], front) && side_line_of(banks[i], front) == expected
+              && banks[i].commit_cycle > cycle - COMMIT_LEAD)
+            bench_fail($sformatf("packet for the expected %s line %0d ended %0d cycles before line %0d started",
+                                 front ? "front" : "rear", expected, cycle - banks[i].commit_cycle, line));
+      if (!bank_names(front, expected))
+        expected = 0;
+      if (expected != line)
+        return null;
+      foreach (banks[i])
+        if (side_held(banks[i], front) && !(front ? banks[i].front_in_use : banks[i].rear_in_use)
+            && side_line_of(banks[i], front) == line
+            && (front ? banks[i].front_side : banks[i].rear_side) != SIDE_STARTED)
           found.push_back(banks[i]);
-        if (front && banks[i].front_live && !banks[i].front_in_use && banks[i].front_line == line)
-          found.push_back(banks[i]);
-      end
       if (found.size() == 0)
         return null;
       chosen = found[0];
@@ -1290,8 +1376,8 @@ package duc_model_pkg;
       rear_line_start = cycle;
       rear_line_open  = 1;
       rear_count      = 0;
-      bank_line_start(0, frame_start, rear_line, frame_lines, cycle, now);
-      rear_bank = find_bank(0, rear_line, cycle);
+      rear_bank = find_bank(0, rear_line, frame_lines, cycle);
+      bank_line_start(0, frame_start, rear_line, cycle, now);
       if (trace)
         $display("TRACE cycle %0d: rear line %0d starts %s coefficients", cycle, rear_line,
                  rear_bank != null ? "with" : "without");
@@ -1406,8 +1492,8 @@ package duc_model_pkg;
       front_line_start = cycle;
       front_line_open  = 1;
       front_count      = 0;
-      bank_line_start(1, 0, front_line, int'(working.frame_lines), cycle, now);
-      front_bank = find_bank(1, front_line, cycle);
+      front_bank = find_bank(1, front_line, int'(working.frame_lines), cycle);
+      bank_line_start(1, front_line == 0, front_line, cycle, now);
       if (trace)
         $display("TRACE cycle %0d: front line %0d starts %s coefficients", cycle, front_line,
                  front_bank != null ? "with" : "without");
