@@ -30,6 +30,10 @@ package duc_model_pkg;
   // bank choice that two releases this close together could decide is marked unsure.
   localparam int BANK_SLACK     = 8;
 
+  // coef_tready rises within 5 cycles of the edge that frees a bank, so it is low for no longer
+  // while a word can be taken; the model frees a bank at that edge or up to one cycle later
+  localparam int READY_LAG      = 6;
+
   // commit and clear requests are taken as done this long after the write
   localparam real SETTLE_NS     = 2000.0;
 
@@ -581,6 +585,7 @@ package duc_model_pkg;
     longint      bank_free_cycle[2];
     longint      last_commit_cycle;
     longint      last_release_cycle;
+    longint      ready_owed_since;   // -1 while none is owed, -2 once a late rise is reported
     int          packets_committed;
     int          packets_rejected;
     int          packets_stale;
@@ -675,6 +680,7 @@ package duc_model_pkg;
       front_ended        = 0;
       last_commit_cycle  = -1000;
       last_release_cycle = -1000;
+      ready_owed_since   = -1;
       packets_committed  = 0;
       packets_rejected   = 0;
       packets_stale      = 0;
@@ -953,6 +959,7 @@ package duc_model_pkg;
     // -------------------------------------------------------------------------
 
     function void pixel_reset_assert(longint cycle, real now);
+      ready_owed_since = -1;
       rear_queue.delete();
       front_queue.delete();
       banks.delete();
@@ -1005,6 +1012,11 @@ package duc_model_pkg;
       if (sync_window && pins.coef_ready)
         fail_in("coefficient stream", $sformatf("coef_tready high in cycle %0d after the pixel reset, before the synchronizer released",
                                                 cycle - pix_release_cycle + 1));
+      if (!sync_window && !pins.coef_ready && ready_owed_since >= 0 && cycle > ready_owed_since + READY_LAG) begin
+        fail_in("coefficient stream", $sformatf("coef_tready low from cycle %0d while a bank was free or words were to be dropped",
+                                                ready_owed_since));
+        ready_owed_since = -2;
+      end
       if (pins.coef_valid && pins.coef_ready && !sync_window)
         coef_word(cycle, now, pins.coef_data, pins.coef_last);
 
@@ -1014,6 +1026,19 @@ package duc_model_pkg;
       if (pins.front_valid && !sync_window)
         front_pixel(cycle, now, pins.front_sof, pins.front_sol, pins.front_data);
       judge_commits(cycle, now);
+      if (sync_window || pins.coef_ready || !word_wanted())
+        ready_owed_since = -1;
+      else if (ready_owed_since == -1)
+        ready_owed_since = cycle;
+    endfunction
+
+    // a word can be taken while a bank is free or being written, or while words are dropped
+    function bit word_wanted();
+      if (drop_mode || drop_long)
+        return 1;
+      if (packet.size() != 0)
+        return writing_bank >= 0;
+      return banks.size() < 2;
     endfunction
 
     // -------------------------------------------------------------------------
