@@ -22,6 +22,7 @@ module duc_tb;
   localparam int CONTENT_PEAK   = 3;
   localparam int CONTENT_BRIGHT = 4;
   localparam int CONTENT_SEAM   = 5;
+  localparam int CONTENT_MID    = 6;
 
   string test_name;
   int    seed;
@@ -197,6 +198,9 @@ module duc_tb;
         if (line >= 8)
           level = 4095 - level;
       end
+      // no rear clamp at REAR_MIN 0 and REAR_MAX 4095, so that the ratio stays within 1 of 16384
+      CONTENT_MID:
+        level = 64 + int'(h % 2900);
       default:
         level = int'(h % 4096);
     endcase
@@ -268,6 +272,7 @@ module duc_tb;
     longint      window_high[$];
     string       name;
     bit          fault;
+    int          ready_low;
 
     function new(string packet_name);
       name             = packet_name;
@@ -275,6 +280,7 @@ module duc_tb;
       last_not_before  = 0;
       last_cycle       = -1;
       fault            = 0;
+      ready_low        = 0;
     endfunction
   endclass
 
@@ -337,6 +343,7 @@ module duc_tb;
     int     rear_stop;
     int     front_stop;
     bit     rear_only;
+    bit     probed;
   } frame_plan_t;
 
   frame_plan_t plans[$];
@@ -368,6 +375,7 @@ module duc_tb;
     plan.rear_stop        = lines;
     plan.front_stop       = lines;
     plan.rear_only        = 0;
+    plan.probed           = 0;
     return plan;
   endfunction
 
@@ -402,6 +410,24 @@ module duc_tb;
   // ===========================================================================
   // Bench state
   // ===========================================================================
+
+  // single pixels of probed frames, checked against their own line's packet
+  typedef struct packed {
+    longint      out_cycle;
+    int          line;
+    int          position;
+    logic [35:0] input_data;
+    logic [35:0] expected;
+  } pixel_probe_t;
+
+  pixel_probe_t rear_probes[$];
+  pixel_probe_t front_probes[$];
+  int           probes_passed;
+
+  // coef_tready must stay low after the last word of a packet that fills the second bank
+  longint ready_low_from;
+  longint ready_low_until;
+  string  ready_low_packet;
 
   // front inputs kept for the peak-white checks
   typedef struct packed {
@@ -567,6 +593,73 @@ module duc_tb;
     end
   endfunction
 
+  // rear pixels 8 and 400, front pixels 0 and 392
+  function automatic bit probed_position(bit front, int position);
+    return front ? position == 0 || position == 392 : position == OVERLAP || position == 400;
+  endfunction
+
+  // expected at REAR_MIN 0 and REAR_MAX 4095
+  function automatic void add_rear_probe(int tag, longint at, int line, int p, logic [11:0] level);
+    int gain;
+    int offset;
+    gain   = dpcm_value(plane_group(tag, line, 0, p >> 3), p & 7);
+    offset = offset_value(dpcm_value(plane_group(tag, line, 1, p >> 3), p & 7));
+    rear_probes.push_back('{out_cycle: at + REAR_LATENCY, line: line, position: p, input_data: 36'(level),
+                            expected: 36'(rear_achieved(rear_requested(int'(level), gain, offset), 0, 4095))});
+  endfunction
+
+  // expected at a ratio of exactly 16384, which a rear level that is never clamped keeps within 1
+  function automatic void add_front_probe(int tag, longint at, int line, int x, logic [35:0] data);
+    logic [35:0] expected;
+    for (int ch = 0; ch < 3; ch++) begin
+      int gain;
+      gain = dpcm_value(plane_group(tag, line + 4096, 2 + ch, x >> 3), x & 7);
+      expected[12 * ch +: 12] = 12'(clamp((int'(data[12 * ch +: 12]) * gain + 256) >> 9, 0, 4095));
+    end
+    front_probes.push_back('{out_cycle: at + FRONT_LATENCY, line: line, position: x, input_data: data,
+                             expected: expected});
+  endfunction
+
+  function automatic void check_rear_probe();
+    pixel_probe_t probe;
+    while (rear_probes.size() != 0 && rear_probes[0].out_cycle <= cycle) begin
+      probe = rear_probes[0];
+      rear_probes.delete(0);
+      if (probe.out_cycle != cycle || rear_out_valid !== 1'b1)
+        fail($sformatf("probed rear line %0d pixel %0d did not leave in cycle %0d", probe.line, probe.position,
+                       probe.out_cycle));
+      else if (rear_out_data !== probe.expected[11:0])
+        fail($sformatf("probed rear line %0d pixel %0d: %0d, its packet gives %0d (input %0d)", probe.line,
+                       probe.position, rear_out_data, probe.expected[11:0], probe.input_data[11:0]));
+      else
+        probes_passed++;
+    end
+  endfunction
+
+  function automatic void check_front_probe();
+    pixel_probe_t probe;
+    while (front_probes.size() != 0 && front_probes[0].out_cycle <= cycle) begin
+      bit close;
+      probe = front_probes[0];
+      front_probes.delete(0);
+      close = 1;
+      for (int ch = 0; ch < 3; ch++) begin
+        int difference;
+        difference = int'(front_out_data[12 * ch +: 12]) - int'(probe.expected[12 * ch +: 12]);
+        if (difference > 1 || difference < -1 || $isunknown(front_out_data[12 * ch +: 12]))
+          close = 0;
+      end
+      if (probe.out_cycle != cycle || front_out_valid !== 1'b1)
+        fail($sformatf("probed front line %0d pixel %0d did not leave in cycle %0d", probe.line, probe.position,
+                       probe.out_cycle));
+      else if (!close)
+        fail($sformatf("probed front line %0d pixel %0d: %h, its packet gives %h within 1 (input %h)", probe.line,
+                       probe.position, front_out_data, probe.expected, probe.input_data));
+      else
+        probes_passed++;
+    end
+  endfunction
+
   function automatic void check_video_outputs();
     bit in_reset;
     in_reset = pix_rst_n !== 1'b1;
@@ -614,6 +707,13 @@ module duc_tb;
     end
     model.video_missing(0, cycle);
     model.video_missing(1, cycle);
+    check_rear_probe();
+    check_front_probe();
+    if (cycle >= ready_low_from && cycle <= ready_low_until && coef_tready === 1'b1) begin
+      fail($sformatf("coef_tready high %0d cycles after the last word of packet %s, which filled the second bank",
+                     cycle - ready_low_from + 3, ready_low_packet));
+      ready_low_until = -1;
+    end
   endfunction
 
   // values for the next cycle, put on the pins at the falling edge
@@ -670,6 +770,8 @@ module duc_tb;
     next_rear_sof   = rear_position == 0 && rear_next_line == 0;
     next_rear_sol   = rear_position == 0;
     next_rear_data  = rear_level(plan.tag, rear_next_line, rear_position);
+    if (plan.probed && probed_position(0, rear_position))
+      add_rear_probe(plan.tag, at, rear_next_line, rear_position, next_rear_data);
     rear_position++;
     if (rear_position == rear_length) begin
       rear_active = 0;
@@ -717,6 +819,8 @@ module duc_tb;
     next_front_data  = front_rgb(plan.tag, front_next_line, front_position);
     if (probe_front)
       front_probe.push_back('{in_cycle: at, line: front_next_line, x: front_position, data: next_front_data});
+    if (plan.probed && probed_position(1, front_position))
+      add_front_probe(plan.tag, at, front_next_line, front_position, next_front_data);
     front_position++;
     if (front_position == front_length) begin
       front_active = 0;
@@ -738,6 +842,11 @@ module duc_tb;
       coef_index++;
       if (coef_index == coef_current.words.size()) begin
         coef_current.last_cycle = at - 1;
+        if (coef_current.ready_low > 0) begin
+          ready_low_from   = at + 2;
+          ready_low_until  = at - 1 + coef_current.ready_low;
+          ready_low_packet = coef_current.name;
+        end
         coef_current = null;
       end
     end
@@ -2043,6 +2152,24 @@ module duc_tb;
       fail($sformatf("%s: %0d output pixels differ from the model", where, data_mismatches(front) - earlier));
   endtask
 
+  // no output pixel of a frame differs from the model on either stream, rear line 0 told apart
+  task automatic expect_frame_outputs(string where, frame_plan_t plan);
+    int rear_earlier;
+    int front_earlier;
+    wait_cycle(plan.start - 1);
+    rear_earlier  = data_mismatches(0);
+    front_earlier = data_mismatches(1);
+    wait_cycle(rear_line_cycle(plan, 1) + REAR_LATENCY - 20);
+    if (data_mismatches(0) != rear_earlier)
+      fail($sformatf("%s: %0d output pixels of rear line 0 differ from the model", where,
+                     data_mismatches(0) - rear_earlier));
+    rear_earlier = data_mismatches(0);
+    wait_cycle(front_line_cycle(plan, plan.lines) + FRONT_LATENCY - 20);
+    if (data_mismatches(0) != rear_earlier || data_mismatches(1) != front_earlier)
+      fail($sformatf("%s: %0d rear and %0d front output pixels differ from the model", where,
+                     data_mismatches(0) - rear_earlier, data_mismatches(1) - front_earlier));
+  endtask
+
   function automatic string line_list(int lines[$]);
     string text;
     text = "";
@@ -2378,6 +2505,82 @@ module duc_tb;
     expect_lines("packets at and after the first pixel", 1, 0, 15, front_skipped);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // edge_packets: last words from 2 cycles before to 3 cycles after the first
+  // pixel of the line before, at line periods of 2000 and 4000 cycles
+  // ---------------------------------------------------------------------------
+
+  function automatic int edge_offset(int line);
+    int offsets[6];
+    offsets = '{0, -2, -1, 1, 2, 3};
+    return offsets[(line + 3) % 6];
+  endfunction
+
+  // From rear line 2 and front line 1 on, each packet ends at the first pixel of the line before
+  // its own, give or take a few cycles, and goes into the bank that served the line before that.
+  // Both banks then hold committed packets until the line before ends. The 4000-cycle frame
+  // carries 2000 cycles of gaps in every line of both streams.
+  task automatic run_edge_packets();
+    frame_plan_t frames[$];
+    coef_packet  placed[$];
+    longint      placed_at[$];
+    tag_content[60] = CONTENT_MID;
+    tag_content[61] = CONTENT_MID;
+    start_up(make_config(16, 0, 4095, 2048, 1024, 0));
+    frames.push_back(add_frame_period(16, 2000, 24, 60));
+    frames.push_back(add_frame_period(16, 4000, 24, 61));
+    frames[1].rear_gaps  = 2000;
+    frames[1].front_gaps = 2000;
+    foreach (frames[f]) begin
+      frames[f].probed = 1;
+      plans[plans.size() - 2 + f] = frames[f];
+    end
+
+    // The loops run over queues, so that the simulator does not unroll them and the bench stays
+    // small enough to compile in reasonable time.
+    foreach (frames[f])
+      for (int slot = 0; slot < frames[f].lines + FRONT_LEAD; slot++) begin
+        coef_packet packet;
+        bit         front;
+        int         line;
+        packet = slot_packet(frames[f], slot);
+        front  = slot >= FRONT_LEAD;
+        line   = front ? slot - FRONT_LEAD : slot;
+        if (line >= (front ? 1 : 2)) begin
+          longint at;
+          at = (front ? front_line_cycle(frames[f], line - 1) : rear_line_cycle(frames[f], line - 1))
+               + edge_offset(line);
+          place_last_word(packet, at);
+          packet.ready_low = 400;
+          placed.push_back(packet);
+          placed_at.push_back(at);
+        end
+        coef_queue.push_back(packet);
+      end
+
+    foreach (frames[f]) begin
+      string where;
+      where = $sformatf("packets at the line before's first pixel, line period %0d", frames[f].period);
+      expect_frame_exact(where, frames[f]);
+    end
+    foreach (placed[i])
+      check_last_word(placed[i], placed_at[i]);
+    $display("SUMMARY edge packets: %0d packets placed, %0d probed pixels passed", placed.size(), probes_passed);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Helpers for whole frames
+  // ---------------------------------------------------------------------------
+
+  // every line of a frame with its own packet, exact output, then clean status
+  task automatic expect_frame_exact(string where, frame_plan_t plan);
+    int none[$];
+    expect_frame_outputs(where, plan);
+    expect_lines(where, 0, 0, plan.lines - 1, none);
+    expect_lines(where, 1, 0, plan.lines - 1, none);
+    check_frame_status(where, 0, 0, 0, 0);
+  endtask
+
   // ===========================================================================
   // Run selection and watchdog
   // ===========================================================================
@@ -2469,6 +2672,9 @@ module duc_tb;
     coef_pause_until      = 0;
     coef_gap_percent      = 0;
     coef_last_transfer    = 0;
+    ready_low_from        = -1;
+    ready_low_until       = -2;
+    probes_passed         = 0;
     ring_tx_position      = 0;
     ring_idle_needed      = 0;
     ring_serial           = 0;
@@ -2517,6 +2723,7 @@ module duc_tb;
         run_short_frames();
         run_front_ends();
         run_frame_growth();
+        run_edge_packets();
       end
       "late_packets":  run_late_packets();
       "frame_edges":   run_frame_edges();
