@@ -2572,6 +2572,34 @@ module duc_tb;
   // Helpers for whole frames
   // ---------------------------------------------------------------------------
 
+  // Packets are listed first and built at one place, because every call of the packet builder
+  // adds a copy of it to the compiled bench.
+  typedef struct {
+    frame_plan_t plan;
+    int          rear_line;
+    int          front_line;
+    int          tag;
+  } packet_order_t;
+
+  packet_order_t packet_order[$];
+
+  function automatic void order_packet(frame_plan_t plan, int rear_line, int front_line, int tag);
+    packet_order.push_back('{plan: plan, rear_line: rear_line, front_line: front_line, tag: tag});
+  endfunction
+
+  function automatic void order_slots(frame_plan_t plan, int first, int last);
+    for (int slot = first; slot <= last; slot++)
+      order_packet(plan, slot < plan.lines ? slot : -1, slot >= FRONT_LEAD ? slot - FRONT_LEAD : -1, plan.tag);
+  endfunction
+
+  // the listed packets join the source's queue, and the list is emptied
+  function automatic void queue_order();
+    foreach (packet_order[i])
+      coef_queue.push_back(second_packet(packet_order[i].plan, packet_order[i].rear_line, packet_order[i].front_line,
+                                         packet_order[i].tag));
+    packet_order.delete();
+  endfunction
+
   // every line of a frame with its own packet, exact output, then clean status
   task automatic expect_frame_exact(string where, frame_plan_t plan);
     int none[$];
@@ -2579,6 +2607,77 @@ module duc_tb;
     expect_lines(where, 0, 0, plan.lines - 1, none);
     expect_lines(where, 1, 0, plan.lines - 1, none);
     check_frame_status(where, 0, 0, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // early_ends: a 16-line rear frame that stops after line 5, and a 64-line
+  // frame whose rear stops after line 19 and front after line 1, each with the
+  // packet for the next rear line committed
+  // ---------------------------------------------------------------------------
+
+  // The next frame's packets follow in order during the blanking, and every line of that frame
+  // must take its own. The front of the 16-line frame reads blurred rows that its rear never
+  // fed, so it is not checked. In the 64-line frame the packets for rear lines 18 to 20 carry no
+  // front line, because front lines 2 to 4 are never sent and their sides would keep both banks
+  // until the next rear frame start. Both inputs run in one loop to keep the bench small.
+  task automatic run_early_ends();
+    int heights[$];
+    heights = '{16, 64};
+    foreach (heights[input_index]) begin
+      frame_plan_t stopped;
+      frame_plan_t after;
+      coef_packet  ahead;
+      string       where;
+      int          lines;
+      int          first;
+      int          none[$];
+      lines = heights[input_index];
+      where = input_index == 0 ? "frame after a rear frame that stopped after line 5"
+                               : "frame after rear and front frames that stopped after lines 19 and 1";
+      tag_content[62 + 2 * input_index] = CONTENT_MID;
+      tag_content[63 + 2 * input_index] = CONTENT_MID;
+      start_up(make_config(lines, 0, 4095, 2048, 1024, 0));
+      stopped = add_frame_period(lines, 1031, 24, 62 + 2 * input_index);
+      after   = add_frame_period(lines, 1031, 24, 63 + 2 * input_index);
+      if (input_index == 0)
+        stopped.rear_stop = 6;
+      else begin
+        stopped.rear_stop  = 20;
+        stopped.front_stop = 2;
+      end
+      after.probed = 1;
+      plans[plans.size() - 2] = stopped;
+      plans[plans.size() - 1] = after;
+      if (input_index == 0)
+        order_slots(stopped, 0, stopped.rear_stop);
+      else begin
+        order_slots(stopped, 0, FRONT_LEAD + stopped.front_stop - 1);
+        for (int line = FRONT_LEAD + stopped.front_stop; line <= stopped.rear_stop; line++)
+          order_packet(stopped, line, -1, stopped.tag);
+      end
+      first = coef_queue.size() + packet_order.size() - 1;
+      if (input_index == 0)
+        order_slots(stopped, FRONT_LEAD, stopped.lines + FRONT_LEAD - 1);
+      order_slots(after, 0, after.lines + FRONT_LEAD - 1);
+      queue_order();
+      ahead = coef_queue[first];
+
+      model.front_check_off = input_index == 0;
+      wait_cycle(front_line_cycle(stopped, 0) + 100);
+      model.front_check_off = 0;
+      wait_cycle(after.start - LINE_PERIOD);
+      if (ahead.last_cycle <= rear_line_cycle(stopped, stopped.rear_stop - 1)
+          || ahead.last_cycle > rear_line_cycle(stopped, stopped.rear_stop) - 40)
+        fail($sformatf("the packet for rear line %0d ended in cycle %0d, not within the line before", stopped.rear_stop,
+                       ahead.last_cycle));
+      while (!quiet_ahead())
+        @(negedge clk_pix);
+      control(0, 1);
+      expect_frame_outputs(where, after);
+      expect_lines(where, 0, 0, lines - 1, none);
+      expect_lines(where, 1, 0, lines - 1, none);
+      check_frame_status(where, 0, 0, 1, input_index == 1);
+    end
   endtask
 
   // ===========================================================================
@@ -2724,6 +2823,7 @@ module duc_tb;
         run_front_ends();
         run_frame_growth();
         run_edge_packets();
+        run_early_ends();
       end
       "late_packets":  run_late_packets();
       "frame_edges":   run_frame_edges();
