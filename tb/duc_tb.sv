@@ -2680,6 +2680,113 @@ module duc_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // late_sources: late packets for rear lines 62 and 63 of a 64-line frame, a
+  // 24-line frame whose front runs 20 lines behind the rear, and a 16-line frame
+  // at 992 cycles with second packets for four lines, each followed by two
+  // frames that must be exact
+  // ---------------------------------------------------------------------------
+
+  // In the 64-line frame the packet for rear line 62 ends 200 cycles after rear line 63 starts,
+  // the one for rear line 63 ends 100 cycles after front line 48 starts, and every later one goes
+  // as soon as the banks allow. The 20-line lag breaks the source timing and sets BLUR_OVERRUN,
+  // so the front of that frame is not checked, and the next rear frame starts five line periods
+  // after its front ends. The second packets name rear lines 0, 6 and 11 and front line 4. The
+  // three inputs run in one loop to keep the bench small.
+  task automatic run_late_sources();
+    int heights[$];
+    heights = '{64, 24, 16};
+    foreach (heights[input_index]) begin
+      frame_plan_t frames[$];
+      coef_packet  stalled[2];
+      longint      stalled_at[2];
+      logic [15:0] status;
+      logic [15:0] care;
+      logic [15:0] expected;
+      string       name;
+      int          lines;
+      int          first;
+      int          resumed;
+      lines = heights[input_index];
+      case (input_index)
+        0:       name = "late packets for rear lines 62 and 63";
+        1:       name = "a front 20 lines behind the rear";
+        default: name = "second packets for four lines";
+      endcase
+      for (int f = 0; f < 3; f++)
+        tag_content[70 + 3 * input_index + f] = CONTENT_MID;
+      start_up(make_config(lines, 0, 4095, 2048, 1024, 0));
+      if (input_index == 1) begin
+        frames.push_back(make_plan(next_frame_start(), lines, LINE_PERIOD, (20 - FRONT_LEAD) * LINE_PERIOD + 24, 73));
+        plans.push_back(frames[0]);
+        earliest_start = front_line_cycle(frames[0], lines - 1) + 5 * LINE_PERIOD;
+      end else
+        frames.push_back(add_frame_period(lines, input_index == 0 ? 1031 : LINE_PERIOD, 24, 70 + 3 * input_index));
+      for (int f = 1; f < 3; f++) begin
+        frames.push_back(add_frame_period(lines, frames[0].period, 24, 70 + 3 * input_index + f));
+        frames[f].probed = 1;
+        plans[plans.size() - 1] = frames[f];
+      end
+      for (int slot = 0; slot < lines + FRONT_LEAD; slot++) begin
+        order_slots(frames[0], slot, slot);
+        if (input_index == 2 && (slot == 0 || slot == 6 || slot == 11))
+          order_packet(frames[0], slot, -1, 90 + slot);
+        if (input_index == 2 && slot == FRONT_LEAD + 4)
+          order_packet(frames[0], -1, 4, 90 + slot);
+      end
+      order_slots(frames[1], 0, lines + FRONT_LEAD - 1);
+      order_slots(frames[2], 0, lines + FRONT_LEAD - 1);
+      first = coef_queue.size();
+      queue_order();
+      stalled_at[0] = rear_line_cycle(frames[0], 63) + 200;
+      stalled_at[1] = front_line_cycle(frames[0], 48) + 100;
+      if (input_index == 0)
+        foreach (stalled[i]) begin
+          stalled[i] = coef_queue[first + 62 + i];
+          place_last_word(stalled[i], stalled_at[i]);
+        end
+
+      // the frame with the late source
+      model.front_check_off = input_index == 1;
+      wait_cycle(front_line_cycle(frames[0], 0) + 100);
+      model.front_check_off = 0;
+      if (input_index == 1)
+        model.status_forget(BLUR_OVERRUN, $realtime);
+      wait_cycle(frames[1].start - 2 * LINE_PERIOD);
+      if (input_index == 0) begin
+        check_last_word(stalled[0], stalled_at[0]);
+        check_last_word(stalled[1], stalled_at[1]);
+        resumed = -1;
+        foreach (model.front_lines_with_coef[i])
+          if (model.front_lines_with_coef[i] > 46 && resumed < 0)
+            resumed = model.front_lines_with_coef[i];
+        $display("SUMMARY late sources: front correction resumed at front line %0d after %s", resumed, name);
+        for (int line = 0; line < lines; line++) begin
+          if (line < 62)
+            expect_line(name, 0, line);
+          if (line < 46 || line >= 58)
+            expect_line(name, 1, line);
+        end
+      end
+      while (!quiet_ahead())
+        @(negedge clk_pix);
+      read_status(status);
+      expected = input_index == 1 ? 16'h0020 : 16'h0006;
+      care     = input_index == 1 ? 16'h0021 : 16'h0027;
+      if ((status & care) !== expected)
+        fail($sformatf("%s: STATUS %h, expected %h in bits %h", name, status, expected, care));
+      control(0, 1);
+
+      // two exact frames, and no packet left over
+      foreach (frames[f])
+        if (f > 0)
+          expect_frame_exact($sformatf("frame %0d after %s", f, name), frames[f]);
+      if (coef_queue.size() != 0 || coef_current != null)
+        fail($sformatf("%s: %0d packets still queued two frames later", name,
+                       coef_queue.size() + (coef_current != null ? 1 : 0)));
+    end
+  endtask
+
   // ===========================================================================
   // Run selection and watchdog
   // ===========================================================================
@@ -2825,7 +2932,10 @@ module duc_tb;
         run_edge_packets();
         run_early_ends();
       end
-      "late_packets":  run_late_packets();
+      "late_packets": begin
+        run_late_packets();
+        run_late_sources();
+      end
       "frame_edges":   run_frame_edges();
       "commit":        run_commit();
       "peak_white":    run_peak_white();
