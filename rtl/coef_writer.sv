@@ -269,44 +269,92 @@ module coef_writer (
     end
 
     // =========================================================================
+    // Stream state at commit
+    // =========================================================================
+
+    // Side 0 is the rear line, side 1 the front line. The commit check sees
+    // the streams as they stand in its own cycle, a line start and a frame end
+    // shown in that cycle included.
+    logic [11:0] side_now [2];
+    logic        side_in_frame [2];
+    logic        side_running [2];
+    logic [11:0] side_current [2];
+    logic        rear_end_shown;
+    logic        rear_ended_now;
+    logic        front_ended_now;
+
+    assign rear_end_shown  = front_line_start & ({1'b0, front_line} + 13'd16 >= {1'b0, frame_lines});
+    assign rear_ended_now  = rear_frame_ended | rear_end_shown;
+    assign front_ended_now = front_frame_ended | rear_frame_start;
+
+    assign side_now[0]      = rear_line_start ? rear_line : rear_line_current;
+    assign side_now[1]      = front_line_start ? front_line : front_line_current;
+    assign side_in_frame[0] = (rear_in_frame & ~rear_ended_now) | rear_line_start;
+    assign side_in_frame[1] = (front_in_frame & ~front_ended_now) | front_line_start;
+    assign side_current[0]  = rear_line_current;
+    assign side_current[1]  = front_line_current;
+
+    always_comb begin
+        for (int s = 0; s < 2; s++) begin
+            side_running[s] = side_in_frame[s] & ({1'b0, side_now[s]} + 13'd1 < {1'b0, frame_lines});
+        end
+    end
+
+    // =========================================================================
     // Line events per stream
     // =========================================================================
 
-    // Side 0 is the rear line, side 1 the front line. Releases are decided
-    // one cycle after a line start, when the stream's current line is the
-    // started one, and take effect one cycle later. They use the frame_lines
-    // of the start cycle, which at a rear frame start is still the ending
-    // frame's.
-    logic [11:0] side_line [2][2];
-    logic        side_present [2][2];
-    logic        side_in_frame [2];
-    logic [11:0] side_now [2];
-    logic [11:0] side_current [2];
-
+    // Line starts are judged one cycle later, when the current line is the
+    // started one, and take effect one cycle after that. Line 0 starts only
+    // with a frame.
     logic        start_q [2];
-    logic [11:0] start_frames_q;
-    logic        rear_frame_start_q;
+    logic        frame_start_q [2];
+    logic        end_q [2];
+    logic        full_q [2];
 
-    logic        rear_end_q;
-    logic        front_end_q;
-    logic        side_end [2];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_q[0] <= 1'b0;
+            start_q[1] <= 1'b0;
+            end_q[0]   <= 1'b0;
+            end_q[1]   <= 1'b0;
+        end else begin
+            start_q[0] <= rear_line_start;
+            start_q[1] <= front_line_start;
+            end_q[0]   <= rear_line_end;
+            end_q[1]   <= front_line_end;
+        end
+    end
+
+    assign frame_start_q[0] = start_q[0] & (rear_line_current == 12'd0);
+    assign frame_start_q[1] = start_q[1] & (front_line_current == 12'd0);
+
+    // A bank checked in the cycle of a line start, or in the cycle after it,
+    // has judged that start already
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            full_q[0] <= 1'b0;
+            full_q[1] <= 1'b0;
+        end else begin
+            full_q[0] <= (bank_state_q[0] == BANK_FULL);
+            full_q[1] <= (bank_state_q[1] == BANK_FULL);
+        end
+    end
+
+    // =========================================================================
+    // Side state
+    // =========================================================================
 
     logic [11:0] rear_line_q [2];
     logic [11:0] front_line_q [2];
     logic        rear_present_q [2];
     logic        front_present_q [2];
 
-    // Line of each stream in this cycle, a line starting now included. A
-    // line of a frame that the other stream shows to have ended is no longer
-    // current, since the next frame's packet may name the same line.
-    assign side_now[0]      = rear_line_start ? rear_line : rear_line_current;
-    assign side_now[1]      = front_line_start ? front_line : front_line_current;
-    assign side_in_frame[0] = (rear_in_frame & ~rear_frame_ended) | rear_line_start;
-    assign side_in_frame[1] = (front_in_frame & ~front_frame_ended) | front_line_start;
-    assign side_current[0]  = rear_line_current;
-    assign side_current[1]  = front_line_current;
-    assign side_end[0]      = rear_end_q;
-    assign side_end[1]      = front_end_q;
+    logic [11:0] side_line [2][2];
+    logic        side_present [2][2];
+    logic        released_q [2][2];
+    logic        started_q [2][2];
+    logic        next_frame_q [2][2];
 
     always_comb begin
         for (int b = 0; b < 2; b++) begin
@@ -317,27 +365,51 @@ module coef_writer (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            rear_end_q         <= 1'b0;
-            front_end_q        <= 1'b0;
-            start_q[0]         <= 1'b0;
-            start_q[1]         <= 1'b0;
-            rear_frame_start_q <= 1'b0;
-        end else begin
-            rear_end_q         <= rear_line_end;
-            front_end_q        <= front_line_end;
-            start_q[0]         <= rear_line_start;
-            start_q[1]         <= front_line_start;
-            rear_frame_start_q <= rear_frame_start;
-        end
-    end
+    // =========================================================================
+    // Commit check
+    // =========================================================================
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            start_frames_q <= '0;
-        end else if (rear_line_start || front_line_start) begin
-            start_frames_q <= frame_lines;
+    // A side is released if its line has started or passed, held for the
+    // present frame if its line comes later in a running frame, and held for
+    // the next frame if it names line 0 or 1
+    logic header_ok [2];
+    logic check_error [2];
+    logic check_stale [2];
+    logic at_current [2][2];
+    logic ahead [2][2];
+    logic keep_present [2][2];
+    logic keep_next [2][2];
+    logic commit_present [2];
+    logic commit_next [2];
+
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            header_ok[b] = (rear_present_q[b] | front_present_q[b])
+                         & (~rear_present_q[b] | (rear_line_q[b] < frame_lines))
+                         & (~front_present_q[b] | (front_line_q[b] < frame_lines))
+                         & (~(rear_present_q[b] & front_present_q[b])
+                            | (front_line_q[b] == rear_line_q[b] - 12'd16));
+            for (int s = 0; s < 2; s++) begin
+                at_current[b][s]   = side_in_frame[s] & (side_line[b][s] == side_now[s]);
+                ahead[b][s]        = side_running[s] & (side_line[b][s] > side_now[s]);
+                keep_present[b][s] = side_present[b][s] & ~at_current[b][s] & ahead[b][s];
+                keep_next[b][s]    = side_present[b][s] & ~at_current[b][s] & ~ahead[b][s]
+                                   & (side_line[b][s][11:1] == 11'd0);
+            end
+            check_error[b] = (bank_state_q[b] == BANK_CHECK) & ~header_ok[b];
+            check_stale[b] = (bank_state_q[b] == BANK_CHECK) & header_ok[b]
+                           & ~keep_present[b][0] & ~keep_next[b][0]
+                           & ~keep_present[b][1] & ~keep_next[b][1];
+        end
+        for (int s = 0; s < 2; s++) begin
+            commit_present[s] = 1'b0;
+            commit_next[s]    = 1'b0;
+            for (int b = 0; b < 2; b++) begin
+                commit_present[s] = commit_present[s]
+                                  | ((bank_state_q[b] == BANK_CHECK) & header_ok[b] & keep_present[b][s]);
+                commit_next[s]    = commit_next[s]
+                                  | ((bank_state_q[b] == BANK_CHECK) & header_ok[b] & keep_next[b][s]);
+            end
         end
     end
 
@@ -345,38 +417,13 @@ module coef_writer (
     // Side releases
     // =========================================================================
 
-    // A line start releases the sides of lines at most half a frame behind
-    // it, of lines that started earlier and of lines beyond the frame. A rear
-    // frame start releases every front side, because the front frame has
-    // ended four line periods earlier.
-    logic [12:0] difference [2][2];
-    logic [11:0] distance [2][2];
-    logic [11:0] start_half;
-    logic        behind [2][2];
-    logic        start_release_q [2][2];
-    logic        start_own_q [2][2];
-    logic        frame_release [2];
-    logic        side_ended [2][2];
-    logic        at_current [2][2];
-    logic        side_started_q [2][2];
-
-    assign start_half = {1'b0, start_frames_q[11:1]};
-
-    always_comb begin
-        for (int b = 0; b < 2; b++) begin
-            for (int s = 0; s < 2; s++) begin
-                difference[b][s] = {1'b0, side_current[s]} - {1'b0, side_line[b][s]};
-                distance[b][s]   = difference[b][s][12] ? difference[b][s][11:0] + start_frames_q
-                                                        : difference[b][s][11:0];
-                behind[b][s]     = (side_line[b][s] >= start_frames_q)
-                                 | side_started_q[b][s]
-                                 | (distance[b][s] <= start_half);
-                side_ended[b][s] = side_end[s] & (side_current[s] == side_line[b][s]);
-                at_current[b][s] = side_in_frame[s] & (side_line[b][s] == side_now[s]);
-            end
-            frame_release[b] = rear_frame_start_q;
-        end
-    end
+    // After a line start, a side whose line was in progress is released, a
+    // side held for the present frame at a frame start, and a side held for
+    // the next frame at any other start. At a frame start a side held for the
+    // next frame joins the new frame.
+    logic start_release_q [2][2];
+    logic start_own_q [2][2];
+    logic start_join_q [2][2];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -384,14 +431,20 @@ module coef_writer (
                 for (int s = 0; s < 2; s++) begin
                     start_release_q[b][s] <= 1'b0;
                     start_own_q[b][s]     <= 1'b0;
+                    start_join_q[b][s]    <= 1'b0;
                 end
             end
         end else begin
             for (int b = 0; b < 2; b++) begin
                 for (int s = 0; s < 2; s++) begin
-                    start_own_q[b][s]     <= start_q[s] & (side_line[b][s] == side_current[s]);
-                    start_release_q[b][s] <= start_q[s] & (side_line[b][s] != side_current[s])
-                                           & behind[b][s];
+                    start_own_q[b][s]     <= start_q[s] & full_q[b]
+                                           & (side_line[b][s] == side_current[s])
+                                           & (~next_frame_q[b][s] | frame_start_q[s]);
+                    start_join_q[b][s]    <= start_q[s] & full_q[b] & frame_start_q[s];
+                    start_release_q[b][s] <= start_q[s] & full_q[b]
+                                           & (next_frame_q[b][s] ? ~frame_start_q[s]
+                                                                 : (side_line[b][s] != side_current[s])
+                                                                   & (started_q[b][s] | frame_start_q[s]));
                 end
             end
         end
@@ -401,55 +454,64 @@ module coef_writer (
     // Bank state
     // =========================================================================
 
-    logic rear_released_q [2];
-    logic front_released_q [2];
-    logic header_ok [2];
-    logic check_error [2];
-    logic check_stale [2];
-    logic rear_release [2];
-    logic front_release [2];
-    logic rear_done [2];
-    logic front_done [2];
+    logic rear_frame_start_q;
+    logic side_release [2][2];
+    logic side_done [2][2];
     logic bank_unused [2];
 
-    // At commit only the side of a line that has already started is
-    // released. A side whose line looks passed is held until its stream
-    // starts a line, since the stream's frame may have ended early and the
-    // packet may serve the next frame.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rear_frame_start_q <= 1'b0;
+        end else begin
+            rear_frame_start_q <= rear_frame_start;
+        end
+    end
+
+    // The front frame has ended before a rear frame start. A packet committed
+    // for one frame releases the other bank's side of the same stream that is
+    // held for the other frame, because packets arrive in order. A side held
+    // for the next frame belongs to the present one from its frame start on,
+    // two cycles before its state shows it.
+    logic frame_start_now [2];
+    logic joining [2][2];
+    logic other_release [2][2];
+
+    assign frame_start_now[0] = rear_frame_start;
+    assign frame_start_now[1] = front_line_start & (front_line == 12'd0);
+
     always_comb begin
         for (int b = 0; b < 2; b++) begin
-            header_ok[b] = (rear_present_q[b] | front_present_q[b])
-                         & (~rear_present_q[b] | (rear_line_q[b] < frame_lines))
-                         & (~front_present_q[b] | (front_line_q[b] < frame_lines))
-                         & (~(rear_present_q[b] & front_present_q[b])
-                            | (front_line_q[b] == rear_line_q[b] - 12'd16));
-            check_error[b] = (bank_state_q[b] == BANK_CHECK) & ~header_ok[b];
-            check_stale[b] = (bank_state_q[b] == BANK_CHECK) & header_ok[b]
-                           & (~rear_present_q[b] | at_current[b][0])
-                           & (~front_present_q[b] | at_current[b][1]);
-
-            rear_release[b]  = start_release_q[b][0] | side_ended[b][0];
-            front_release[b] = start_release_q[b][1] | frame_release[b] | side_ended[b][1];
-            rear_done[b]     = rear_released_q[b] | rear_release[b] | ~rear_present_q[b];
-            front_done[b]    = front_released_q[b] | front_release[b] | ~front_present_q[b];
-            bank_unused[b]   = (bank_state_q[b] == BANK_FULL) & rear_done[b] & front_done[b]
-                             & ~side_started_q[b][0] & ~side_started_q[b][1]
-                             & ~start_own_q[b][0] & ~start_own_q[b][1];
+            for (int s = 0; s < 2; s++) begin
+                joining[b][s]       = frame_start_now[s] | frame_start_q[s] | start_join_q[b][s];
+                other_release[b][s] = ~at_current[b][s] & ~started_q[b][s]
+                                    & ((commit_next[s] & (~next_frame_q[b][s] | joining[b][s]))
+                                     | (commit_present[s] & next_frame_q[b][s] & ~joining[b][s]));
+                side_release[b][s]  = start_release_q[b][s]
+                                    | (end_q[s] & started_q[b][s])
+                                    | other_release[b][s];
+                side_done[b][s]    = released_q[b][s] | side_release[b][s] | ~side_present[b][s];
+            end
+            side_release[b][1] = side_release[b][1] | (rear_frame_start_q & full_q[b]);
+            side_done[b][1]    = side_done[b][1] | (rear_frame_start_q & full_q[b]);
+            bank_unused[b]     = (bank_state_q[b] == BANK_FULL) & side_done[b][0] & side_done[b][1]
+                               & ~started_q[b][0] & ~started_q[b][1]
+                               & ~start_own_q[b][0] & ~start_own_q[b][1];
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int b = 0; b < 2; b++) begin
-                bank_state_q[b]     <= BANK_FREE;
-                rear_line_q[b]      <= '0;
-                front_line_q[b]     <= '0;
-                rear_present_q[b]   <= 1'b0;
-                front_present_q[b]  <= 1'b0;
-                rear_released_q[b]   <= 1'b0;
-                front_released_q[b]  <= 1'b0;
-                side_started_q[b][0] <= 1'b0;
-                side_started_q[b][1] <= 1'b0;
+                bank_state_q[b]    <= BANK_FREE;
+                rear_line_q[b]     <= '0;
+                front_line_q[b]    <= '0;
+                rear_present_q[b]  <= 1'b0;
+                front_present_q[b] <= 1'b0;
+                for (int s = 0; s < 2; s++) begin
+                    released_q[b][s]   <= 1'b0;
+                    started_q[b][s]    <= 1'b0;
+                    next_frame_q[b][s] <= 1'b0;
+                end
             end
         end else begin
             for (int b = 0; b < 2; b++) begin
@@ -473,10 +535,11 @@ module coef_writer (
                         end
                     end
                     BANK_CHECK: begin
-                        rear_released_q[b]   <= ~rear_present_q[b] | at_current[b][0];
-                        front_released_q[b]  <= ~front_present_q[b] | at_current[b][1];
-                        side_started_q[b][0] <= 1'b0;
-                        side_started_q[b][1] <= 1'b0;
+                        for (int s = 0; s < 2; s++) begin
+                            released_q[b][s]   <= ~keep_present[b][s] & ~keep_next[b][s];
+                            started_q[b][s]    <= 1'b0;
+                            next_frame_q[b][s] <= keep_next[b][s];
+                        end
                         if (check_error[b] || check_stale[b]) begin
                             bank_state_q[b] <= BANK_FREE;
                         end else begin
@@ -484,19 +547,18 @@ module coef_writer (
                         end
                     end
                     default: begin
-                        if (rear_release[b]) begin
-                            rear_released_q[b] <= 1'b1;
+                        for (int s = 0; s < 2; s++) begin
+                            if (side_release[b][s]) begin
+                                released_q[b][s] <= 1'b1;
+                            end
+                            if (start_own_q[b][s] && !released_q[b][s]) begin
+                                started_q[b][s] <= 1'b1;
+                            end
+                            if (start_join_q[b][s]) begin
+                                next_frame_q[b][s] <= 1'b0;
+                            end
                         end
-                        if (front_release[b]) begin
-                            front_released_q[b] <= 1'b1;
-                        end
-                        if (start_own_q[b][0] && !rear_released_q[b]) begin
-                            side_started_q[b][0] <= 1'b1;
-                        end
-                        if (start_own_q[b][1] && !front_released_q[b]) begin
-                            side_started_q[b][1] <= 1'b1;
-                        end
-                        if (rear_done[b] && front_done[b]) begin
+                        if (side_done[b][0] && side_done[b][1]) begin
                             bank_state_q[b] <= BANK_FREE;
                         end
                     end
@@ -508,9 +570,9 @@ module coef_writer (
     always_comb begin
         for (int b = 0; b < 2; b++) begin
             bank_rear_ready[b]  = (bank_state_q[b] == BANK_FULL) & rear_present_q[b]
-                                & ~rear_released_q[b];
+                                & ~released_q[b][0];
             bank_front_ready[b] = (bank_state_q[b] == BANK_FULL) & front_present_q[b]
-                                & ~front_released_q[b];
+                                & ~released_q[b][1];
         end
     end
 
