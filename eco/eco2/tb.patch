@@ -6,7 +6,7 @@ build/eco2/src; the bench in tb/ stays as it is.
 diff -ru a/tb/duc_model.sv b/tb/duc_model.sv
 --- a/tb/duc_model.sv
 +++ b/tb/duc_model.sv
-@@ -55,7 +55,8 @@
+@@ -59,7 +59,8 @@
    localparam logic [7:0] ADDR_BLUR_K0     = 8'h06;
    localparam logic [7:0] ADDR_BLUR_K1     = 8'h07;
    localparam logic [7:0] ADDR_BLUR_K2     = 8'h08;
@@ -16,7 +16,7 @@ diff -ru a/tb/duc_model.sv b/tb/duc_model.sv
  
    typedef struct packed {
      logic [11:0] frame_lines;
-@@ -64,6 +65,7 @@
+@@ -68,6 +69,7 @@
      logic [11:0] blur_k0;
      logic [11:0] blur_k1;
      logic [11:0] blur_k2;
@@ -24,7 +24,7 @@ diff -ru a/tb/duc_model.sv b/tb/duc_model.sv
    } duc_config_t;
  
    localparam duc_config_t RESET_CONFIG = '{
-@@ -72,7 +74,8 @@
+@@ -76,7 +78,8 @@
      rear_max:    12'd4095,
      blur_k0:     12'd2048,
      blur_k1:     12'd1024,
@@ -34,7 +34,7 @@ diff -ru a/tb/duc_model.sv b/tb/duc_model.sv
    };
  
    // pins of one clk_pix cycle, as the design samples them
-@@ -486,7 +489,7 @@
+@@ -507,7 +510,7 @@
      function logic [35:0] front_pixel(int y, int x, logic [35:0] data, int gain_r, int gain_g, int gain_b,
                                        output int ratio_value, output int requested, output int achieved);
        levels(y, x, requested, achieved);
@@ -43,7 +43,7 @@ diff -ru a/tb/duc_model.sv b/tb/duc_model.sv
        return {12'(front_channel(int'(data[35:24]), gain_b, ratio_value)),
                12'(front_channel(int'(data[23:12]), gain_g, ratio_value)),
                12'(front_channel(int'(data[11:0]),  gain_r, ratio_value))};
-@@ -1536,6 +1539,7 @@
+@@ -1647,6 +1650,7 @@
          ADDR_BLUR_K0:     return {4'b0, ring_regs.blur_k0};
          ADDR_BLUR_K1:     return {4'b0, ring_regs.blur_k1};
          ADDR_BLUR_K2:     return {4'b0, ring_regs.blur_k2};
@@ -51,7 +51,7 @@ diff -ru a/tb/duc_model.sv b/tb/duc_model.sv
          default:          return 16'h0000;
        endcase
      endfunction
-@@ -1551,6 +1555,7 @@
+@@ -1662,6 +1666,7 @@
          ADDR_BLUR_K0:     ring_regs.blur_k0     = data[11:0];
          ADDR_BLUR_K1:     ring_regs.blur_k1     = data[11:0];
          ADDR_BLUR_K2:     ring_regs.blur_k2     = data[11:0];
@@ -62,7 +62,7 @@ diff -ru a/tb/duc_model.sv b/tb/duc_model.sv
 diff -ru a/tb/duc_tb.sv b/tb/duc_tb.sv
 --- a/tb/duc_tb.sv
 +++ b/tb/duc_tb.sv
-@@ -416,6 +416,12 @@
+@@ -442,6 +442,12 @@
    int           probe_black;
    int           probe_white;
  
@@ -75,7 +75,7 @@ diff -ru a/tb/duc_tb.sv b/tb/duc_tb.sv
    // cycle counts
    longint cycle;
    longint ring_cycle_count;
-@@ -547,6 +553,10 @@
+@@ -573,6 +579,10 @@
      if (front_probe.size() == 0 || front_probe[0].in_cycle + FRONT_LATENCY != cycle)
        return;
      probe = front_probe.pop_front();
@@ -86,7 +86,7 @@ diff -ru a/tb/duc_tb.sv b/tb/duc_tb.sv
      if (probe.x < 300) begin
        for (int ch = 0; ch < 3; ch++) begin
          int gain;
-@@ -567,6 +577,39 @@
+@@ -660,6 +670,39 @@
      end
    endfunction
  
@@ -126,7 +126,7 @@ diff -ru a/tb/duc_tb.sv b/tb/duc_tb.sv
    function automatic void check_video_outputs();
      bit in_reset;
      in_reset = pix_rst_n !== 1'b1;
-@@ -1108,6 +1151,7 @@
+@@ -1217,6 +1260,7 @@
      cfg.blur_k0     = 12'(k0);
      cfg.blur_k1     = 12'(k1);
      cfg.blur_k2     = 12'(k2);
@@ -134,7 +134,7 @@ diff -ru a/tb/duc_tb.sv b/tb/duc_tb.sv
      return cfg;
    endfunction
  
-@@ -1831,17 +1875,144 @@
+@@ -1940,17 +1984,144 @@
    // commit: registers written one by one in mid-frame take effect together
    // ---------------------------------------------------------------------------
  
@@ -280,7 +280,7 @@ diff -ru a/tb/duc_tb.sv b/tb/duc_tb.sv
      for (int f = 0; f < 3; f++) begin
        frames[f] = add_frame(16, 24, f);
        queue_frame_packets(frames[f]);
-@@ -1861,7 +2032,123 @@
+@@ -1970,7 +2141,123 @@
      ring_send({8'h00, 8'h01, ADDR_CONTROL, 8'h00}, 4);
      wait_not_busy();
      read_all_registers();
@@ -405,7 +405,7 @@ diff -ru a/tb/duc_tb.sv b/tb/duc_tb.sv
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -2496,6 +2783,10 @@
+@@ -2908,6 +3195,10 @@
      probe_front        = 0;
      probe_black        = 0;
      probe_white        = 0;
