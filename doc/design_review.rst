@@ -377,22 +377,26 @@ end early or miss their last line, a second packet for one line and a packet
 that ends as its line starts. Each needed legal input or a malformed frame
 after which the specification promises exact output. The table below lists
 them as B1 to B7 with the repair and the bench run that failed before it and
-passes after it (runs/frame_boundaries.rst).
+passes after it (runs/frame_boundaries.rst). Working further cases through the
+repaired rules found B8 to B11 (runs/bank_release.rst). Two came with the
+release rules of B1 and B2, and two were early-ended frames that the repair had
+not covered. The fix column gives the rules that stand now.
 
 +----+------------------------------------------+----------+------------------------------------------+----------------------------------+
 |    | Failing case                             | Severity | Fix                                      | Test                             |
 +====+==========================================+==========+==========================================+==================================+
-| B1 | FRAME_LINES grows from 16 to 64: in the  | high     | Sides are released only at line starts,  | frame_growth                     |
-|    | cycle after the rear frame start the     |          | from the started line and the            |                                  |
-|    | release test compared the old line's     |          | frame_lines of the start cycle,          |                                  |
-|    | distance (15) with half the new frame    |          | registered together (section 7.3).       |                                  |
+| B1 | FRAME_LINES grows from 16 to 64: in the  | high     | A side is judged at commit against the   | frame_growth                     |
+|    | cycle after the rear frame start the     |          | stream of that cycle, and a line start   |                                  |
+|    | release test compared the old line's     |          | releases only a side whose line was in   |                                  |
+|    | distance (15) with half the new frame    |          | progress or whose frame has ended        |                                  |
+|    |                                          |          | (section 7.3, B8).                       |                                  |
 |    | (32), so the bank of the new frame's     |          |                                          |                                  |
 |    | line 0 was freed while the line read it. |          |                                          |                                  |
 +----+------------------------------------------+----------+------------------------------------------+----------------------------------+
-| B2 | The same growth: the packet for front    | high     | At commit only the side of the current   | frame_growth                     |
-|    | line 0, committed while the front        |          | line is released; a side that looks      |                                  |
-|    | stream's latest line was 15 of the old   |          | passed waits for its stream's next line  |                                  |
-|    | frame, counted as passed and front line  |          | start.                                   |                                  |
+| B2 | The same growth: the packet for front    | high     | A side for line 0 or 1 of a stream whose | frame_growth                     |
+|    | line 0, committed while the front        |          | frame is not running, or that lies       |                                  |
+|    | stream's latest line was 15 of the old   |          | behind the current line, is held for the |                                  |
+|    | frame, counted as passed and front line  |          | next frame (section 7.3, B9).            |                                  |
 |    | 0 ran at unity.                          |          |                                          |                                  |
 +----+------------------------------------------+----------+------------------------------------------+----------------------------------+
 | B3 | A frame whose rear or front stream stops | high     | As B2, and a line of a frame that the    | short_frames                     |
@@ -423,4 +427,32 @@ passes after it (runs/frame_boundaries.rst).
 |    | was judged against the previous line,    |          |                                          |                                  |
 |    | held its bank for the line and set no    |          |                                          |                                  |
 |    | COEF_STALE.                              |          |                                          |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| B8 | A packet whose last word came at the     | high     | Every state bit of a side is set at      | edge_packets (coef_packets)      |
+|    | first pixel of the line before its own:  |          | commit, and a line start is not judged   |                                  |
+|    | the commit cycle met that line start's   |          | again for a bank checked in the cycle of |                                  |
+|    | release with the started bit of the      |          | the start or the cycle after it (section |                                  |
+|    | bank's previous packet, the side was     |          | 7.3).                                    |                                  |
+|    | released, and the line ran at unity.     |          |                                          |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| B9 | Late packets for a 64-line frame's last  | high     | At commit a side whose line has passed   | late_sources (late_packets)      |
+|    | two lines were held until the next line  |          | is released at once, unless it names     |                                  |
+|    | start, 20 line periods away, and the     |          | line 0 or 1, which waits at most until   |                                  |
+|    | front-only packets after the rear frame  |          | its stream's next line start (section    |                                  |
+|    | start until the front frame start. Both  |          | 7.3). A source that stalls three line    |                                  |
+|    | banks stayed full and the source never   |          | periods is in time again within 13.      |                                  |
+|    | caught up. The same after a front 20     |          |                                          |                                  |
+|    | lines late and after duplicate packets.  |          |                                          |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| B10| A rear frame that stops after line 5:    | high     | A side held for the present frame is     | early_ends (coef_packets)        |
+|    | the packet already sent for line 6 held  |          | released at its stream's next frame      |                                  |
+|    | its bank into the next frame, which then |          | start, and by a later packet held for    |                                  |
+|    | had one bank and used the old packet for |          | the next frame (section 7.3).            |                                  |
+|    | its own line 6.                          |          |                                          |                                  |
++----+------------------------------------------+----------+------------------------------------------+----------------------------------+
+| B11| Rear and front both stop early, neither  | medium   | The packet for line 0, held for the next | early_ends (coef_packets)        |
+|    | showing the other's end: a bank named    |          | frame, releases the side held for line   |                                  |
+|    | the expected line 20, so line 0 of the   |          | 20, so line 0 is the line read ahead     |                                  |
+|    | next frame was not read ahead and ran at |          | (section 7.4).                           |                                  |
+|    | unity.                                   |          |                                          |                                  |
 +----+------------------------------------------+----------+------------------------------------------+----------------------------------+
