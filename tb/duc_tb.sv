@@ -2524,9 +2524,11 @@ module duc_tb;
     frame_plan_t frames[$];
     coef_packet  placed[$];
     longint      placed_at[$];
+    int          probes_before;
     tag_content[60] = CONTENT_MID;
     tag_content[61] = CONTENT_MID;
     start_up(make_config(16, 0, 4095, 2048, 1024, 0));
+    probes_before = probes_passed;
     frames.push_back(add_frame_period(16, 2000, 24, 60));
     frames.push_back(add_frame_period(16, 4000, 24, 61));
     frames[1].rear_gaps  = 2000;
@@ -2565,7 +2567,11 @@ module duc_tb;
     end
     foreach (placed[i])
       check_last_word(placed[i], placed_at[i]);
-    $display("SUMMARY edge packets: %0d packets placed, %0d probed pixels passed", placed.size(), probes_passed);
+    $display("SUMMARY edge packets: %0d packets placed, %0d probed pixels passed", placed.size(),
+             probes_passed - probes_before);
+    if (probes_passed - probes_before != 4 * 32)
+      fail($sformatf("%0d probed pixels passed in the frames with packets at the line before's first pixel, expected %0d",
+                     probes_passed - probes_before, 4 * 32));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2630,6 +2636,7 @@ module duc_tb;
       string       where;
       int          lines;
       int          first;
+      int          probes_before;
       int          none[$];
       lines = heights[input_index];
       where = input_index == 0 ? "frame after a rear frame that stopped after line 5"
@@ -2673,10 +2680,13 @@ module duc_tb;
       while (!quiet_ahead())
         @(negedge clk_pix);
       control(0, 1);
+      probes_before = probes_passed;
       expect_frame_outputs(where, after);
       expect_lines(where, 0, 0, lines - 1, none);
       expect_lines(where, 1, 0, lines - 1, none);
       check_frame_status(where, 0, 0, 1, input_index == 1);
+      if (probes_passed - probes_before != 4 * lines)
+        fail($sformatf("%s: %0d probed pixels passed, expected %0d", where, probes_passed - probes_before, 4 * lines));
     end
   endtask
 
@@ -2707,6 +2717,7 @@ module duc_tb;
       int          lines;
       int          first;
       int          resumed;
+      int          probes_before;
       lines = heights[input_index];
       case (input_index)
         0:       name = "late packets for rear lines 62 and 63";
@@ -2778,9 +2789,13 @@ module duc_tb;
       control(0, 1);
 
       // two exact frames, and no packet left over
+      probes_before = probes_passed;
       foreach (frames[f])
         if (f > 0)
           expect_frame_exact($sformatf("frame %0d after %s", f, name), frames[f]);
+      if (probes_passed - probes_before != 8 * lines)
+        fail($sformatf("%s: %0d probed pixels passed in the two frames after it, expected %0d", name,
+                       probes_passed - probes_before, 8 * lines));
       if (coef_queue.size() != 0 || coef_current != null)
         fail($sformatf("%s: %0d packets still queued two frames later", name,
                        coef_queue.size() + (coef_current != null ? 1 : 0)));
