@@ -2338,8 +2338,8 @@ module duc_tb;
     expect_lines("frame after a rear stream that stopped after 6 lines", 0, 0, 1, none);
     check_frame_status("frame after a rear stream that stopped after 6 lines", 0, 0, 1, 0);
 
-    // The packet of the missing rear line 15 holds its bank until the next rear frame start,
-    // which releases it unused.
+    // The packet of the missing rear line 15 holds its bank until the next frame's packet for
+    // rear line 0 is committed, which releases it unused.
     wait_cycle(front_line_cycle(missing, 0) + 100);
     model.front_check_off = 0;
     check_frame_status("rear line 15 missing, front line 0 started", 0, 0, 0, 0);
