@@ -155,7 +155,9 @@ of front and rear lines, the blanking after a front frame, the range of
 ``frame_lines``, and the lead of a coefficient packet over its line). A stream
 that breaks the line or frame structure sets REAR_FORMAT or FRONT_FORMAT
 (section 9). Output for that frame is not defined, and correction is exact
-again from the next rear frame start.
+again from the next rear frame start when the source sends that frame's
+packets in order from its line 0, with the exception that specification
+section 9 gives.
 
 4. Coefficient Stream
 =====================

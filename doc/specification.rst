@@ -643,7 +643,12 @@ is expected to carry ``frame_lines`` lines, and lines beyond that are dropped
 until the next frame start. A frame start before ``frame_lines`` lines have
 been seen starts the new frame. Each of these sets REAR_FORMAT or FRONT_FORMAT.
 Output for a malformed frame is not specified, and correction is exact again
-from the next rear frame start.
+from the next rear frame start when the source sends that frame's packets in
+order from its line 0 (interface section 4.2). A packet that names a front
+line which the malformed frame's front stream never reached is held until that
+rear frame start (section 7.3). If two such packets hold both banks then, the
+packet for the next frame's line 0 can be sent only after the frame has started,
+and line 0 runs at unity.
 
 10. Resets
 ==========
