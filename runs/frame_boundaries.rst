@@ -336,16 +336,12 @@ the deferred-target mutant of release 1.4 under a new number.
 7. Not Run
 ----------
 
-The project's own checks (clock-tree comparisons, disturbed counts, scan
-shift, four-state reset, the ECOs' equivalence proofs, the seam check) passed
-on the layouts of 7d84b0e in a fresh clone of d1b8d6e (runs/release.rst,
-section 17), but a clean ``make signoff``, which runs them after the five
-sign-offs, has not been run to its end. The derivative's release run had not
-ended when this record was written. The extra DRC rules were started on the
-grade's and the derivative's layouts of 7d84b0e, one core each beside the
-release runs, and had not ended after two hours, so they have not run on the
-new layouts. The chip TopMetal2 grid stays assumed. Two inputs are not
-covered: a frame in which both streams stop early before either shows the
-other's frame end, and a packet sent for a rear line that a malformed frame
-never carries, which holds its bank until the next rear frame start
-(short_frames checks the outcome of the second).
+The layouts of 7d84b0e were superseded by those of the bank release repair
+(runs/bank_release.rst) before a clean ``make signoff``, the derivative's
+release run or the extra DRC rules had run on them. The project's own checks
+had passed on them in a fresh clone of d1b8d6e (runs/release.rst, section
+17). The two inputs that this repair left uncovered are covered by the bank
+release repair: a frame in which both streams stop early before either shows
+the other's frame end (early_ends), and a packet sent for a rear line that a
+malformed frame never carries, which the next frame's packet for line 0 now
+releases (short_frames).

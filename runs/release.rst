@@ -1,5 +1,5 @@
 .. =============================================================================
-.. release.rst    Releases 1.0 to 1.5 of duc
+.. release.rst    Releases 1.0 to 1.6 of duc
 .. =============================================================================
 
 Release 1.0
@@ -619,10 +619,24 @@ this was written.
 --------
 
 * A clean ``make signoff`` of release 1.5 has not been run to its end, and
-  the derivative's release run had not ended when this was written, so
-  release 1.5 is not signed off in full.
+  the derivative's release run had not ended, so release 1.5 is not signed
+  off in full. Its layouts were superseded by release 1.6 before these runs
+  were made, and they are not pursued on 7d84b0e.
 * The extra DRC rules have not run on the release 1.5 layouts (two runs were
   started on the grade and the derivative and had not ended after two hours).
 * The static drop of all five rests on the assumed chip TopMetal2 grid.
 * Mutants 17 and 30 of the repaired RTL are equivalent by reasoning only, and
   mutant 93 survives with no port effect (doc/mutants.rst).
+
+Release 1.6
+===========
+
+20. Status
+----------
+
+Release 1.6 repairs the bank release rules of the coefficient path
+(runs/bank_release.rst) and lays out all five designs again from the RTL of
+commit 3273ac0. The layouts and the project's own checks are given in
+section 4 of that record. Their recording runs were started and had not
+ended when this was written, and no clean ``make signoff`` or release run has
+been made, so release 1.6 is not signed off.

@@ -63,6 +63,20 @@ frame_boundaries (9)  sign-off,   +0.433      0      +0.081      n/a        0 (2
                       grade
 frame_boundaries (9)  sign-off,   +0.582      0      +0.045      n/a        0 (2)  726,355     54.6%
                       derivative
+bank_release (10)     final       +0.66       0      n/a         n/a        n/a    n/a         55%
+                      (flow),
+                      base
+bank_release (10)     ECO (flow)  +0.548      0      +0.036      n/a        n/a    n/a         n/a
+                      late
+                      change
+bank_release (10)     ECO (flow)  +0.371      0      +0.036      n/a        n/a    n/a         n/a
+                      revision
+bank_release (10)     final       +0.07       0      n/a         n/a        n/a    n/a         55%
+                      (flow),
+                      grade
+bank_release (10)     final       +0.81       0      n/a         n/a        n/a    n/a         54%
+                      (flow),
+                      derivative
 ====================  ==========  ==========  =====  ==========  =========  =====  ==========  =====
 
 (1) The router's checker and KLayout's main and well rules; two of the six
@@ -122,3 +136,8 @@ on layout 2, which wrote the derivative's rows of runs/signoff.csv.
 runs of 7d84b0e, which wrote the rows of runs/signoff.csv; the release runs
 of the base, the late change, the grade and the calibration revision gave
 the same figures (runs/release.rst, section 18).
+
+(10) Release 1.6: every design laid out again from the repaired RTL of
+commit 3273ac0. The figures are the flow's own final report and the ECO
+scripts' timer; the recording runs of these layouts had not ended when this
+table was written, so no sign-off figure of them is given.

@@ -21,55 +21,49 @@ an outline of its own, with 14 SRAMs.
 
 ## Status
 
-**Release 1.5**, in progress, repairs the coefficient path at frame
-boundaries and lays out all five designs again from the repaired RTL (build
-commit 7d84b0e, record `runs/frame_boundaries.rst`). Seven inputs broke the bank and
-read-ahead rules of specification sections 7.3, 7.4 and 9: a FRAME_LINES
-growth freed the bank of the new frame's line 0 while the line read it and
-dropped its first front packet, a frame that ended early or missed its last
-line lost the next frame's first packets or read ahead the wrong rows, a
-second packet for one line was served from bank B, and a packet ending in
-the cycle of its line's first pixel held its bank. The repair releases sides
-only at line starts and line ends, from the current line and the frame_lines
-of the start cycle, releases at commit only the side of a line that has
-started in a frame that has not ended, ends a front frame at every rear frame
-start and reads ahead line 0 after a frame that ended early. Four bench parts within the `coef_packets`
-run cover the seven inputs: on the RTL before the repair they fail with 25
-distinct check messages, on the repaired RTL every run passes. The late
-change and the calibration revision are their unchanged scripts run on the
-new base and late-change databases, and no earlier script or patch became
-unused.
+**Release 1.6**, in progress, repairs the bank release rules of the
+coefficient path and lays out all five designs again from the repaired RTL
+(build commit 3273ac0, record `runs/bank_release.rst`). The rules of release
+1.5 failed on four inputs: a packet whose last word came at the first pixel of
+the line before its own was released at once, late packets for a frame's last
+lines held both banks into the next frame so that the source never caught up,
+a rear frame that stopped early left its next line's packet in a bank for the
+next frame, and after two streams that both stopped early line 0 of the next
+frame was not read ahead. At commit a side is now released if its line has
+started or passed, held for the present frame if its line comes later in a
+running frame, or held for the next frame if it names line 0 or 1, and a
+packet held for one frame releases the other bank's side of the same stream
+held for the other frame (specification sections 7.3 and 7.4). Three bench
+parts (edge_packets and early_ends in `coef_packets`, late_sources in
+`late_packets`) fail on the RTL before the repair and pass after it, and the
+reference model follows the new rules. The layouts of release 1.5 (build
+commit 7d84b0e) are superseded.
 
-| Design | Configuration | Layout of 7d84b0e (DEF MD5) | Recording run of 7d84b0e | Clean clone of d1b8d6e: layout, own checks | `signoff run --release` |
+| Design | Configuration | Layout of 3273ac0 (DEF MD5) | Own checks | Recording run (`--record`) | Release run (`--release`) |
 |---|---|---|---|---|---|
-| base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | b50c61d690ce0fba488c06ce42165f7d | SIGNOFF PASS, 29 passed: setup +0.872 ns, hold +0.050 ns, 37.98 mW | DEF equal, own checks pass | SIGNOFF PASS, 30 passed |
-| late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | 92d76832f3bb28be7c8364c10e2ff1f5 | SIGNOFF PASS, 30 passed: setup +0.899 ns, hold +0.047 ns, 37.66 mW | DEF equal, own checks pass | SIGNOFF PASS, 31 passed |
-| calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | 2972f605a11d3a63abc7261b38f2d6f2 | SIGNOFF PASS, 30 passed: setup +0.898 ns, hold +0.047 ns, 37.67 mW | DEF equal, own checks pass | SIGNOFF PASS, 31 passed |
-| grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | 91e42e683dd24f1b5a5d0419dac5bef3 | SIGNOFF PASS, 29 passed, goals met: setup +0.433 ns, hold +0.081 ns, 38.27 mW | DEF equal, own checks pass | SIGNOFF PASS, 30 passed, goals met |
-| five-tap derivative, 137.5 MHz (own outline, late change's pins and budgets) | `signoff/duc_5tap.toml` | ec162b5e7f60df39d2d1ac4315a5539a | SIGNOFF PASS, 29 passed, goals met: setup +0.582 ns, hold +0.045 ns, 38.46 mW | DEF equal, own checks pass | started at fabb353, not ended |
+| base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | 2b03bc72f6c87461662b5b08d0cd398f | pass | started, not ended | not run |
+| late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | 6255e73fb5bd8d42c3a5729bf253665c | pass: tree identical, 152 of 40,528 disturbed (0.375%) | started, not ended | not run |
+| calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | 8ee5f3552ced82550830d4871fbef7c8 | pass: 4 named new sinks, 43 of 40,446 disturbed (0.11%) | started, not ended | not run |
+| grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | 0e8306b3131a5b821c052509da52d15f | pass | started, not ended | not run |
+| five-tap derivative, 137.5 MHz (own outline, late change's pins and budgets) | `signoff/duc_5tap.toml` | fa0b6582eff9c5e22c9554e948daccea | pass, equivalence and seam included | started, not ended | not run |
 
-Release 1.5 is not signed off yet. The layouts above were built from commit
-7d84b0e by `make final eco eco2`, `make GRADE=148 final` and `make GRADE=5tap
-final`. The recording runs of the five designs at 7d84b0e passed and wrote
-their rows of `runs/signoff.csv` (the calibration revision's and the
-derivative's at commits a7bb897 and d1b8d6e), the grade with 38.27 mW under
-its goal of 39.25 mW. In a fresh clone of d1b8d6e with an empty build folder
-the same make targets gave all five DEF files byte for byte, and every own
-check of the five designs passed there (`runs/release.rst`, section 17); a
-clean `make signoff`, which also runs the five sign-offs, was started there
-and stopped during the base's sign-off, so it has not been run to its end.
-The release runs of the base, the late change and the grade passed at
-commit 481b1e6 and the calibration revision's at fabb353 (`runs/release.rst`,
-section 18); the derivative's had not ended when this was written. Release 1.4 (below), built from the RTL before the repair, is
-therefore the last release signed off in full. On the way, the grade's
-recording run of the first repair (fcbca60) failed its power goal (39.69 mW
-against 39.25), because the repair's release stage clocked 60 snapshot
-registers every cycle; commit e3a8a2c took them off, and the base's sign-off
-of that commit in a clean clone read 37.80 mW where release 1.4 read 39.02
-(`runs/frame_boundaries.rst`, section 5). Continuous integration (`make ci`,
-through `.ci/run`) passed from a clean clone of 7d84b0e with an empty home
-folder, in about 80 minutes under the load of the five recording runs; later
-commits change documents and `runs/signoff.csv` only.
+Release 1.6 is not signed off. The layouts above were built from commit
+3273ac0 by `make final eco eco2`, `make GRADE=148 final` and `make GRADE=5tap
+final`, with the two ECO scripts unchanged on the new databases, and all 43
+own checks of the five designs passed on them (`runs/bank_release.rst`,
+section 4). Their recording runs were started side by side and had failed no
+check when this was written, but they had not ended, so `runs/signoff.csv`
+still holds release 1.5's figures and no release run or clean `make signoff`
+has run on release 1.6. Release 1.4 (below) is the last release signed off in
+full. Continuous integration (`make ci`, through `.ci/run`) was started from
+a clean clone of 5e5577b with an empty home folder; see the closing lines of
+`runs/bank_release.rst` for how far it had come.
+
+**Release 1.5** (build commit 7d84b0e, record `runs/frame_boundaries.rst`)
+repaired seven faults of the coefficient path at frame boundaries. Its five
+layouts passed their recording runs, and the release runs of all but the
+derivative passed, but the layouts were superseded by release 1.6 before a
+clean `make signoff` had run on them.
 
 **Release 1.4** (build commit 059d4c6) added the five-tap derivative
 `duc_5tap`: the calibration revision's RTL built with `BLUR_TAPS` = 5 and ID
@@ -103,13 +97,15 @@ applicable; a release run has it and counts one more check.
 The records are `runs/third_layout.rst` (base), `runs/late_change.rst` (late
 change), `runs/grade_148.rst` (grade, release 1.1), `runs/power_recovery.rst`
 (grade, release 1.3), `runs/calibration_revision.rst` (calibration revision),
-`runs/five_tap.rst` (five-tap derivative) and `runs/release.rst` (the
-releases); `tb/pending` is empty and there is no `signoff/pending`. Release
+`runs/five_tap.rst` (five-tap derivative), `runs/frame_boundaries.rst` and
+`runs/bank_release.rst` (the repairs of the coefficient path) and
+`runs/release.rst` (the releases); `tb/pending` is empty and there is no `signoff/pending`. Release
 1.3 was built from commit 87d8606, release 1.2 from commit 2c48204, release 1.1
 from commit c3ec18e and release 1.0 from commit 8bab51f.
 
 The RTL was frozen at commit bbd61a2 and changed since only by the
-frame-boundary repair of release 1.5 (commits fcbca60, e3a8a2c and 7d84b0e);
+frame-boundary repair of release 1.5 (commits fcbca60, e3a8a2c and 7d84b0e)
+and the bank release repair of release 1.6 (commit 3273ac0);
 the late change leaves it as it is. The figures of this paragraph and the
 next are release 1.4's. Frozen size: 31,360 logic cells (32,222 synthesized)
 and 13 SRAMs, 40,263
@@ -135,29 +131,18 @@ clock-tree cell is unchanged, and the only new sinks are the four registers
 
 Open:
 
-* Release 1.5 is not signed off: a clean `make signoff` has not been run to
-  its end (the layouts and own checks of a clean clone are in
-  `runs/release.rst`, section 17), and the derivative's release run had not
-  ended when this was written; its recording runs are given in
-  `runs/frame_boundaries.rst`, section 6.
-* In the recording runs of 7d84b0e mutants 17 and 30 survive beside 0 and
-  93 (and, in the derivative, 104, the deferred-target mutant of release 1.4
-  under a new number). Mutant 17 (bit 0 of the rear corrector's pixel count
-  stuck at 1 in a comparison with 8) cannot change the comparison. Mutant 30
-  (a bit of the divider's last-line test) changes nothing under the source
-  timing of specification section 2.3, because every rear frame start now
-  also makes line 0 the divider's next line, so that last-line test no
-  longer decides anything for legal input. Both are equivalent by reasoning
-  only (`doc/mutants.rst`, section 9), and the mutant bars are met (27 of 30
-  and 19 of 20 in the base; 18 of 20 in the derivative).
-* Two frame-boundary inputs are not covered: a frame in which both streams
-  stop early before either shows the other's frame end, and a packet sent for
-  a rear line that a malformed frame never carries, which holds its bank
-  until the next rear frame start, so the front lines of that frame find one
-  bank (`runs/frame_boundaries.rst`, section 7).
-* The extra DRC rules have not run on the release 1.5 layouts: started on
-  the grade's and the derivative's, one core each beside the release runs,
-  they had not ended after two hours.
+* Release 1.6 is not signed off: the recording runs of its five layouts had
+  not ended, and its release runs and a clean `make signoff` have not been
+  run (`runs/bank_release.rst`, sections 5 and 6).
+* The mutants of the repaired RTL have not been judged by a finished run. In
+  release 1.5's recording runs mutants 0, 17, 30 and 93 survived (and, in the
+  derivative, 104), 17 and 30 equivalent by reasoning only (`doc/mutants.rst`,
+  section 9).
+* A frame whose front stream stops early while the source has sent packets
+  for front lines that the front never reaches keeps those packets until the
+  rear frame start. If two do, the next frame's line 0 runs at unity
+  (specification section 9). No bench part runs this input.
+* The extra DRC rules have not run on the release 1.5 or 1.6 layouts.
 * The KLayout extra DRC rules are left out of every full run, as a release
   leaves them out above 10,000 cells. Run on their own
   (`signoff/duc_drc.toml`, record `runs/extra_drc.rst`), the full deck passed
@@ -216,9 +201,12 @@ its tree is balanced to the blur engine's wider clock gates
 
 ## Targets and results
 
-The table gives release 1.5's figures, of the layouts of commit 7d84b0e, from
-the recording runs of that commit (`runs/frame_boundaries.rst`, section 6)
-unless a row names another source. The own checks named in the table ran
+The recording runs of release 1.6 had not ended when this was written, so the
+table gives release 1.5's figures, of the layouts of commit 7d84b0e that
+release 1.6 supersedes, from the recording runs of that commit
+(`runs/frame_boundaries.rst`, section 6) unless a row names another source.
+The own checks of release 1.6's layouts are in `runs/bank_release.rst`,
+section 4. The own checks named in the table ran
 in a fresh clone of commit d1b8d6e whose five layouts came out equal to
 those of the recording runs (`runs/release.rst`, section 17); clock insertion
 and skew are the project's clock tree report, extracted at the slow corner,
