@@ -345,7 +345,25 @@ bench run can catch the mutant. It is kept in the RTL as a guard for a rear
 frame start that a malformed source delays. No proof was run for either
 mutant.
 
-10. Open Points
+10. Bank Release Repair
+=======================
+
+The continuous-integration run of commit 5e5577b, whose RTL is the bank
+release repair of 3273ac0, met both mutant bars. Of the 30 mutants drawn over
+all modules, 17 and 30 survive as before (section 9), sign-off proved 0, 18
+and 31 equivalent, and 8 was set aside. Of the 20 control mutants, 93 survives
+as before, 104 was proved equivalent, and 95 survives.
+
+Mutant 95 holds the term ``frame_start_now[s] | frame_start_q[s]`` of
+``coef_writer``'s ``joining`` at 0. That term keeps a side held for the next
+frame from being released, in the two cycles after its stream's frame start,
+by a packet committed for a later line of the present frame. It is not
+equivalent: when the packet for line 0 is missing, so that one bank holds only
+the packet for line 1, and the packet for line 2 ends within two cycles of the
+rear frame start, the mutant releases the packet for line 1 and line 1 runs at
+unity. No bench part sends that input, so the bench is to gain one.
+
+11. Open Points
 ===============
 
 * Mutant 93 is a survivor with no port effect. It cannot be caught by a bench
@@ -364,3 +382,5 @@ mutant.
   planted run, not by a proof (section 8).
 * Mutants 17 and 30 of the repaired RTL are equivalent by reasoning only
   (section 9).
+* Control mutant 95 of the bank release repair survives, and no bench part
+  yet sends the input that catches it (section 10).

@@ -199,13 +199,18 @@ checks that had passed.
 Design                  Checks passed                                                 Failed
 ======================  ============================================================  ======
 base                    lock, design, size, structure, antenna, crossings, lvs, drc,  none
-                        routing, equiv, placement
+                        routing, equiv, placement, power, grid, macros, bench,
+                        parasitics, electrical, slack, corners, coverage,
+                        exceptions, constrained, clocks, sdc, ir, gatesim
 late change             lock, design, size, structure, frozen, equiv, placement,      none
-                        crossings, grid, power
-calibration revision    lock, design, size, structure, frozen, equiv, drc, lvs        none
+                        crossings, grid, power, routing, antenna, macros, lvs, drc,
+                        bench, coverage, ir, electrical, parasitics, slack, corners,
+                        clocks, constrained, exceptions, sdc
+calibration revision    lock, design, size, structure, frozen, equiv, drc, lvs,       none
+                        antenna, grid, placement
 grade                   lock, design, size, structure, antenna, lvs, placement,       none
-                        crossings, grid
-derivative              lock, design, size, structure, equiv, crossings, lvs          none
+                        crossings, grid, routing, equiv, drc
+derivative              lock, design, size, structure, equiv, crossings, lvs, drc     none
 ======================  ============================================================  ======
 
 In the late change's run every bench run passed in sign-off's simulator, with
@@ -221,7 +226,9 @@ runs/signoff.csv yet.
   ``make signoff`` have not been run on these layouts. Release 1.6 is
   therefore not signed off.
 * The extra DRC rules have not run on these layouts.
-* The mutants of the repaired RTL have not been judged.
+* Control mutant 95 survives, and the bench is to gain the input that
+  catches it (doc/mutants.rst, section 10). The mutant bars were met in the
+  continuous-integration run of 5e5577b.
 * No part runs a frame whose front stream stops early while the source has
   sent packets for front lines that the front never reaches. Such packets
   hold their banks until the rear frame start, and if two do, the next

@@ -55,9 +55,11 @@ section 4). Their recording runs were started side by side and had failed no
 check when this was written, but they had not ended, so `runs/signoff.csv`
 still holds release 1.5's figures and no release run or clean `make signoff`
 has run on release 1.6. Release 1.4 (below) is the last release signed off in
-full. Continuous integration (`make ci`, through `.ci/run`) was started from
-a clean clone of 5e5577b with an empty home folder; see the closing lines of
-`runs/bank_release.rst` for how far it had come.
+full. Continuous integration (`make ci`, through `.ci/run`) was run from a clean
+clone of 5e5577b with an empty home folder beside the recording runs; later
+commits change documents only. Its sign-off part (lock, design, bench,
+coverage and mutants) passed there, and the rest of it, the layouts through
+placement, had not ended when this was written.
 
 **Release 1.5** (build commit 7d84b0e, record `runs/frame_boundaries.rst`)
 repaired seven faults of the coefficient path at frame boundaries. Its five
@@ -134,10 +136,12 @@ Open:
 * Release 1.6 is not signed off: the recording runs of its five layouts had
   not ended, and its release runs and a clean `make signoff` have not been
   run (`runs/bank_release.rst`, sections 5 and 6).
-* The mutants of the repaired RTL have not been judged by a finished run. In
-  release 1.5's recording runs mutants 0, 17, 30 and 93 survived (and, in the
-  derivative, 104), 17 and 30 equivalent by reasoning only (`doc/mutants.rst`,
-  section 9).
+* Control mutant 95 of the repaired RTL survives: it lets a packet for a
+  later line release the packet for line 1 in the two cycles after a frame
+  start, which shows only when the packet for line 0 is missing, and no bench
+  part sends that input yet. Mutants 17, 30 and 93 survive as before, 17 and
+  30 equivalent by reasoning only. The mutant bars are met
+  (`doc/mutants.rst`, sections 9 and 10).
 * A frame whose front stream stops early while the source has sent packets
   for front lines that the front never reaches keeps those packets until the
   rear frame start. If two do, the next frame's line 0 runs at unity
