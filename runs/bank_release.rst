@@ -191,9 +191,20 @@ The recording runs of these layouts (``signoff run signoff/NAME.toml
 b06b2a4, whose RTL and layouts are those of 3273ac0 and whose bench is that of
 the repair without the probe counts of 076c1c7. Their bench and mutant stages
 each build the bench with sign-off's simulator, which took about 30 minutes a
-build beside the other runs, and the runs had not ended when this record was
-written. Up to then they had failed no check. The table below gives the
-checks that had passed.
+build beside the other runs. The base's run passed after 3 hours 46 minutes
+and wrote its rows of runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS duc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures, against release 1.5's: setup +0.638 ns (+0.872), hold +0.053 ns
+(+0.050), power 38.50 mW (37.98), drop 0.041% (0.044%), clock-pin slew
+70.7 ps at the typical corner (71.4), clk_pix latency 2.175 ns and skew
+0.217 ns, 32,040 cells by sign-off's count (32,413), 40,528 placed, mutants
+90% of all and 90% of control. The other four runs had failed no check when
+this record was written, but had not ended. The table below gives the checks
+that had passed.
 
 ======================  ============================================================  ======
 Design                  Checks passed                                                 Failed
@@ -201,28 +212,30 @@ Design                  Checks passed                                           
 base                    lock, design, size, structure, antenna, crossings, lvs, drc,  none
                         routing, equiv, placement, power, grid, macros, bench,
                         parasitics, electrical, slack, corners, coverage,
-                        exceptions, constrained, clocks, sdc, ir, gatesim
+                        exceptions, constrained, clocks, sdc, ir, gatesim, rtl,
+                        mutants, goals
 late change             lock, design, size, structure, frozen, equiv, placement,      none
                         crossings, grid, power, routing, antenna, macros, lvs, drc,
                         bench, coverage, ir, electrical, parasitics, slack, corners,
-                        clocks, constrained, exceptions, sdc
+                        clocks, constrained, exceptions, sdc, gatesim, rtl
 calibration revision    lock, design, size, structure, frozen, equiv, drc, lvs,       none
                         antenna, grid, placement
 grade                   lock, design, size, structure, antenna, lvs, placement,       none
-                        crossings, grid, routing, equiv, drc
+                        crossings, grid, routing, equiv, drc, power
 derivative              lock, design, size, structure, equiv, crossings, lvs, drc     none
 ======================  ============================================================  ======
 
 In the late change's run every bench run passed in sign-off's simulator, with
 ``late_packets`` resuming correction at rear line 22 and late_sources at front
-line 51, as in the project simulator. No figure of these runs is in
-runs/signoff.csv yet.
+line 51, as in the project simulator. The other four designs' rows of
+runs/signoff.csv are still release 1.5's.
 
 6. Not Run
 ----------
 
-* The recording runs above did not end, so runs/signoff.csv still holds
-  release 1.5's rows, and the release runs (``--release``) and a clean
+* The recording runs of the late change, the revision, the grade and the
+  derivative did not end, so runs/signoff.csv still holds release 1.5's rows
+  for them, and the release runs (``--release``) and a clean
   ``make signoff`` have not been run on these layouts. Release 1.6 is
   therefore not signed off.
 * The extra DRC rules have not run on these layouts.

@@ -66,6 +66,8 @@ frame_boundaries (9)  sign-off,   +0.582      0      +0.045      n/a        0 (2
 bank_release (10)     final       +0.66       0      n/a         n/a        n/a    n/a         55%
                       (flow),
                       base
+bank_release (10)     sign-off,   +0.638      0      +0.053      n/a        0 (2)  647,050     55.1%
+                      base
 bank_release (10)     ECO (flow)  +0.548      0      +0.036      n/a        n/a    n/a         n/a
                       late
                       change
@@ -139,5 +141,6 @@ the same figures (runs/release.rst, section 18).
 
 (10) Release 1.6: every design laid out again from the repaired RTL of
 commit 3273ac0. The figures are the flow's own final report and the ECO
-scripts' timer; the recording runs of these layouts had not ended when this
-table was written, so no sign-off figure of them is given.
+scripts' timer, and the base's sign-off figures come from its recording run at
+commit b06b2a4, which wrote the base's rows of runs/signoff.csv. The other
+recording runs had not ended when this table was written.

@@ -2,20 +2,20 @@ name,figure,value
 duc,bench_front_latency_cycles,16
 duc,bench_pixels_per_cycle,1
 duc,bench_rear_latency_cycles,5
-duc,cell_area_um2,644234
+duc,cell_area_um2,647050
 duc,core_area_um2,2.34219e+06
 duc,core_aspect_ratio,5.0036
 duc,die_area_um2,2.43409e+06
-duc,excepted_endpoints,20032
+duc,excepted_endpoints,20024
 duc,exceptions,14
-duc,hold_slack_ns,0.050166
+duc,hold_slack_ns,0.052916
 duc,max_delays_ns,97.27
 duc,period_ns,7.27
-duc,power_mw,37.9754
-duc,setup_slack_ns,0.872292
-duc,synth_cells,32413
-duc,timed_endpoints,45919
-duc,wire_length_um,2.02114e+06
+duc,power_mw,38.503
+duc,setup_slack_ns,0.637642
+duc,synth_cells,32040
+duc,timed_endpoints,45901
+duc,wire_length_um,2.04536e+06
 duc_148,bench_front_latency_cycles,16
 duc_148,bench_pixels_per_cycle,1
 duc_148,bench_rear_latency_cycles,5

@@ -41,7 +41,7 @@ commit 7d84b0e) are superseded.
 
 | Design | Configuration | Layout of 3273ac0 (DEF MD5) | Own checks | Recording run (`--record`) | Release run (`--release`) |
 |---|---|---|---|---|---|
-| base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | 2b03bc72f6c87461662b5b08d0cd398f | pass | started, not ended | not run |
+| base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | 2b03bc72f6c87461662b5b08d0cd398f | pass | SIGNOFF PASS, 29 passed: setup +0.638 ns, hold +0.053 ns, 38.50 mW | not run |
 | late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | 6255e73fb5bd8d42c3a5729bf253665c | pass: tree identical, 152 of 40,528 disturbed (0.375%) | started, not ended | not run |
 | calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | 8ee5f3552ced82550830d4871fbef7c8 | pass: 4 named new sinks, 43 of 40,446 disturbed (0.11%) | started, not ended | not run |
 | grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | 0e8306b3131a5b821c052509da52d15f | pass | started, not ended | not run |
@@ -51,15 +51,16 @@ Release 1.6 is not signed off. The layouts above were built from commit
 3273ac0 by `make final eco eco2`, `make GRADE=148 final` and `make GRADE=5tap
 final`, with the two ECO scripts unchanged on the new databases, and all 43
 own checks of the five designs passed on them (`runs/bank_release.rst`,
-section 4). Their recording runs were started side by side and had failed no
-check when this was written, but they had not ended, so `runs/signoff.csv`
-still holds release 1.5's figures and no release run or clean `make signoff`
-has run on release 1.6. Release 1.4 (below) is the last release signed off in
+section 4). Their recording runs were started side by side. The base's passed
+and wrote its rows of `runs/signoff.csv` (setup +0.638 ns against release
+1.5's +0.872 ns, 38.50 mW against 37.98 mW); the other four had failed no
+check when this was written, but had not ended, so their rows are still
+release 1.5's. No release run or clean `make signoff` has run on release
+1.6. Release 1.4 (below) is the last release signed off in
 full. Continuous integration (`make ci`, through `.ci/run`) was run from a clean
 clone of 5e5577b with an empty home folder beside the recording runs; later
-commits change documents only. Its sign-off part (lock, design, bench,
-coverage and mutants) passed there, and the rest of it, the layouts through
-placement, had not ended when this was written.
+commits change documents only. It passed there (exit 0), in about 100
+minutes beside the recording runs.
 
 **Release 1.5** (build commit 7d84b0e, record `runs/frame_boundaries.rst`)
 repaired seven faults of the coefficient path at frame boundaries. Its five
@@ -133,8 +134,8 @@ clock-tree cell is unchanged, and the only new sinks are the four registers
 
 Open:
 
-* Release 1.6 is not signed off: the recording runs of its five layouts had
-  not ended, and its release runs and a clean `make signoff` have not been
+* Release 1.6 is not signed off: the recording runs of four of its five
+  layouts had not ended, and its release runs and a clean `make signoff` have not been
   run (`runs/bank_release.rst`, sections 5 and 6).
 * Control mutant 95 of the repaired RTL survives: it lets a packet for a
   later line release the packet for line 1 in the two cycles after a frame
