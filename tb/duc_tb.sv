@@ -2821,6 +2821,12 @@ module duc_tb;
     test_mode  = 1'b0;
   end
 
+  // Test start and end
+  bit test_go;
+  bit test_done;
+  int coef_part;
+  int late_part;
+
   initial begin
     rear_in_valid  = 1'b0;
     rear_in_sof    = 1'b0;
@@ -2934,36 +2940,44 @@ module duc_tb;
       fail("the reference model fails its hand-worked cases");
 
     case (test_name)
-      "workload":      run_workload();
-      "reset_pixel":   run_reset_pixel();
-      "reset_ring":    run_reset_ring();
-      "reset_length":  run_reset_length();
-      "coef_packets": begin
-        run_coef_packets();
-        run_bank_order();
-        run_short_frames();
-        run_front_ends();
-        run_frame_growth();
-        run_edge_packets();
-        run_early_ends();
-      end
-      "late_packets": begin
-        run_late_packets();
-        run_late_sources();
-      end
-      "frame_edges":   run_frame_edges();
-      "commit":        run_commit();
-      "peak_white":    run_peak_white();
-      "overrun":       run_overrun();
-      "random_frames": run_random_frames();
-      "tall_frame":    run_tall_frame();
+      "workload", "reset_pixel", "reset_ring", "reset_length", "coef_packets", "late_packets",
+      "frame_edges", "commit", "peak_white", "overrun", "random_frames", "tall_frame": ;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $fatal(1, "unknown test");
       end
     endcase
+    test_go = 1'b1;
+    wait (test_done);
     finish_run();
   end
+
+  // Tests
+  // Each test and each part of a long test runs in a process of its own. The
+  // simulator compiles a process as one function, and a single process
+  // holding every test took over two hours to compile in a sign-off run.
+  initial begin wait (test_go); if (test_name == "workload")      begin run_workload();     test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "reset_pixel")   begin run_reset_pixel();  test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "reset_ring")    begin run_reset_ring();   test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "reset_length")  begin run_reset_length(); test_done = 1'b1; end end
+
+  initial begin wait (test_go); if (test_name == "coef_packets")  begin run_coef_packets(); coef_part = 1; end end
+  initial begin wait (coef_part == 1); run_bank_order();   coef_part = 2; end
+  initial begin wait (coef_part == 2); run_short_frames(); coef_part = 3; end
+  initial begin wait (coef_part == 3); run_front_ends();   coef_part = 4; end
+  initial begin wait (coef_part == 4); run_frame_growth(); coef_part = 5; end
+  initial begin wait (coef_part == 5); run_edge_packets(); coef_part = 6; end
+  initial begin wait (coef_part == 6); run_early_ends();   test_done = 1'b1; end
+
+  initial begin wait (test_go); if (test_name == "late_packets")  begin run_late_packets(); late_part = 1; end end
+  initial begin wait (late_part == 1); run_late_sources(); test_done = 1'b1; end
+
+  initial begin wait (test_go); if (test_name == "frame_edges")   begin run_frame_edges();   test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "commit")        begin run_commit();        test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "peak_white")    begin run_peak_white();    test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "overrun")       begin run_overrun();       test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "random_frames") begin run_random_frames(); test_done = 1'b1; end end
+  initial begin wait (test_go); if (test_name == "tall_frame")    begin run_tall_frame();    test_done = 1'b1; end end
 
   initial begin
     real limit_ns;
