@@ -670,13 +670,23 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(DEF_DIR)/3_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # The whole sign-off of the base, the late change, the calibration revision,
-# the grade and the five-tap derivative, each built from this checkout, then the project's own checks
-# on each. Every part runs, and the target fails if any part failed.
+# the grade and the five-tap derivative, each built from this checkout, then
+# the project's own checks on each. The five runs go side by side, SIGNOFF_JOBS
+# checks each, so give CPU_SET enough cores (CPU_SET=0-14 served). The base's
+# and the late change's own checks follow their two runs, because they share
+# a build folder. Every part runs, and the target fails if any part failed.
+# SIGNOFF_FLAGS goes to every run (--release with the lock folder beside the
+# checkout, --record to write runs/signoff.csv).
+SIGNOFF_JOBS  ?= 3
+SIGNOFF_FLAGS ?=
+SIGNOFF_RUN   := -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 SIGNOFF_LOG       := $(DUC_ROOT)/build/signoff/duc.log
 SIGNOFF_ECO_LOG   := $(DUC_ROOT)/build/signoff/duc_eco.log
 SIGNOFF_ECO2_LOG  := $(DUC_ROOT)/build/signoff/duc_eco2.log
 SIGNOFF_GRADE_LOG := $(DUC_ROOT)/build/signoff/duc_148.log
 SIGNOFF_5TAP_LOG  := $(DUC_ROOT)/build/signoff/duc_5tap.log
+SIGNOFF_PARTS     := $(DUC_ROOT)/build/signoff/parts
 
 BASE_CHECKS  := clock-tree-report check-floorplan-final own-checks endpoint-report
 ECO_CHECKS   := equivalence-eco compare-clock-tree test-compare-clock-tree count-disturbed test-count-disturbed \
@@ -689,21 +699,24 @@ FIVE_TAP_CHECKS := clock-tree-report test-clock-tree-report check-floorplan-fina
 
 .PHONY: signoff signoff-148 signoff-grade
 signoff: final eco
-	mkdir -p $(dir $(SIGNOFF_LOG))
+	mkdir -p $(SIGNOFF_PARTS)
 	status=0; failed=""; \
-	$(PINNED) signoff run signoff/duc.toml -j $(NUM_CORES) > $(SIGNOFF_LOG) 2>&1 || { status=1; failed="$$failed duc"; }; \
-	tail -n 1 $(SIGNOFF_LOG); \
-	for target in $(BASE_CHECKS); do \
-	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
+	$(PINNED) signoff run signoff/duc.toml $(SIGNOFF_RUN) > $(SIGNOFF_LOG) 2>&1 & base=$$!; \
+	$(PINNED) signoff run signoff/duc_eco.toml $(SIGNOFF_RUN) --out build/signoff/duc_eco > $(SIGNOFF_ECO_LOG) 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory signoff-eco2-full > $(SIGNOFF_PARTS)/duc_eco2.log 2>&1 & eco2=$$!; \
+	$(MAKE) --no-print-directory GRADE=148 signoff-grade > $(SIGNOFF_PARTS)/duc_148.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory GRADE=5tap signoff-grade > $(SIGNOFF_PARTS)/duc_5tap.log 2>&1 & five=$$!; \
+	wait $$base || { status=1; failed="$$failed duc"; }; \
+	wait $$eco || { status=1; failed="$$failed duc_eco"; }; \
+	for target in $(BASE_CHECKS) $(ECO_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target > $(SIGNOFF_PARTS)/$$target.log 2>&1 || { status=1; failed="$$failed $$target"; }; \
 	done; \
-	$(PINNED) signoff run signoff/duc_eco.toml -j $(NUM_CORES) --out build/signoff/duc_eco > $(SIGNOFF_ECO_LOG) 2>&1 || { status=1; failed="$$failed duc_eco"; }; \
-	tail -n 1 $(SIGNOFF_ECO_LOG); \
-	for target in $(ECO_CHECKS); do \
-	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
+	wait $$eco2 || { status=1; failed="$$failed duc_eco2"; }; \
+	wait $$grade || { status=1; failed="$$failed duc_148"; }; \
+	wait $$five || { status=1; failed="$$failed duc_5tap"; }; \
+	for log in $(SIGNOFF_PARTS)/duc_eco2.log $(SIGNOFF_PARTS)/duc_148.log $(SIGNOFF_PARTS)/duc_5tap.log; do \
+	    printf '%s: ' $$(basename $$log .log); grep -h -E '^signoff[-a-z0-9]*: failed:' $$log || echo "no verdict"; \
 	done; \
-	$(MAKE) --no-print-directory signoff-eco2-full || { status=1; failed="$$failed duc_eco2"; }; \
-	$(MAKE) --no-print-directory GRADE=148 signoff-grade || { status=1; failed="$$failed duc_148"; }; \
-	$(MAKE) --no-print-directory GRADE=5tap signoff-grade || { status=1; failed="$$failed duc_5tap"; }; \
 	for log in $(SIGNOFF_LOG) $(SIGNOFF_ECO_LOG) $(SIGNOFF_ECO2_LOG) $(SIGNOFF_GRADE_LOG) $(SIGNOFF_5TAP_LOG); do \
 	    tail -n 1 $$log 2>/dev/null || echo "$$log: missing"; \
 	done; \
@@ -720,7 +733,7 @@ signoff-grade: final
 	test "$(GRADE)" = 148 || test "$(GRADE)" = 5tap
 	mkdir -p $(dir $(SIGNOFF_GRADE_LOG))
 	status=0; failed=""; \
-	$(PINNED) signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/$(SIGNOFF_NAME) > $(SIGNOFF_GRADE_LOG) 2>&1 || { status=1; failed="$$failed $(SIGNOFF_NAME)"; }; \
+	$(PINNED) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN) --out build/signoff/$(SIGNOFF_NAME) > $(SIGNOFF_GRADE_LOG) 2>&1 || { status=1; failed="$$failed $(SIGNOFF_NAME)"; }; \
 	tail -n 1 $(SIGNOFF_GRADE_LOG); \
 	for target in $(if $(GRADE_SOURCES),$(FIVE_TAP_CHECKS),$(GRADE_CHECKS)); do \
 	    $(MAKE) --no-print-directory GRADE=$(GRADE) $$target || { status=1; failed="$$failed $$target"; }; \

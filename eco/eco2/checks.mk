@@ -409,7 +409,7 @@ ECO2_CHECKS := equivalence-eco2 compare-clock-tree-eco2 test-compare-clock-tree-
 signoff-eco2: eco2 eco2-synth
 	mkdir -p $(dir $(SIGNOFF_ECO2_LOG))
 	status=0; \
-	$(PINNED) signoff run signoff/duc_eco2.toml -j $(NUM_CORES) --out build/signoff/duc_eco2 > $(SIGNOFF_ECO2_LOG) 2>&1 || status=$$?; \
+	$(PINNED) signoff run signoff/duc_eco2.toml $(SIGNOFF_RUN) --out build/signoff/duc_eco2 > $(SIGNOFF_ECO2_LOG) 2>&1 || status=$$?; \
 	tail -n 1 $(SIGNOFF_ECO2_LOG); \
 	exit $$status
 
