@@ -53,36 +53,36 @@ duc_5tap,wire_length_um,2.22695e+06
 duc_eco,bench_front_latency_cycles,16
 duc_eco,bench_pixels_per_cycle,1
 duc_eco,bench_rear_latency_cycles,5
-duc_eco,cell_area_um2,643667
+duc_eco,cell_area_um2,646473
 duc_eco,core_area_um2,2.34219e+06
 duc_eco,core_aspect_ratio,5.0036
 duc_eco,die_area_um2,2.43409e+06
-duc_eco,disturbed_cells_pct,0.261937
-duc_eco,excepted_endpoints,20032
+duc_eco,disturbed_cells_pct,0.291401
+duc_eco,excepted_endpoints,20024
 duc_eco,exceptions,14
-duc_eco,hold_slack_ns,0.047087
+duc_eco,hold_slack_ns,0.035903
 duc_eco,max_delays_ns,97.27
 duc_eco,period_ns,7.27
-duc_eco,power_mw,37.6605
-duc_eco,setup_slack_ns,0.898642
-duc_eco,synth_cells,32413
-duc_eco,timed_endpoints,45919
-duc_eco,wire_length_um,1.92284e+06
+duc_eco,power_mw,38.1845
+duc_eco,setup_slack_ns,0.650636
+duc_eco,synth_cells,32040
+duc_eco,timed_endpoints,45901
+duc_eco,wire_length_um,1.9468e+06
 duc_eco2,bench_front_latency_cycles,16
 duc_eco2,bench_pixels_per_cycle,1
 duc_eco2,bench_rear_latency_cycles,5
-duc_eco2,cell_area_um2,644303
+duc_eco2,cell_area_um2,647115
 duc_eco2,core_area_um2,2.34219e+06
 duc_eco2,core_aspect_ratio,5.0036
 duc_eco2,die_area_um2,2.43409e+06
-duc_eco2,disturbed_cells_pct,0.104866
-duc_eco2,excepted_endpoints,20050
+duc_eco2,disturbed_cells_pct,0.106315
+duc_eco2,excepted_endpoints,20042
 duc_eco2,exceptions,14
-duc_eco2,hold_slack_ns,0.047087
+duc_eco2,hold_slack_ns,0.035909
 duc_eco2,max_delays_ns,97.27
 duc_eco2,period_ns,7.27
-duc_eco2,power_mw,37.667
-duc_eco2,setup_slack_ns,0.897698
-duc_eco2,synth_cells,32454
-duc_eco2,timed_endpoints,45952
-duc_eco2,wire_length_um,1.92624e+06
+duc_eco2,power_mw,38.191
+duc_eco2,setup_slack_ns,0.650805
+duc_eco2,synth_cells,32219
+duc_eco2,timed_endpoints,45934
+duc_eco2,wire_length_um,1.95078e+06
