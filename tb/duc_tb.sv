@@ -2802,6 +2802,164 @@ module duc_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // join_window: line 0 of both streams without a packet, line 1 committed
+  // during the blanking, and the packet for line 2 ending from 3 cycles before
+  // to 3 after its stream's frame start
+  // ---------------------------------------------------------------------------
+
+  // probed pixels of every line of a frame, the listed lines at unity gains and zero offset
+  function automatic void add_frame_probes(frame_plan_t plan, int rear_unity[$], int front_unity[$]);
+    for (int line = 0; line < plan.lines; line++) begin
+      bit rear_at_unity;
+      bit front_at_unity;
+      rear_at_unity  = 0;
+      front_at_unity = 0;
+      foreach (rear_unity[i])
+        if (rear_unity[i] == line)
+          rear_at_unity = 1;
+      foreach (front_unity[i])
+        if (front_unity[i] == line)
+          front_at_unity = 1;
+      for (int i = 0; i < 2; i++) begin
+        logic [11:0] level;
+        logic [35:0] data;
+        int          p;
+        int          x;
+        longint      at;
+        p     = i == 0 ? OVERLAP : 400;
+        level = rear_level(plan.tag, line, p);
+        at    = rear_line_cycle(plan, line) + p;
+        if (rear_at_unity)
+          rear_probes.push_back('{out_cycle: at + REAR_LATENCY, line: line, position: p, input_data: 36'(level),
+                                  expected: 36'(rear_achieved(rear_requested(int'(level), UNITY_GAIN, 0), 0, 4095))});
+        else
+          add_rear_probe(plan.tag, at, line, p, level);
+
+        // a unity gain leaves the front input as it is, the ratio being 1
+        x    = i == 0 ? 0 : 392;
+        data = front_rgb(plan.tag, line, x);
+        at   = front_line_cycle(plan, line) + x;
+        if (front_at_unity)
+          front_probes.push_back('{out_cycle: at + FRONT_LATENCY, line: line, position: x, input_data: data,
+                                   expected: data});
+        else
+          add_front_probe(plan.tag, at, line, x, data);
+      end
+    end
+  endfunction
+
+  // Seven 16-line frames follow one another, one for each offset of the last words. The side
+  // for line 1 is held for the next frame and joins the frame at its stream's frame start, so a
+  // packet for line 2 committed from then on is held for the present frame and must leave line 1
+  // its packet. A packet for line 2 that ends two or more cycles before the frame start is judged
+  // before it, while the frame is not running, and is discarded as passed, so line 2 then runs at
+  // unity. In a 16-line frame every rear packet has front_present low and the front lines follow
+  // in packets of their own (rear lines 1 to 14, then front lines 1 to 15), as the packet order
+  // requires. Rear line 15 gets no packet either, because its bank is needed 733 cycles before
+  // the front frame start for the packet of front line 2. An exact frame with every packet
+  // follows.
+  task automatic run_join_window();
+    frame_plan_t frames[$];
+    coef_packet  placed[$];
+    longint      placed_at[$];
+    int          offsets[$];
+    int          lines;
+    int          first;
+    int          probes_before;
+    offsets = '{-3, -2, -1, 0, 1, 2, 3};
+    lines   = 16;
+    start_up(make_config(lines, 0, 4095, 2048, 1024, 0));
+    probes_before = probes_passed;
+    for (int f = 0; f <= offsets.size(); f++) begin
+      tag_content[80 + f] = CONTENT_MID;
+      frames.push_back(add_frame_period(lines, LINE_PERIOD, 24, 80 + f));
+    end
+    frames[offsets.size()].probed = 1;
+    plans[plans.size() - 1] = frames[offsets.size()];
+
+    // packets, lines 0 and rear line 15 left out
+    foreach (frames[f])
+      if (f < offsets.size()) begin
+        order_slots(frames[f], 1, lines - 2);
+        order_slots(frames[f], FRONT_LEAD + 1, lines + FRONT_LEAD - 1);
+      end else
+        order_slots(frames[f], 0, lines + FRONT_LEAD - 1);
+    first = coef_queue.size();
+    queue_order();
+
+    // line 2 packets at the frame starts, each filling the second bank unless it is discarded
+    foreach (offsets[f]) begin
+      int rear_unity[$];
+      int front_unity[$];
+      for (int s = 0; s < 2; s++) begin
+        coef_packet packet;
+        longint     at;
+        packet = coef_queue[first + (2 * lines - 3) * f + (s == 0 ? 1 : lines - 1)];
+        at     = (s == 0 ? rear_line_cycle(frames[f], 0) : front_line_cycle(frames[f], 0)) + offsets[f];
+        place_last_word(packet, at);
+        if (offsets[f] >= -1)
+          packet.ready_low = 400;
+        placed.push_back(packet);
+        placed_at.push_back(at);
+      end
+      rear_unity  = '{0, 15};
+      front_unity = '{0};
+      if (offsets[f] < -1) begin
+        rear_unity.push_back(2);
+        front_unity.push_back(2);
+      end
+      add_frame_probes(frames[f], rear_unity, front_unity);
+    end
+
+    // COEF_MISSING in the second read comes from rear line 15 as well as from front line 0
+    foreach (offsets[f]) begin
+      string where;
+      int    rear_unity[$];
+      int    front_unity[$];
+      bit    passed;
+      int    rear_before;
+      int    front_before;
+      passed      = offsets[f] < -1;
+      rear_unity  = '{0, 2, 15};
+      front_unity = '{0, 2};
+      if (!passed) begin
+        rear_unity.delete(1);
+        front_unity.delete(1);
+      end
+      where = $sformatf("packets for line 2 ending %0d cycles from the frame start", offsets[f]);
+      wait_cycle(frames[f].start - 1);
+      rear_before  = data_mismatches(0);
+      front_before = data_mismatches(1);
+      wait_cycle(rear_line_cycle(frames[f], 3));
+      check_frame_status({where, ", rear lines 0 to 2"}, 1, passed, 0, 0);
+      wait_cycle(rear_line_cycle(frames[f], lines - 1) + 100);
+      expect_lines(where, 0, 0, lines - 1, rear_unity);
+      wait_cycle(front_line_cycle(frames[f], 3));
+      check_frame_status({where, ", front lines 0 to 2"}, 1, passed, 0, 0);
+      wait_cycle(frame_end(frames[f]));
+      expect_lines(where, 1, 0, lines - 1, front_unity);
+      if (data_mismatches(0) != rear_before || data_mismatches(1) != front_before)
+        fail($sformatf("%s: %0d rear and %0d front output pixels differ from the model", where,
+                       data_mismatches(0) - rear_before, data_mismatches(1) - front_before));
+    end
+
+    // exact frame, placed words, probes, emptied source
+    expect_frame_exact("frame after the packets for line 2 at the frame start", frames[offsets.size()]);
+    foreach (placed[i])
+      check_last_word(placed[i], placed_at[i]);
+    $display("SUMMARY join window: %0d packets placed, %0d probed pixels passed", placed.size(),
+             probes_passed - probes_before);
+    if (probes_passed - probes_before != 4 * lines * frames.size())
+      fail($sformatf("%0d probed pixels passed in the frames with packets for line 2 at the frame start, expected %0d",
+                     probes_passed - probes_before, 4 * lines * frames.size()));
+    if (coef_queue.size() != 0 || coef_current != null)
+      fail($sformatf("%0d packets still queued after the frames with packets for line 2 at the frame start",
+                     coef_queue.size() + (coef_current != null ? 1 : 0)));
+    if (coef_tready !== 1'b1)
+      fail("coef_tready low with both banks free after the frames with packets for line 2 at the frame start");
+  endtask
+
   // ===========================================================================
   // Run selection and watchdog
   // ===========================================================================
@@ -2946,6 +3104,7 @@ module duc_tb;
         run_frame_growth();
         run_edge_packets();
         run_early_ends();
+        run_join_window();
       end
       "late_packets": begin
         run_late_packets();
