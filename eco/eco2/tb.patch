@@ -405,7 +405,7 @@ diff -ru a/tb/duc_tb.sv b/tb/duc_tb.sv
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -2923,6 +3210,10 @@
+@@ -3081,6 +3368,10 @@
      probe_front        = 0;
      probe_black        = 0;
      probe_white        = 0;
