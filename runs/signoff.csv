@@ -19,37 +19,37 @@ duc,wire_length_um,2.04536e+06
 duc_148,bench_front_latency_cycles,16
 duc_148,bench_pixels_per_cycle,1
 duc_148,bench_rear_latency_cycles,5
-duc_148,cell_area_um2,651085
+duc_148,cell_area_um2,645362
 duc_148,core_area_um2,2.34219e+06
 duc_148,core_aspect_ratio,5.0036
 duc_148,die_area_um2,2.43409e+06
-duc_148,excepted_endpoints,20032
+duc_148,excepted_endpoints,20024
 duc_148,exceptions,14
-duc_148,hold_slack_ns,0.080843
+duc_148,hold_slack_ns,0.085099
 duc_148,max_delays_ns,96.734
 duc_148,period_ns,6.734
-duc_148,power_mw,38.2655
-duc_148,setup_slack_ns,0.432703
-duc_148,synth_cells,31865
-duc_148,timed_endpoints,46177
-duc_148,wire_length_um,1.92587e+06
+duc_148,power_mw,39.4194
+duc_148,setup_slack_ns,0.353268
+duc_148,synth_cells,31622
+duc_148,timed_endpoints,46147
+duc_148,wire_length_um,1.91796e+06
 duc_5tap,bench_front_latency_cycles,16
 duc_5tap,bench_pixels_per_cycle,1
 duc_5tap,bench_rear_latency_cycles,5
-duc_5tap,cell_area_um2,726355
+duc_5tap,cell_area_um2,723189
 duc_5tap,core_area_um2,2.59843e+06
 duc_5tap,core_aspect_ratio,4.98496
 duc_5tap,die_area_um2,2.69507e+06
-duc_5tap,excepted_endpoints,21674
+duc_5tap,excepted_endpoints,21666
 duc_5tap,exceptions,14
-duc_5tap,hold_slack_ns,0.045208
+duc_5tap,hold_slack_ns,0.079832
 duc_5tap,max_delays_ns,97.27
 duc_5tap,period_ns,7.27
-duc_5tap,power_mw,38.4558
-duc_5tap,setup_slack_ns,0.581786
-duc_5tap,synth_cells,38011
-duc_5tap,timed_endpoints,49614
-duc_5tap,wire_length_um,2.22695e+06
+duc_5tap,power_mw,38.5239
+duc_5tap,setup_slack_ns,0.762408
+duc_5tap,synth_cells,37670
+duc_5tap,timed_endpoints,49596
+duc_5tap,wire_length_um,2.20796e+06
 duc_eco,bench_front_latency_cycles,16
 duc_eco,bench_pixels_per_cycle,1
 duc_eco,bench_rear_latency_cycles,5
