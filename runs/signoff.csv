@@ -19,20 +19,20 @@ duc,wire_length_um,2.04536e+06
 duc_148,bench_front_latency_cycles,16
 duc_148,bench_pixels_per_cycle,1
 duc_148,bench_rear_latency_cycles,5
-duc_148,cell_area_um2,645362
+duc_148,cell_area_um2,646942
 duc_148,core_area_um2,2.34219e+06
 duc_148,core_aspect_ratio,5.0036
 duc_148,die_area_um2,2.43409e+06
 duc_148,excepted_endpoints,20024
 duc_148,exceptions,14
-duc_148,hold_slack_ns,0.085099
+duc_148,hold_slack_ns,0.069698
 duc_148,max_delays_ns,96.734
 duc_148,period_ns,6.734
-duc_148,power_mw,39.4194
-duc_148,setup_slack_ns,0.353268
+duc_148,power_mw,38.6762
+duc_148,setup_slack_ns,0.41989
 duc_148,synth_cells,31622
 duc_148,timed_endpoints,46147
-duc_148,wire_length_um,1.91796e+06
+duc_148,wire_length_um,1.92895e+06
 duc_5tap,bench_front_latency_cycles,16
 duc_5tap,bench_pixels_per_cycle,1
 duc_5tap,bench_rear_latency_cycles,5
