@@ -361,7 +361,16 @@ by a packet committed for a later line of the present frame. It is not
 equivalent: when the packet for line 0 is missing, so that one bank holds only
 the packet for line 1, and the packet for line 2 ends within two cycles of the
 rear frame start, the mutant releases the packet for line 1 and line 1 runs at
-unity. No bench part sends that input, so the bench is to gain one.
+unity. The bench part join_window (in ``coef_packets``, from 65e6afb) sends
+that input on both streams, with the packet for line 2 ending from 3 cycles
+before to 3 cycles after the frame start. On a scratch copy of the RTL with
+the term held at 0, ``coef_packets`` fails at 7.27 and 6.734 ns, at offsets
+-1 and 0, where line 1 loses its packet (runs/bank_release.rst, section 3).
+The recording runs of release 1.6 ran before the part was added, so 95
+survives there. In the continuous-integration run of 65e6afb, the first with
+the part, sign-off caught 95: 28 of the 30 mutants drawn over all modules
+(93%) and 19 of the 20 control mutants (95%), with 17, 30 and 93 the only
+survivors.
 
 11. Open Points
 ===============
@@ -382,5 +391,5 @@ unity. No bench part sends that input, so the bench is to gain one.
   planted run, not by a proof (section 8).
 * Mutants 17 and 30 of the repaired RTL are equivalent by reasoning only
   (section 9).
-* Control mutant 95 of the bank release repair survives, and no bench part
-  yet sends the input that catches it (section 10).
+* Control mutant 95 of the bank release repair is caught by join_window only
+  at offsets -1 and 0 of the packet for line 2 (section 10).

@@ -13,8 +13,9 @@ in release rules that failed on four more inputs, two of them legal input, at
 three and at five taps. The rules of the Litchfield-DUC Block Specification,
 sections 7.3 and 7.4, were written again, the bench gained the failing inputs
 from 8416b22 to 61fac15, and the RTL was repaired at 3273ac0. All five
-designs were laid out again from 3273ac0. The figures in this record come
-from the runs in the table below.
+designs were laid out again from 3273ac0, and the bench later gained the
+part join_window (65e6afb). The figures in this record come from the runs in
+the table below.
 
 =====================  =================================================================
 Run                    What was run
@@ -29,8 +30,24 @@ own checks             the make targets of every design's own checks (clock-tree
                        reports and comparisons, disturbed counts, equivalence of the
                        ECOs and of the derivative, scan shift, four-state reset,
                        floorplan, utilization and seam checks) on those layouts
-recording runs         ``signoff run signoff/NAME.toml --record`` on those layouts, in
-                       clones of b06b2a4, five at a time, three checks each
+recording runs         ``signoff run signoff/NAME.toml --record`` on those layouts: the
+                       base's in a clone of b06b2a4, the other four in clones of
+                       09e643b, three checks each
+bench, join_window     the bench of 65e6afb built by hand in sign-off's simulator, on
+                       the RTL of 3273ac0, on the derivative's patched copy and on a
+                       scratch copy with the frame-start term of the join held at 0
+fresh clone            ``make final eco eco2 eco2-synth``, ``make GRADE=148 final`` and
+                       ``make GRADE=5tap final`` in a fresh clone of ee158ed with an
+                       empty build folder
+release runs           ``make signoff CPU_SET=0-14 SIGNOFF_FLAGS=--release`` in that
+                       clone, brought to cd270a4, with the lock folder beside it
+CI                     ``.ci/run`` in a fresh clone of 65e6afb with an empty home
+                       folder
+grade trials           the tree step alone, with four lists of tree cells, on the
+                       grade's placement, in a scratch clone
+grade, second layout   ``make GRADE=148 final`` at 5004a20, its recording run in a
+                       clone of 5004a20, and ``make signoff-148
+                       SIGNOFF_FLAGS=--release`` in a fresh clone of ec94f78
 =====================  =================================================================
 
 2. Faults and Repairs
@@ -131,6 +148,26 @@ commit. On 3273ac0 ``late_packets`` resumes correction at rear line 22 after
 its three-period stall (specification section 7.3 allows up to line 26), and
 late_sources resumes at front line 51, three lines after the source resumes.
 
+A later part, join_window (in ``coef_packets``, from 65e6afb), checks that a
+side held for the next frame joins the frame at its stream's frame start. In
+seven 16-line frames line 0 of both streams has no packet, the packet for
+line 1 is held from the blanking, and the packet for line 2 ends from 3 cycles
+before to 3 cycles after the stream's frame start. From offset -1 on, line 1
+and line 2 must use their packets and line 0 runs at unity with COEF_MISSING.
+At offsets -3 and -2 the packet for line 2 is judged before the frame runs and
+is released as passed, as section 7.3 holds only lines 0 and 1 for the next
+frame, so line 2 runs at unity with COEF_STALE. Two pixels of every line are
+probed against the value that its packet or unity gives (512 in all), and an
+exact frame and an emptied source follow. The part passes on 65e6afb and on
+the derivative's patched copy. On a scratch copy of the RTL whose join ignores
+the frame start for its first two cycles (control mutant 95 of section 5) it
+fails at both line periods, at offsets -1 and 0 and on both streams:
+
+.. code-block:: text
+
+   MISMATCH 11101039185: cycle 1526966: coef_tready high 4 cycles after the last word of packet tag 82 rear 2 front -1, which filled the second bank
+   BENCH FAIL 7774 mismatches
+
 The model and the RTL differ on two inputs that break the source timing, and
 no part runs them. A side held for the next frame whose line number starts
 without a frame start is released by the RTL, as section 7.3 says, while the
@@ -142,8 +179,14 @@ starts three cycles after the last word, against two. Each part runs at one
 seed.
 
 The bench's largest generated source grew from 28.9 MB to 32.7 MB (36.4 MB
-with the derivative's patches), and a bench build took about 30 minutes on a
-loaded machine.
+with the derivative's patches). It was one function, the process that called
+every test, and in the base's recording run (section 5) it took 2 hours
+16 minutes to compile for the bench and 2 hours 29 minutes for the gate-level
+bench, most of the run. From 09e643b each test, and each part of
+``coef_packets`` and ``late_packets``, runs in a process of its own. The
+largest generated file is then 3.0 MB, and the bench compiles in 2.5 minutes
+on three free cores. The twelve runs print the same summaries as before, and
+all fourteen pass on the base, the revision and the derivative.
 
 4. Layouts
 ----------
@@ -174,76 +217,210 @@ calibration revision             43 cells added, 43 of the late change's 40,446
                                  of the tree identical; start utilization
                                  52.30%; DEF MD5
                                  8ee5f3552ced82550830d4871fbef7c8
-grade                            DEF MD5 0e8306b3131a5b821c052509da52d15f
+grade, first layout              DEF MD5 0e8306b3131a5b821c052509da52d15f
+grade, second layout             tree without sg13g2_buf_16 (5004a20); DEF MD5
+                                 d350be34d2906635f4dc375a3a4b5c41; clk_pix
+                                 insertion 2.715 ns, skew 0.279 ns
 derivative                       DEF MD5 fa0b6582eff9c5e22c9554e948daccea
 ===============================  ==============================================
 
 All 43 own checks of the five designs passed on these layouts, each with its
 failure test where it has one: equivalence of both ECOs and of the
 derivative, scan shift (12 passed each) and the four-state reset check (20
-passed each).
+passed each). These are the checks of the first grade layout; section 5 gives
+those of the second.
+
+A fresh clone of ee158ed with an empty build folder rebuilt the base, the
+late change, the revision, the first grade layout and the derivative (``make
+final eco eco2 eco2-synth``, ``make GRADE=148 final``, ``make GRADE=5tap
+final``) with the DEF MD5 above.
 
 5. Sign-Off
 -----------
 
-The recording runs of these layouts (``signoff run signoff/NAME.toml
---record``) were started five at a time, three checks each, in clones of
-b06b2a4, whose RTL and layouts are those of 3273ac0 and whose bench is that of
-the repair without the probe counts of 076c1c7. Their bench and mutant stages
-each build the bench with sign-off's simulator, which took about 30 minutes a
-build beside the other runs. The base's run passed after 3 hours 46 minutes
-and wrote its rows of runs/signoff.csv:
+The base's recording run (``signoff run signoff/duc.toml --record``) ran in a
+clone of b06b2a4, whose RTL and layouts are those of 3273ac0, beside the
+first runs of the other four. Those were stopped before they ended. Their
+bench and mutant stages each built the bench with sign-off's simulator, which
+took over two hours a build beside the other runs (section 3), and the base's
+run passed after 3 hours 46 minutes. The other four were run again in clones
+of 09e643b, whose bench is split into processes but has no join_window yet,
+four at a time with three checks each, and ended in 1 hour 38 minutes to
+2 hours 15 minutes. Each wrote its rows of runs/signoff.csv. The table below
+gives their verdicts and main figures, with release 1.5's in brackets.
+
+======================  ============  ===============  ===============  ===============  ==========  ======
+Design                  Verdict       Setup (ns)       Hold (ns)        Power (mW)       Drop VDD    Slew
+======================  ============  ===============  ===============  ===============  ==========  ======
+base                    PASS, 29      +0.638 (+0.872)  +0.053 (+0.050)  38.50 (37.98)    0.041%      70.7
+late change             PASS, 30      +0.651 (+0.899)  +0.036 (+0.047)  38.18 (37.66)    0.041%      70.5
+calibration revision    PASS, 30      +0.651 (+0.898)  +0.036 (+0.047)  38.19 (37.67)    0.041%      70.5
+grade                   FAIL, 28      +0.353 (+0.433)  +0.085 (+0.081)  39.42 (38.27)    0.049%      99.5
+derivative              PASS, 29      +0.762 (+0.582)  +0.080 (+0.045)  38.52 (38.46)    0.086%      70.8
+======================  ============  ===============  ===============  ===============  ==========  ======
+
+Setup is at the slow corner and hold at the fast corner, in the functional
+mode, power on the locked bench's workload, and slew the worst clock pin at
+the typical corner in ps. The late change disturbs 0.291% of the base by
+sign-off's count and the revision 0.106% of the late change. Mutant scores
+were 90% of all and 90% of control mutants in the base, with control
+mutant 95 among the survivors in every run, since join_window was not yet in
+the bench.
+
+The grade failed its power goal, and only that:
 
 .. code-block:: text
 
-   SIGNOFF PASS duc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail power_mw: 39.419 (at most 39.25)
+   SIGNOFF FAIL duc_148 (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
 
-Its figures, against release 1.5's: setup +0.638 ns (+0.872), hold +0.053 ns
-(+0.050), power 38.50 mW (37.98), drop 0.041% (0.044%), clock-pin slew
-70.7 ps at the typical corner (71.4), clk_pix latency 2.175 ns and skew
-0.217 ns, 32,040 cells by sign-off's count (32,413), 40,528 placed, mutants
-90% of all and 90% of control. The other four runs had failed no check when
-this record was written, but had not ended. The table below gives the checks
-that had passed.
+Its power report, set beside that of release 1.5's release run of the grade
+(the layout of 7d84b0e), puts the whole rise in the clock tree. The table
+below gives the instances of the two reports, grouped by module or by cell.
 
-======================  ============================================================  ======
-Design                  Checks passed                                                 Failed
-======================  ============================================================  ======
-base                    lock, design, size, structure, antenna, crossings, lvs, drc,  none
-                        routing, equiv, placement, power, grid, macros, bench,
-                        parasitics, electrical, slack, corners, coverage,
-                        exceptions, constrained, clocks, sdc, ir, gatesim, rtl,
-                        mutants, goals
-late change             lock, design, size, structure, frozen, equiv, placement,      none
-                        crossings, grid, power, routing, antenna, macros, lvs, drc,
-                        bench, coverage, ir, electrical, parasitics, slack, corners,
-                        clocks, constrained, exceptions, sdc, gatesim, rtl
-calibration revision    lock, design, size, structure, frozen, equiv, drc, lvs,       none
-                        antenna, grid, placement
-grade                   lock, design, size, structure, antenna, lvs, placement,       none
-                        crossings, grid, routing, equiv, drc, power
-derivative              lock, design, size, structure, equiv, crossings, lvs, drc     none
-======================  ============================================================  ======
+======================================  ================  ================  ======
+Group                                   Release 1.5 (mW)  Release 1.6 (mW)  Change
+======================================  ================  ================  ======
+clock tree buffers and inverters        5.759             6.974             +1.214
+registers                               16.553            16.591            +0.037
+SRAMs                                   8.815             8.814             -0.001
+other logic                             6.624             6.533             -0.091
+clock gates                             0.513             0.507             -0.006
+``coef_writer`` (all of its cells)      1.248             1.271             +0.022
+======================================  ================  ================  ======
 
-In the late change's run every bench run passed in sign-off's simulator, with
-``late_packets`` resuming correction at rear line 22 and late_sources at front
-line 51, as in the project simulator. The other four designs' rows of
-runs/signoff.csv are still release 1.5's.
+The RTL repair itself adds 0.02 mW. The new tree has 2,117 buffers and
+inverters against 2,021, and among them 118 sg13g2_buf_8 against 68, 17
+sg13g2_buf_16 against 3 and 75 sg13g2_inv_8 against 46, most of them on the
+clk_pix trunk (152 trunk buffers named after clk_pix against 105), with fewer
+leaf buffers behind the cloned gates (123 against 169). The clk_pix insertion
+fell from 2.684 to 2.377 ns (own report, slow, extracted), so the builder made
+a faster tree of larger cells from the new placement. In the power recovery
+of release 1.3 the tree's power already moved by up to 0.7 mW between runs
+that changed only its settings (runs/power_recovery.rst, section 3); here it
+moved by 1.2 mW with no change of settings, which the goal's margin of
+0.98 mW in release 1.5 did not cover.
 
-6. Not Run
-----------
+The tree step was then run alone on the same placement (whose DEF equals the
+released one) with other lists of tree cells (``-buf_list``), and each tree
+was judged by OpenSTA's power of its cells at the typical corner, with the
+clock activity of the constraints and placement wires, and by the builder's
+own latency. The table below gives the trials.
 
-* The recording runs of the late change, the revision, the grade and the
-  derivative did not end, so runs/signoff.csv still holds release 1.5's rows
-  for them, and the release runs (``--release``) and a clean
-  ``make signoff`` have not been run on these layouts. Release 1.6 is
-  therefore not signed off.
-* The extra DRC rules have not run on these layouts.
-* Control mutant 95 survives, and the bench is to gain the input that
-  catches it (doc/mutants.rst, section 10). The mutant bars were met in the
-  continuous-integration run of 5e5577b.
+=================================  ========  ==========  ================
+Tree cells                         Cells     Tree (mW)   Latency (ns)
+=================================  ========  ==========  ================
+every buffer and inverter          2,117     7.04        2.09 to 2.24
+buffers up to buf_8 only           2,257     8.36        not read
+up to buf_8 and inv_8              2,013     5.88        2.90 to 3.09
+up to buf_8 and inv_16             2,061     6.27        2.34 to 2.50
+=================================  ========  ==========  ================
+
+With buffers alone the builder gives up its inverter pairs and the tree grows
+heavier. Without both 16X cells the trunk needs more stages and the latency
+passes the 3.0 ns insertion limit. Without sg13g2_buf_16 alone the tree is
+0.77 mW lighter by this estimate for 0.25 ns more latency, so the grade now
+builds its tree from that list (``flow/cts_148.mk``, commit 5004a20), and
+only the grade reads it. The grade was laid out again from 3273ac0's RTL by
+``make GRADE=148 final`` at 5004a20 (DEF MD5
+d350be34d2906635f4dc375a3a4b5c41). On the routed layout the same estimate
+with extracted wires gives 6.80 mW against 7.56 mW for the first grade
+layout, and the flow's final report reads +0.38 ns of setup against +0.07 ns.
+Its recording run, in a clone of 5004a20, passed and wrote the grade's rows
+of runs/signoff.csv again:
+
+.. code-block:: text
+
+   goals power_mw 38.676 (at most 39.25)
+   SIGNOFF PASS duc_148: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The table below sets its figures beside the first layout's.
+
+===================================  ==============  ===============
+Figure                               First layout    Second layout
+===================================  ==============  ===============
+power on the workload (mW)           39.42           38.68
+setup, slow (ns)                     +0.353          +0.420
+hold, fast (ns)                      +0.085          +0.070
+clk_pix insertion, own report (ns)   2.377           2.715
+clk_pix skew, own report (ns)        0.206           0.279
+clock-pin slew, typical (ps)         99.5            101.9
+drop VDD, VSS                        0.049%, 0.043%  0.055%, 0.041%
+mutants, all and control             90%, 90%        90%, 95%
+===================================  ==============  ===============
+
+The own clock tree report, floorplan check, four-state reset check, scan
+shift (12 passed) and utilization check (52.21% at the start) passed on it
+in the working build, each with its failure test.
+
+The release runs came from ``make signoff CPU_SET=0-14 SIGNOFF_FLAGS=--release``
+in the fresh clone of section 4, brought to cd270a4 (bench with join_window,
+the recording runs' rows of runs/signoff.csv) with the lock folder beside it.
+It rebuilt no layout, only the revision's and the derivative's patched
+sources and the revision's synthesis, whose netlist came out byte for byte
+as before. The five runs went side by side, three checks each. The grade's
+part was stopped once its first layout was superseded, so that target ended
+with the grade failed. The verdicts were:
+
+.. code-block:: text
+
+   SIGNOFF PASS duc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS duc_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS duc_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS duc_5tap: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Their figures equal those of the recording runs. With join_window in the
+bench control mutant 95 was caught in all four, and the mutant scores were
+90% of all and 95% of control mutants (90% in the derivative, whose control
+survivors are 93 and 105 as in release 1.5). The own checks that the target
+runs after the runs passed for all four: for the base and the late change the
+clock tree reports, floorplan checks, reset, scan and utilization checks, the
+tree comparison (identical), the disturbed count (152 of 40,528) and the
+equivalence of the late change, and for the revision and the derivative
+every target of their lists with its failure test (``signoff-eco2-full:
+failed: none``, ``signoff-grade: failed: none``). The target ended with
+``signoff: failed: duc_148`` after 9,112 s (2 hours 32 minutes).
+
+The grade's second layout was signed off by ``make signoff-148 CPU_SET=0-14
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` in a fresh clone of ec94f78 (its
+rows of runs/signoff.csv committed) with an empty build folder and the lock
+folder beside it. The clone rebuilt the grade from synthesis with the same
+DEF MD5, d350be34d2906635f4dc375a3a4b5c41, and the run and the grade's own
+checks passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS duc_148: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff-grade: failed: none
+
+
+6. Not Run and Open
+-------------------
+
+* One clean ``make signoff`` of all five designs at the final commit has not
+  run. The four others passed in one at cd270a4, whose layouts are those of
+  the final commit, and the grade's second layout in ``make signoff-148`` at
+  ec94f78.
+* The grade's power margin is 0.57 mW, and its tree's power moved by 1.2 mW
+  between the layouts of 7d84b0e and 3273ac0 with no change of its settings.
+* The extra DRC rules have not run to the end on any release 1.6 layout. The
+  derivative's run (``signoff/duc_drc.toml --only drc`` on a copy of its
+  layout, one core) was ended by the machine's out-of-memory killer after
+  2 hours 48 minutes beside the sign-off runs (klayout exited with -9), and
+  the grade's was stopped when its first layout was superseded; the second
+  grade layout's was stopped to spare memory for the sign-off runs.
 * No part runs a frame whose front stream stops early while the source has
   sent packets for front lines that the front never reaches. Such packets
   hold their banks until the rear frame start, and if two do, the next
   frame's line 0 runs at unity (specification section 9).
+* A source that leaves out the packet for line 0 and ends the packet for
+  line 2 two or more cycles before the frame start loses line 2 (COEF_STALE,
+  unity gains), because section 7.3 holds only lines 0 and 1 for the next
+  frame. join_window checks this outcome at offsets -3 and -2.
+* join_window catches the frame-start term of the join only at offsets -1
+  and 0. It runs one line period (992 cycles), gap-free lines and 16-line
+  frames, probes two pixels of each line, and places no combined packet at a
+  frame start. Its second STATUS read cannot tell front line 0's COEF_MISSING
+  from that of rear line 15, which gets no packet in these frames.
 * The chip TopMetal2 grid stays assumed for the static drop.

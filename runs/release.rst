@@ -637,6 +637,17 @@ Release 1.6
 Release 1.6 repairs the bank release rules of the coefficient path
 (runs/bank_release.rst) and lays out all five designs again from the RTL of
 commit 3273ac0. The layouts and the project's own checks are given in
-section 4 of that record. Their recording runs were started and had not
-ended when this was written, and no clean ``make signoff`` or release run has
-been made, so release 1.6 is not signed off.
+section 4 of that record, the recording runs and the grade's power in
+section 5.
+
+The base, the late change, the calibration revision and the derivative were
+signed off by one ``make signoff CPU_SET=0-14 SIGNOFF_FLAGS=--release`` in a
+fresh clone, whose layouts had been rebuilt from ee158ed with the same DEF
+MD5 and which was brought to cd270a4 before the runs: SIGNOFF PASS with 30,
+31, 31 and 30 checks passed, and every own check passed. The grade's first
+layout missed its power goal (39.42 mW against 39.25 mW) and was superseded
+by a second layout whose tree leaves out sg13g2_buf_16 (commit 5004a20). That
+layout was rebuilt with the same DEF MD5 in a fresh clone of ec94f78 and
+signed off there by ``make signoff-148 SIGNOFF_FLAGS=--release``: SIGNOFF
+PASS with 30 checks passed, 38.68 mW, every own check passed. One clean
+``make signoff`` of all five at the final commit has not run.

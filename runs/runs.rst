@@ -79,6 +79,18 @@ bank_release (10)     final       +0.07       0      n/a         n/a        n/a 
 bank_release (10)     final       +0.81       0      n/a         n/a        n/a    n/a         54%
                       (flow),
                       derivative
+bank_release (10)     sign-off,   +0.651      0      +0.036      n/a        0 (2)  646,473     n/a
+                      late
+                      change
+bank_release (10)     sign-off,   +0.651      0      +0.036      n/a        0 (2)  647,115     55.1%
+                      revision
+bank_release (10)     sign-off,   +0.353      0      +0.085      n/a        0 (2)  645,362     55.0%
+                      grade
+bank_release (10)     sign-off,   +0.420      0      +0.070      n/a        0 (2)  646,942     55.1%
+                      grade,
+                      second
+bank_release (10)     sign-off,   +0.762      0      +0.080      n/a        0 (2)  723,189     54.5%
+                      derivative
 ====================  ==========  ==========  =====  ==========  =========  =====  ==========  =====
 
 (1) The router's checker and KLayout's main and well rules; two of the six
@@ -142,5 +154,8 @@ the same figures (runs/release.rst, section 18).
 (10) Release 1.6: every design laid out again from the repaired RTL of
 commit 3273ac0. The figures are the flow's own final report and the ECO
 scripts' timer, and the base's sign-off figures come from its recording run at
-commit b06b2a4, which wrote the base's rows of runs/signoff.csv. The other
-recording runs had not ended when this table was written.
+commit b06b2a4, and the other four designs' from their recording runs at
+commit 09e643b; each wrote its rows of runs/signoff.csv. The grade's run
+failed its power goal (39.42 mW against 39.25 mW). Its second layout, whose
+tree leaves out sg13g2_buf_16 (commit 5004a20), passed its recording run at
+that commit with 38.68 mW and wrote the grade's rows again.

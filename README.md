@@ -21,46 +21,66 @@ an outline of its own, with 14 SRAMs.
 
 ## Status
 
-**Release 1.6**, in progress, repairs the bank release rules of the
-coefficient path and lays out all five designs again from the repaired RTL
-(build commit 3273ac0, record `runs/bank_release.rst`). The rules of release
-1.5 failed on four inputs: a packet whose last word came at the first pixel of
-the line before its own was released at once, late packets for a frame's last
-lines held both banks into the next frame so that the source never caught up,
-a rear frame that stopped early left its next line's packet in a bank for the
-next frame, and after two streams that both stopped early line 0 of the next
-frame was not read ahead. At commit a side is now released if its line has
-started or passed, held for the present frame if its line comes later in a
-running frame, or held for the next frame if it names line 0 or 1, and a
-packet held for one frame releases the other bank's side of the same stream
-held for the other frame (specification sections 7.3 and 7.4). Three bench
-parts (edge_packets and early_ends in `coef_packets`, late_sources in
-`late_packets`) fail on the RTL before the repair and pass after it, and the
-reference model follows the new rules. The layouts of release 1.5 (build
-commit 7d84b0e) are superseded.
+**Release 1.6** repairs the bank release rules of the coefficient path and
+lays out all five designs again from the repaired RTL (build commit 3273ac0,
+record `runs/bank_release.rst`). Every design passed its recording and
+release runs, the grade with a second layout: the base, the late change, the
+revision and the derivative in one clean `make signoff` at cd270a4, the grade
+in a clean `make signoff-148` at ec94f78. The grade's first layout of 3273ac0
+(DEF MD5 0e8306b3131a5b821c052509da52d15f) missed the grade's power goal,
+39.42 mW against 39.25 mW, because the tree builder made its clk_pix trunk of
+larger buffers and the tree drew 1.21 mW more than release 1.5's. The grade
+now builds its tree without sg13g2_buf_16 (commit 5004a20) and was laid out
+again from the same RTL; it draws 38.68 mW. Release 1.4 is the last release
+signed off for all five designs by a single `make signoff`.
 
-| Design | Configuration | Layout of 3273ac0 (DEF MD5) | Own checks | Recording run (`--record`) | Release run (`--release`) |
+The rules of release 1.5 failed on four inputs: a packet whose last word came
+at the first pixel of the line before its own was released at once, late
+packets for a frame's last lines held both banks into the next frame so that
+the source never caught up, a rear frame that stopped early left its next
+line's packet in a bank for the next frame, and after two streams that both
+stopped early line 0 of the next frame was not read ahead. At commit a side is
+now released if its line has started or passed, held for the present frame if
+its line comes later in a running frame, or held for the next frame if it
+names line 0 or 1, and a packet held for one frame releases the other bank's
+side of the same stream held for the other frame (specification sections 7.3
+and 7.4). Four bench parts (edge_packets, early_ends and join_window in
+`coef_packets`, late_sources in `late_packets`) check the new rules; the first
+three failed on the RTL before the repair, and join_window fails on a copy
+whose join ignores the frame start. Each test now runs in a process of its
+own, which cut the bench's compile from over two hours in a loaded sign-off
+run to minutes. The layouts of release 1.5 (build commit 7d84b0e) are
+superseded.
+
+| Design | Configuration | Layout of 3273ac0 (DEF MD5) | Own checks | Recording run (`--record`) | Release run (`--release`, `make signoff`) |
 |---|---|---|---|---|---|
-| base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | 2b03bc72f6c87461662b5b08d0cd398f | pass | SIGNOFF PASS, 29 passed: setup +0.638 ns, hold +0.053 ns, 38.50 mW | not run |
-| late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | 6255e73fb5bd8d42c3a5729bf253665c | pass: tree identical, 152 of 40,528 disturbed (0.375%) | started, not ended | not run |
-| calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | 8ee5f3552ced82550830d4871fbef7c8 | pass: 4 named new sinks, 43 of 40,446 disturbed (0.11%) | started, not ended | not run |
-| grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | 0e8306b3131a5b821c052509da52d15f | pass | started, not ended | not run |
-| five-tap derivative, 137.5 MHz (own outline, late change's pins and budgets) | `signoff/duc_5tap.toml` | fa0b6582eff9c5e22c9554e948daccea | pass, equivalence and seam included | started, not ended | not run |
+| base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | 2b03bc72f6c87461662b5b08d0cd398f | pass | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | 6255e73fb5bd8d42c3a5729bf253665c | pass: tree identical, 152 of 40,528 disturbed (0.375%) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
+| calibration revision, 137.5 MHz (late change's pins and budgets) | `signoff/duc_eco2.toml` | 8ee5f3552ced82550830d4871fbef7c8 | pass: 4 named new sinks, 43 of 40,446 disturbed (0.106%) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
+| grade, 148.5 MHz, power recovered (late change's pin plan, budgets as shares of 6.734 ns) | `signoff/duc_148.toml` | d350be34d2906635f4dc375a3a4b5c41 (tree without buf_16, built at 5004a20) | pass | SIGNOFF PASS, 29 passed: 38.68 mW (first layout 0e8306b3131a5b821c052509da52d15f: SIGNOFF FAIL, 39.42 mW) | SIGNOFF PASS, 30 passed |
+| five-tap derivative, 137.5 MHz (own outline, late change's pins and budgets) | `signoff/duc_5tap.toml` | fa0b6582eff9c5e22c9554e948daccea | pass, equivalence and seam included | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
 
-Release 1.6 is not signed off. The layouts above were built from commit
-3273ac0 by `make final eco eco2`, `make GRADE=148 final` and `make GRADE=5tap
-final`, with the two ECO scripts unchanged on the new databases, and all 43
-own checks of the five designs passed on them (`runs/bank_release.rst`,
-section 4). Their recording runs were started side by side. The base's passed
-and wrote its rows of `runs/signoff.csv` (setup +0.638 ns against release
-1.5's +0.872 ns, 38.50 mW against 37.98 mW); the other four had failed no
-check when this was written, but had not ended, so their rows are still
-release 1.5's. No release run or clean `make signoff` has run on release
-1.6. Release 1.4 (below) is the last release signed off in
-full. Continuous integration (`make ci`, through `.ci/run`) was run from a clean
-clone of 5e5577b with an empty home folder beside the recording runs; later
-commits change documents only. It passed there (exit 0), in about 100
-minutes beside the recording runs.
+The layouts were built from commit 3273ac0 by `make final eco eco2`, `make
+GRADE=148 final` and `make GRADE=5tap final`, with the two ECO scripts
+unchanged on the new databases, and a fresh clone of ee158ed with an empty
+build folder rebuilt all five with the same DEF MD5. The base's recording run
+ran in a clone of b06b2a4, the other four in clones of 09e643b; their rows of
+`runs/signoff.csv` are committed (`runs/bank_release.rst`, section 5). The
+release runs of the base, the late change, the revision and the derivative
+came from `make signoff CPU_SET=0-14 SIGNOFF_FLAGS=--release` in that fresh
+clone, brought to cd270a4, with the lock folder beside it. All four gave
+SIGNOFF PASS with their own checks passing, and the target ended with
+`signoff: failed: duc_148`, the grade's first layout, whose run was stopped
+once it was superseded.
+The grade's second layout was built at 5004a20 and passed its recording run
+in a clone of it; a fresh clone of ec94f78 with an empty build
+folder rebuilt it with the same DEF MD5 and gave, by `make signoff-148
+CPU_SET=0-14 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`, SIGNOFF PASS with its
+own checks passing. One `make signoff` of all five at ec94f78 or later has not
+run.
+Continuous integration (`make ci`, through `.ci/run`) passed (exit 0) from a
+clean clone of 65e6afb with an empty home folder, in 1,356 s beside the
+sign-off runs; later commits change documents and `runs/signoff.csv` only.
 
 **Release 1.5** (build commit 7d84b0e, record `runs/frame_boundaries.rst`)
 repaired seven faults of the coefficient path at frame boundaries. Its five
@@ -134,20 +154,31 @@ clock-tree cell is unchanged, and the only new sinks are the four registers
 
 Open:
 
-* Release 1.6 is not signed off: the recording runs of four of its five
-  layouts had not ended, and its release runs and a clean `make signoff` have not been
-  run (`runs/bank_release.rst`, sections 5 and 6).
-* Control mutant 95 of the repaired RTL survives: it lets a packet for a
-  later line release the packet for line 1 in the two cycles after a frame
-  start, which shows only when the packet for line 0 is missing, and no bench
-  part sends that input yet. Mutants 17, 30 and 93 survive as before, 17 and
-  30 equivalent by reasoning only. The mutant bars are met
-  (`doc/mutants.rst`, sections 9 and 10).
+* A single clean `make signoff` of all five designs at the final commit has
+  not run: the four others passed in one at cd270a4, whose layouts are those
+  of the final commit, and the grade in `make signoff-148` at ec94f78. The
+  grade's power margin is 0.57 mW, and its tree's power moved by 1.2 mW
+  between the layouts of 7d84b0e and 3273ac0 with no change of settings
+  (`runs/bank_release.rst`, section 5).
+* Control mutant 95 is caught by the bench part join_window only where the
+  packet for line 2 ends in the cycle before the frame start or in its cycle.
+  Mutants 17, 30 and 93 survive as before, 17 and 30 equivalent by reasoning
+  only; with join_window the bars are met at 90 to 93% of all and 90 to 95%
+  of control mutants (`doc/mutants.rst`, sections 9 and 10).
+* A source that leaves out the packet for line 0 and ends the packet for
+  line 2 two or more cycles before the frame start loses line 2 (COEF_STALE,
+  unity gains), because specification section 7.3 holds only lines 0 and 1
+  for the next frame.
 * A frame whose front stream stops early while the source has sent packets
   for front lines that the front never reaches keeps those packets until the
   rear frame start. If two do, the next frame's line 0 runs at unity
   (specification section 9). No bench part runs this input.
-* The extra DRC rules have not run on the release 1.5 or 1.6 layouts.
+* The extra DRC rules have not run to the end on any release 1.6 layout. The
+  derivative's run (`signoff/duc_drc.toml --only drc` on a copy of its
+  layout, one core) was ended by the machine's out-of-memory killer after
+  2 hours 48 minutes beside the sign-off runs (klayout exited with -9), and
+  the grade's was stopped when its first layout was superseded; the second
+  grade layout's was stopped to spare memory for the sign-off runs.
 * The KLayout extra DRC rules are left out of every full run, as a release
   leaves them out above 10,000 cells. Run on their own
   (`signoff/duc_drc.toml`, record `runs/extra_drc.rst`), the full deck passed
@@ -191,56 +222,51 @@ Open:
 * At the five-tap seam, the front levels of panel columns 959 and 960 differ
   by up to 20,468 at k2 = 2047; the seam check bounds the blurred values only
   (`runs/five_tap.rst`, section 7).
-* The derivative's hold at the fast corner is +0.020 ns, on the coefficient
-  SRAMs' write data, against the base's +0.041 ns; it meets the limit of 0.
 * The locked limits were not found to misstate the requirements.
 
-The grade's clk_pix tree inserts 0.50 ns later than the base's (2.765
-against 2.266 ns at the slow corner, within 3.0 ns), 0.29 ns of it from the
-slower leaf aim that saves 0.67 mW in the tree; clock gates whose registers
-spanned the strip, the cause in release 1.1 (`runs/grade_148.rst`,
-section 8), are now cloned by region (`runs/power_recovery.rst`, section 6).
-The derivative's inserts 0.43 ns later than the base's (2.695 ns), because
-its tree is balanced to the blur engine's wider clock gates
+In release 1.6 the grade's clk_pix tree inserts 0.41 ns later than the
+base's (2.715 against 2.305 ns at the slow corner), against 0.50 ns in
+release 1.3 (`runs/power_recovery.rst`, section 6): without sg13g2_buf_16 its
+trunk is built of inverters, which saves the power that the first layout's
+larger trunk had cost. Its clock gates that span the strip are still cloned
+by region. The derivative's tree inserts 0.12 ns later than the base's
+(2.426 ns), balanced to the blur engine's wider clock gates
 (`runs/five_tap.rst`, section 6).
 
 ## Targets and results
 
-The recording runs of release 1.6 had not ended when this was written, so the
-table gives release 1.5's figures, of the layouts of commit 7d84b0e that
-release 1.6 supersedes, from the recording runs of that commit
-(`runs/frame_boundaries.rst`, section 6) unless a row names another source.
-The own checks of release 1.6's layouts are in `runs/bank_release.rst`,
-section 4. The own checks named in the table ran
-in a fresh clone of commit d1b8d6e whose five layouts came out equal to
-those of the recording runs (`runs/release.rst`, section 17); clock insertion
-and skew are the project's clock tree report, extracted at the slow corner,
-with sign-off's own figure beside it. Timing is extracted, with 5% derates and the
-specification's uncertainties. Release 1.4's figures, of the RTL before the
-repair, are in `runs/release.rst` and the records named there.
+The table gives release 1.6's figures, of the layouts of commit 3273ac0 and,
+for the grade, of its second layout (tree without sg13g2_buf_16, commit
+5004a20), from the recording runs of section 5 of `runs/bank_release.rst`
+unless a row names another source. The own checks named in the table ran on the same layouts
+(`runs/bank_release.rst`, section 4); clock insertion and skew are the
+project's clock tree report, extracted at the slow corner, with sign-off's
+mean clock arrival at the port registers beside it. Timing is extracted, with
+5% derates and the specification's uncertainties. Release 1.5's figures are in
+`runs/frame_boundaries.rst` and release 1.4's in `runs/release.rst`.
 
 | Target | Specification | Base | Late change | 148.5 MHz grade | Calibration revision | Five-tap derivative |
 |---|---|---|---|---|---|---|
-| clk_pix setup, slow 1.08 V 125 C, func | base 7.27 ns, grade 6.734 ns, WNS >= 0 | +0.872 ns, TNS 0 | +0.899 ns, TNS 0 | +0.433 ns, TNS 0 (>= +0.10 kept) | +0.898 ns, TNS 0 | +0.582 ns, TNS 0 |
-| Placed setup, slow, ideal clocks | grade within about 5% of the period | n/a | n/a | not run on release 1.5 (release 1.1: +0.451 ns) | not run on release 1.5 | not run on release 1.5 (release 1.4: +0.708 ns) |
-| Hold, slow and fast, every mode | >= 0; grade >= +0.041 ns | +0.050 ns (func and capture, fast) | +0.047 ns (same) | +0.081 ns (same) | +0.047 ns (same) | +0.045 ns (same) |
-| ring_clk, shift and capture | 40 ns, 50 ns | met (setup +26.96 ns and more) | met (+28.12 ns and more) | met (+28.24 ns and more) | met (+28.12 ns and more) | met (+27.92 ns and more) |
+| clk_pix setup, slow 1.08 V 125 C, func | base 7.27 ns, grade 6.734 ns, WNS >= 0 | +0.638 ns, TNS 0 | +0.651 ns, TNS 0 | +0.420 ns, TNS 0 (>= +0.10 kept) | +0.651 ns, TNS 0 | +0.762 ns, TNS 0 |
+| Placed setup, slow, ideal clocks | grade within about 5% of the period | n/a | n/a | not run on release 1.6 (release 1.1: +0.451 ns) | not run on release 1.6 | not run on release 1.6 (release 1.4: +0.708 ns) |
+| Hold, slow and fast, every mode | >= 0; grade >= +0.041 ns | +0.053 ns (func and capture, fast) | +0.036 ns (every mode, fast) | +0.070 ns (func and capture, fast) | +0.036 ns (every mode, fast) | +0.080 ns (func and capture, fast) |
+| ring_clk, shift and capture | 40 ns, 50 ns | met (setup +27.26 ns and more) | met (+27.89 ns and more) | met (+28.19 ns and more) | met (+27.89 ns and more) | met (+28.23 ns and more) |
 | Port budgets, func | base 2.9 ns; late change video 3.6, coefficients 4.0 ns; grade coefficients 55%, video 50%, other ports 40% of their clock; ring 16 ns | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass (3.704, 3.367, 2.694 ns) | sdc and slack checks pass (late change's budgets) | sdc and slack checks pass (late change's budgets) |
-| Clock insertion delay, clk_pix (slow) | <= 3.0 ns | 2.366 ns (`make clock-tree-report`; sign-off 2.270 ns) | 2.352 ns (`make clock-tree-compare`; 2.240 ns) | 2.684 ns (`make GRADE=148 clock-tree-report`; 2.535 ns) | 2.353 ns (`make clock-tree-compare-eco2`; 2.240 ns) | 2.371 ns (`make GRADE=5tap clock-tree-report`; 2.168 ns) |
-| Clock skew, clk_pix (slow) | <= 0.6 ns | 0.186 ns (same; sign-off 0.216 ns) | 0.217 ns (0.233 ns) | 0.246 ns (0.254 ns) | 0.212 ns (0.225 ns) | 0.314 ns (0.347 ns) |
-| Clock-pin slew, typical | <= 150 ps | 71.4 ps | 71.2 ps | 104.8 ps | 72.8 ps | 73.0 ps |
-| Clock tree | frozen in the late change and the revision | n/a | 2,310 tree cells and 4,966 sinks identical, 2,312 clock nets wired identically (`make compare-clock-tree`); sign-off's frozen check passes | built anew | 2,310 tree cells and 4,966 sinks identical to the late change, 4 named new sinks (`make compare-clock-tree-eco2`); frozen check passes | built anew |
-| Disturbed standard cells | <= 3% in the late change; revision <= 1% of the late change, <= 3% of the base | n/a | 138 of 40,119, 0.344% (`make count-disturbed`), 0.262% (sign-off) | n/a | 42 of 40,051, 0.105% of the late change (`make count-disturbed-eco2` and sign-off), 180 of the base's 40,119, 0.449% | n/a |
+| Clock insertion delay, clk_pix (slow) | <= 3.0 ns | 2.305 ns (`make clock-tree-report`; sign-off 2.175 ns) | 2.285 ns (`make clock-tree-report-eco`; 2.156 ns) | 2.715 ns (`make GRADE=148 clock-tree-report`; 2.555 ns) | 2.285 ns (`make clock-tree-report-eco2`; 2.156 ns) | 2.426 ns (`make GRADE=5tap clock-tree-report`; 2.319 ns) |
+| Clock skew, clk_pix (slow) | <= 0.6 ns | 0.207 ns (same) | 0.196 ns | 0.279 ns | 0.195 ns | 0.207 ns |
+| Clock-pin slew, typical | <= 150 ps | 70.7 ps | 70.5 ps | 101.9 ps | 70.5 ps | 70.8 ps |
+| Clock tree | frozen in the late change and the revision | n/a | 2,195 tree cells and 4,964 sinks identical, 2,197 clock nets wired identically (`make compare-clock-tree`); sign-off's frozen check passes | built anew | identical to the late change but for 4 named new sinks (`make compare-clock-tree-eco2`); frozen check passes | built anew |
+| Disturbed standard cells | <= 3% in the late change; revision <= 1% of the late change, <= 3% of the base | n/a | 152 of 40,528, 0.375% (`make count-disturbed`), 0.291% (sign-off) | n/a | 43 of 40,446, 0.106% of the late change (`make count-disturbed-eco2` and sign-off), 195 of the base's 40,528, 0.481% | n/a |
 | Equivalence to the RTL | proved | sign-off equiv and rtl pass | sign-off equiv and rtl pass; `make equivalence-eco` exit 0 | sign-off equiv and rtl pass | sign-off equiv and rtl pass against the patched RTL; `make equivalence-eco2` exit 0 | sign-off equiv and rtl pass against the patched RTL; `make GRADE=5tap equivalence-final` exit 0 |
 | Front latency | <= 18 cycles | 16 (bench workload) | 16 | 16 | 16 | 16 |
 | Rear latency | <= 6 cycles | 5 (bench workload) | 5 | 5 | 5 | 5 |
 | Throughput | 1 pixel per clock | 1.000 (bench workload) | 1.000 | 1.000 | 1.000 | 1.000 |
 | Outline | die <= 2,434,100 um2, core 4.9 to 5.1:1 | 2,434,087 um2, 5.004:1 | unchanged | unchanged | unchanged | die <= 2,695,100 um2: 2,695,073 um2, 4.985:1 |
-| Starting utilization | 52% | 52.44% of the floorplan (check-utilization); 55.0% final | 54.9% final | 52.35%; 55.3% final | 55.0% final | 52.09% of the floorplan; 54.6% final |
+| Starting utilization | 52% | 52.30% of the floorplan (`make check-utilization`); 55.09% final | the base's floorplan | 52.21%; 55.09% final | 52.30%; 55.10% final | 51.98% of the floorplan; 54.50% final |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | routing check passes | routing check passes | routing check passes | routing check passes | routing check passes |
-| Static IR drop | <= 3% per rail | 0.044% VDD, 0.038% VSS (assumed TopMetal2 feed) | 0.040% VDD, 0.038% VSS | 0.046% VDD, 0.040% VSS | 0.040% VDD, 0.038% VSS | 0.071% VDD, 0.040% VSS (feed over its width) |
+| Static IR drop | <= 3% per rail | 0.041% VDD, 0.038% VSS (assumed TopMetal2 feed) | 0.041% VDD, 0.038% VSS | 0.055% VDD, 0.041% VSS | 0.041% VDD, 0.038% VSS | 0.086% VDD, 0.051% VSS (feed over its width) |
 | DRC, LVS | clean | 0 markers (main and well rules), LVS clean | 0 markers, LVS clean | 0 markers, LVS clean, with decap cells | 0 markers, LVS clean | 0 markers (main and well rules), LVS clean, with decap cells |
-| Power on the workload | grade <= 39.25 mW | 37.98 mW | 37.66 mW | 38.27 mW (38.94 mW in release 1.3) | 37.67 mW | 38.46 mW (no goal) |
+| Power on the workload | grade <= 39.25 mW | 38.50 mW | 38.18 mW | 38.68 mW (first layout of 3273ac0 39.42 mW, over the goal) | 38.19 mW | 38.52 mW (no goal) |
 
 ## Building and testing
 
@@ -268,7 +294,10 @@ the patched copy), the grade from synthesis to GDS in `build/g148/` and the
 derivative in `build/five_tap/`. It runs the full sign-off of each
 (`signoff/duc.toml`, `signoff/duc_eco.toml`, `signoff/duc_eco2.toml`,
 `signoff/duc_148.toml`, `signoff/duc_5tap.toml`) and the project's own checks
-of each, and runs outside continuous integration. `make signoff-eco2-full`
+of each, and runs outside continuous integration. The five runs go side by
+side with three checks each, so give it the cores (`make signoff
+CPU_SET=0-14`); `SIGNOFF_FLAGS=--release` makes them release runs, which need
+the lock folder of the specification's limits beside the checkout. `make signoff-eco2-full`
 builds and signs off the calibration revision alone with its own checks,
 `make signoff-148` the grade and `make signoff-5tap` the derivative. Any flow
 or check target takes `GRADE=148` or `GRADE=5tap` to work on the grade or the
