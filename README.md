@@ -80,7 +80,9 @@ own checks passing. One `make signoff` of all five at ec94f78 or later has not
 run.
 Continuous integration (`make ci`, through `.ci/run`) passed (exit 0) from a
 clean clone of 65e6afb with an empty home folder, in 1,356 s beside the
-sign-off runs; later commits change documents and `runs/signoff.csv` only.
+sign-off runs; later commits change documents, pictures, `runs/signoff.csv`
+and the grade's tree cells (`flow/cts_148.mk`, read only at the grade's tree
+step, which continuous integration does not reach).
 
 **Release 1.5** (build commit 7d84b0e, record `runs/frame_boundaries.rst`)
 repaired seven faults of the coefficient path at frame boundaries. Its five
