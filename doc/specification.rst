@@ -648,7 +648,8 @@ order from its line 0 (interface section 4.2). A packet that names a front
 line which the malformed frame's front stream never reached is held until that
 rear frame start (section 7.3). If two such packets hold both banks then, the
 packet for the next frame's line 0 can be sent only after the frame has started,
-and line 0 runs at unity.
+and its first lines run at unity until the source is in time again (section
+7.3): lines 0 to 2 at line periods of 992 to 1031 cycles.
 
 10. Resets
 ==========

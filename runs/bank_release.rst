@@ -413,7 +413,8 @@ checks passed:
 * No part runs a frame whose front stream stops early while the source has
   sent packets for front lines that the front never reaches. Such packets
   hold their banks until the rear frame start, and if two do, the next
-  frame's line 0 runs at unity (specification section 9).
+  frame's first lines run at unity until the source is in time again: lines
+  0 to 2 at line periods of 992 to 1031 cycles (specification section 9).
 * A source that leaves out the packet for line 0 and ends the packet for
   line 2 two or more cycles before the frame start loses line 2 (COEF_STALE,
   unity gains), because section 7.3 holds only lines 0 and 1 for the next

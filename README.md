@@ -173,8 +173,9 @@ Open:
   for the next frame.
 * A frame whose front stream stops early while the source has sent packets
   for front lines that the front never reaches keeps those packets until the
-  rear frame start. If two do, the next frame's line 0 runs at unity
-  (specification section 9). No bench part runs this input.
+  rear frame start. If two do, the next frame's first lines run at unity
+  until the source is in time again: lines 0 to 2 at line periods of 992 to
+  1031 cycles (specification section 9). No bench part runs this input.
 * The extra DRC rules have not run to the end on any release 1.6 layout. The
   derivative's run (`signoff/duc_drc.toml --only drc` on a copy of its
   layout, one core) was ended by the machine's out-of-memory killer after
