@@ -372,6 +372,12 @@ the part, sign-off caught 95: 28 of the 30 mutants drawn over all modules
 (93%) and 19 of the 20 control mutants (95%), with 17, 30 and 93 the only
 survivors.
 
+In the release runs of the clean ``make signoff`` of commit c06a040 (all five
+designs, runs/bank_release.rst, section 5), sign-off caught 95 in every run
+and its own proof decided 17 equivalent, so the only survivors were 30 (all
+modules) and 93 (control), and in the derivative also its control mutant 105
+(section 8).
+
 11. Open Points
 ===============
 
@@ -389,7 +395,8 @@ survivors.
   not caught (section 7).
 * In the derivative, mutant 105 is shown equivalent by reasoning and by a
   planted run, not by a proof (section 8).
-* Mutants 17 and 30 of the repaired RTL are equivalent by reasoning only
-  (section 9).
+* Mutant 30 of the repaired RTL is equivalent by reasoning only (section 9).
+  Mutant 17 is too, but for the release runs of c06a040, where sign-off's
+  proof decided it (section 10); other runs may count it as a survivor.
 * Control mutant 95 of the bank release repair is caught by join_window only
   at offsets -1 and 0 of the packet for line 2 (section 10).

@@ -48,6 +48,9 @@ grade trials           the tree step alone, with four lists of tree cells, on th
 grade, second layout   ``make GRADE=148 final`` at 5004a20, its recording run in a
                        clone of 5004a20, and ``make signoff-148
                        SIGNOFF_FLAGS=--release`` in a fresh clone of ec94f78
+clean make signoff     ``make signoff CPU_SET=0-14 SIGNOFF_FLAGS=--release`` in a fresh
+                       clone of c06a040 with an empty build folder and the lock folder
+                       beside it
 =====================  =================================================================
 
 2. Faults and Repairs
@@ -394,14 +397,39 @@ checks passed:
    SIGNOFF PASS duc_148: 30 passed; not applicable: frozen, rebuilt, levels, faults
    signoff-grade: failed: none
 
+Last, one ``make signoff CPU_SET=0-14 SIGNOFF_FLAGS=--release`` ran in a
+fresh clone of c06a040 with an empty build folder and the lock folder beside
+it. It built every design from synthesis: all five DEF files came out with
+the MD5 of section 4 (the grade's that of its second layout). The five
+sign-off runs went side by side, three checks each, and each design's own
+checks followed its run. The target's last lines were:
+
+.. code-block:: text
+
+   duc_eco2: signoff-eco2-full: failed: none
+   duc_148: signoff-grade: failed: none
+   duc_5tap: signoff-grade: failed: none
+   SIGNOFF PASS duc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS duc_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS duc_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS duc_148: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS duc_5tap: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: failed: none
+
+It took 3,886 s (1 hour 5 minutes). The figures of the five runs equal those
+of the recording runs (setup +0.638, +0.651, +0.651, +0.420 and +0.762 ns,
+hold +0.053, +0.036, +0.036, +0.070 and +0.080 ns, power 38.50, 38.18, 38.19,
+38.68 and 38.52 mW, in the order base, late change, revision, grade,
+derivative). The base's own checks gave the tree comparison identical (2,195
+cells, 4,964 sinks, 2,197 clock nets) and 152 of 40,528 disturbed (0.375%).
+The mutant check passed in every run with join_window catching control
+mutant 95; mutant 17 was proved equivalent by sign-off's proof in these runs,
+so the survivors were 30 and 93, and 30, 93 and 105 in the derivative.
+
 
 6. Not Run and Open
 -------------------
 
-* One clean ``make signoff`` of all five designs at the final commit has not
-  run. The four others passed in one at cd270a4, whose layouts are those of
-  the final commit, and the grade's second layout in ``make signoff-148`` at
-  ec94f78.
 * The grade's power margin is 0.57 mW, and its tree's power moved by 1.2 mW
   between the layouts of 7d84b0e and 3273ac0 with no change of its settings.
 * The extra DRC rules have not run to the end on any release 1.6 layout. The

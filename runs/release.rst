@@ -649,5 +649,13 @@ layout missed its power goal (39.42 mW against 39.25 mW) and was superseded
 by a second layout whose tree leaves out sg13g2_buf_16 (commit 5004a20). That
 layout was rebuilt with the same DEF MD5 in a fresh clone of ec94f78 and
 signed off there by ``make signoff-148 SIGNOFF_FLAGS=--release``: SIGNOFF
-PASS with 30 checks passed, 38.68 mW, every own check passed. One clean
-``make signoff`` of all five at the final commit has not run.
+PASS with 30 checks passed, 38.68 mW, every own check passed.
+
+One clean ``make signoff CPU_SET=0-14 SIGNOFF_FLAGS=--release`` of commit
+c06a040, in a fresh clone with an empty build folder and the lock folder
+beside it, then rebuilt all five layouts with the released DEF MD5 and signed
+off all five: SIGNOFF PASS with 30, 31, 31, 30 and 30 checks passed (base,
+late change, revision, grade, derivative), every own check passed, and the
+target ended ``signoff: failed: none`` after 3,886 s (runs/bank_release.rst,
+section 5). Release 1.6 is therefore signed off for all five designs by one
+``make signoff``, as release 1.4 was.

@@ -158,4 +158,6 @@ commit b06b2a4, and the other four designs' from their recording runs at
 commit 09e643b; each wrote its rows of runs/signoff.csv. The grade's run
 failed its power goal (39.42 mW against 39.25 mW). Its second layout, whose
 tree leaves out sg13g2_buf_16 (commit 5004a20), passed its recording run at
-that commit with 38.68 mW and wrote the grade's rows again.
+that commit with 38.68 mW and wrote the grade's rows again. The release runs
+of the clean ``make signoff`` of commit c06a040 gave the same figures for all
+five (runs/bank_release.rst, section 5).

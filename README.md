@@ -24,15 +24,16 @@ an outline of its own, with 14 SRAMs.
 **Release 1.6** repairs the bank release rules of the coefficient path and
 lays out all five designs again from the repaired RTL (build commit 3273ac0,
 record `runs/bank_release.rst`). Every design passed its recording and
-release runs, the grade with a second layout: the base, the late change, the
-revision and the derivative in one clean `make signoff` at cd270a4, the grade
-in a clean `make signoff-148` at ec94f78. The grade's first layout of 3273ac0
+release runs, the grade with a second layout, and one clean `make signoff
+CPU_SET=0-14 SIGNOFF_FLAGS=--release` of all five in a fresh clone of c06a040
+with an empty build folder rebuilt every layout with the DEF MD5 below and
+ended `signoff: failed: none` in 3,886 s, every design SIGNOFF PASS and every
+own check passed, in the table's layouts. The grade's first layout of 3273ac0
 (DEF MD5 0e8306b3131a5b821c052509da52d15f) missed the grade's power goal,
 39.42 mW against 39.25 mW, because the tree builder made its clk_pix trunk of
 larger buffers and the tree drew 1.21 mW more than release 1.5's. The grade
 now builds its tree without sg13g2_buf_16 (commit 5004a20) and was laid out
-again from the same RTL; it draws 38.68 mW. Release 1.4 is the last release
-signed off for all five designs by a single `make signoff`.
+again from the same RTL; it draws 38.68 mW.
 
 The rules of release 1.5 failed on four inputs: a packet whose last word came
 at the first pixel of the line before its own was released at once, late
@@ -52,7 +53,7 @@ own, which cut the bench's compile from over two hours in a loaded sign-off
 run to minutes. The layouts of release 1.5 (build commit 7d84b0e) are
 superseded.
 
-| Design | Configuration | Layout of 3273ac0 (DEF MD5) | Own checks | Recording run (`--record`) | Release run (`--release`, `make signoff`) |
+| Design | Configuration | Layout of 3273ac0 (DEF MD5) | Own checks | Recording run (`--record`) | Release run (`--release`, `make signoff` of c06a040) |
 |---|---|---|---|---|---|
 | base, 137.5 MHz (pins as first planned, 2.9 ns port budgets) | `signoff/duc.toml` | 2b03bc72f6c87461662b5b08d0cd398f | pass | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
 | late change, 137.5 MHz (coefficient pins on the north edge, raised budgets) | `signoff/duc_eco.toml` | 6255e73fb5bd8d42c3a5729bf253665c | pass: tree identical, 152 of 40,528 disturbed (0.375%) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
@@ -62,27 +63,24 @@ superseded.
 
 The layouts were built from commit 3273ac0 by `make final eco eco2`, `make
 GRADE=148 final` and `make GRADE=5tap final`, with the two ECO scripts
-unchanged on the new databases, and a fresh clone of ee158ed with an empty
-build folder rebuilt all five with the same DEF MD5. The base's recording run
+unchanged on the new databases; the grade's second layout was built from the
+same RTL at 5004a20. The base's recording run
 ran in a clone of b06b2a4, the other four in clones of 09e643b; their rows of
-`runs/signoff.csv` are committed (`runs/bank_release.rst`, section 5). The
-release runs of the base, the late change, the revision and the derivative
-came from `make signoff CPU_SET=0-14 SIGNOFF_FLAGS=--release` in that fresh
-clone, brought to cd270a4, with the lock folder beside it. All four gave
-SIGNOFF PASS with their own checks passing, and the target ended with
-`signoff: failed: duc_148`, the grade's first layout, whose run was stopped
-once it was superseded.
-The grade's second layout was built at 5004a20 and passed its recording run
-in a clone of it; a fresh clone of ec94f78 with an empty build
-folder rebuilt it with the same DEF MD5 and gave, by `make signoff-148
-CPU_SET=0-14 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`, SIGNOFF PASS with its
-own checks passing. One `make signoff` of all five at ec94f78 or later has not
-run.
+`runs/signoff.csv` are committed (`runs/bank_release.rst`, section 5), and
+the grade's second layout passed its recording run in a clone of 5004a20.
+The release runs in the table are those of the clean `make signoff` of
+c06a040, with the lock folder beside the clone. The five runs went side by
+side, three checks each, and each design's own checks ran after its run
+(clock-tree reports and comparisons, disturbed counts, equivalence of both
+ECOs and of the derivative, scan shift, four-state reset, floorplan,
+utilization, power split, hold comparison and seam checks, each with its
+failure test). Their figures
+equal those of the recording runs. Earlier release runs of the same layouts
+(the four others at cd270a4, the grade's second layout by `make signoff-148`
+at ec94f78) had passed as well (`runs/bank_release.rst`, section 5).
 Continuous integration (`make ci`, through `.ci/run`) passed (exit 0) from a
-clean clone of 65e6afb with an empty home folder, in 1,356 s beside the
-sign-off runs; later commits change documents, pictures, `runs/signoff.csv`
-and the grade's tree cells (`flow/cts_148.mk`, read only at the grade's tree
-step, which continuous integration does not reach).
+clean clone of c06a040 with an empty home folder, in 758 s beside two
+single-core DRC runs; later commits change documents only.
 
 **Release 1.5** (build commit 7d84b0e, record `runs/frame_boundaries.rst`)
 repaired seven faults of the coefficient path at frame boundaries. Its five
@@ -115,9 +113,10 @@ recording run at commit 7f801c6 gave SIGNOFF PASS (29 passed): power
 typical corner.
 
 The pass counts include the lock check only where the lock folder of the
-specification's limits lies beside the checkout. A clean `make signoff` runs
-without it, as continuous integration does, so its lock check is not
-applicable; a release run has it and counts one more check.
+specification's limits lies beside the checkout. A `make signoff` without
+that folder and without `SIGNOFF_FLAGS=--release`, as continuous integration
+would run it, has its lock check not applicable; a release run has it and
+counts one more check.
 
 The records are `runs/third_layout.rst` (base), `runs/late_change.rst` (late
 change), `runs/grade_148.rst` (grade, release 1.1), `runs/power_recovery.rst`
@@ -156,17 +155,16 @@ clock-tree cell is unchanged, and the only new sinks are the four registers
 
 Open:
 
-* A single clean `make signoff` of all five designs at the final commit has
-  not run: the four others passed in one at cd270a4, whose layouts are those
-  of the final commit, and the grade in `make signoff-148` at ec94f78. The
-  grade's power margin is 0.57 mW, and its tree's power moved by 1.2 mW
+* The grade's power margin is 0.57 mW, and its tree's power moved by 1.2 mW
   between the layouts of 7d84b0e and 3273ac0 with no change of settings
   (`runs/bank_release.rst`, section 5).
 * Control mutant 95 is caught by the bench part join_window only where the
   packet for line 2 ends in the cycle before the frame start or in its cycle.
-  Mutants 17, 30 and 93 survive as before, 17 and 30 equivalent by reasoning
-  only; with join_window the bars are met at 90 to 93% of all and 90 to 95%
-  of control mutants (`doc/mutants.rst`, sections 9 and 10).
+  Mutants 30 and 93 survive as before, 30 equivalent by reasoning only.
+  Mutant 17, equivalent by reasoning, was decided equivalent by sign-off's
+  proof in the release runs of c06a040 and may survive in other runs. With
+  join_window the bars are met at 90 to 93% of all and 90 to 95% of control
+  mutants (`doc/mutants.rst`, sections 9 and 10).
 * A source that leaves out the packet for line 0 and ends the packet for
   line 2 two or more cycles before the frame start loses line 2 (COEF_STALE,
   unity gains), because specification section 7.3 holds only lines 0 and 1
@@ -241,7 +239,8 @@ by region. The derivative's tree inserts 0.12 ns later than the base's
 The table gives release 1.6's figures, of the layouts of commit 3273ac0 and,
 for the grade, of its second layout (tree without sg13g2_buf_16, commit
 5004a20), from the recording runs of section 5 of `runs/bank_release.rst`
-unless a row names another source. The own checks named in the table ran on the same layouts
+unless a row names another source; the release runs of the clean `make
+signoff` of c06a040 gave the same figures. The own checks named in the table ran on the same layouts
 (`runs/bank_release.rst`, section 4); clock insertion and skew are the
 project's clock tree report, extracted at the slow corner, with sign-off's
 mean clock arrival at the port registers beside it. Timing is extracted, with
