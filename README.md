@@ -299,7 +299,9 @@ derivative in `build/five_tap/`. It runs the full sign-off of each
 of each, and runs outside continuous integration. The five runs go side by
 side with three checks each, so give it the cores (`make signoff
 CPU_SET=0-14`); `SIGNOFF_FLAGS=--release` makes them release runs, which need
-the lock folder of the specification's limits beside the checkout. `make signoff-eco2-full`
+the lock folder of the specification's limits beside the checkout. From an
+empty build folder, with `CPU_SET=0-14` and `SIGNOFF_FLAGS=--release`, it took
+3,886 s at c06a040 on a 15-core machine with 47 GB. `make signoff-eco2-full`
 builds and signs off the calibration revision alone with its own checks,
 `make signoff-148` the grade and `make signoff-5tap` the derivative. Any flow
 or check target takes `GRADE=148` or `GRADE=5tap` to work on the grade or the
