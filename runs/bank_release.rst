@@ -432,12 +432,13 @@ so the survivors were 30 and 93, and 30, 93 and 105 in the derivative.
 
 * The grade's power margin is 0.57 mW, and its tree's power moved by 1.2 mW
   between the layouts of 7d84b0e and 3273ac0 with no change of its settings.
-* The extra DRC rules have not run to the end on any release 1.6 layout. The
-  derivative's run (``signoff/duc_drc.toml --only drc`` on a copy of its
-  layout, one core) was ended by the machine's out-of-memory killer after
-  2 hours 48 minutes beside the sign-off runs (klayout exited with -9), and
-  the grade's was stopped when its first layout was superseded; the second
-  grade layout's was stopped to spare memory for the sign-off runs.
+* The extra DRC rules ran to the end with no marker on the grade's second
+  layout (4,414 s) and the derivative's (4,714 s), each on a copy of the
+  layout from the clean ``make signoff`` of c06a040 on one core
+  (runs/extra_drc.rst, section 8). Earlier attempts in this release had been
+  ended by the machine's out-of-memory killer beside the sign-off runs (the
+  derivative, after 2 hours 48 minutes) or stopped (the grade). They were not
+  run on the base, the late change and the revision of release 1.6.
 * No part runs a frame whose front stream stops early while the source has
   sent packets for front lines that the front never reaches. Such packets
   hold their banks until the rear frame start, and if two do, the next

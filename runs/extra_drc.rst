@@ -321,7 +321,37 @@ the base's plain fill the latch-up group does not end (section 5). The
 derivative is therefore clean against every rule of the kit's deck, LU.c1
 included.
 
-8. Open
+8. Release 1.6
+--------------
+
+The grade's second layout of release 1.6 (DEF MD5
+d350be34d2906635f4dc375a3a4b5c41) and the derivative's (DEF MD5
+fa0b6582eff9c5e22c9554e948daccea), both from the clean ``make signoff`` of
+commit c06a040 (runs/bank_release.rst, section 5), were given the full deck in
+the same way, each on a copy of its final DEF and GDS, on one pinned core
+each, side by side, after that target had ended its base and late change runs:
+
+.. code-block:: text
+
+   signoff run signoff/duc_drc.toml --only drc -D results=build/drc_g148_r16 -j 1 --out build/signoff/drc_extra_g148_r16
+   signoff run signoff/duc_drc.toml --only drc -D results=build/drc_5tap_r16 -j 1 --out build/signoff/drc_extra_5tap_r16
+
+All four parts of both runs ended, the extra rules and the latch-up group
+(LU.a, LU.c, LU.c1) included, with no marker in any of the four reports:
+
+.. code-block:: text
+
+   grade:      Number of DRC errors for maximum rule set: 0
+               PASS  drc          3 of 3 items passed, 4414 s
+   derivative: Number of DRC errors for maximum rule set: 0
+               PASS  drc          3 of 3 items passed, 4714 s
+
+Both release 1.6 layouts that take the grade's decap fill are therefore clean
+against every rule of the kit's deck. The base, the late change and the
+calibration revision, on the base's fill, were not given the extra rules in
+release 1.6 (section 5).
+
+9. Open
 --------
 
 * On the base, LU.c1 is the only rule of the extra part that has not run,
@@ -333,4 +363,7 @@ included.
 * On the first layout two of that part's six sections had not ended after two
   hours either.
 * On both grades and the derivative the extra rules found no marker
-  (sections 4, 6 and 7).
+  (sections 4, 6 and 7), and on the release 1.6 grade and derivative too
+  (section 8).
+* The extra rules were not run on the release 1.6 base, late change and
+  calibration revision.

@@ -658,4 +658,6 @@ off all five: SIGNOFF PASS with 30, 31, 31, 30 and 30 checks passed (base,
 late change, revision, grade, derivative), every own check passed, and the
 target ended ``signoff: failed: none`` after 3,886 s (runs/bank_release.rst,
 section 5). Release 1.6 is therefore signed off for all five designs by one
-``make signoff``, as release 1.4 was.
+``make signoff``, as release 1.4 was. The kit's extra DRC rules, run on their
+own on copies of that clone's grade and derivative layouts, found no marker
+(runs/extra_drc.rst, section 8).

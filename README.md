@@ -174,18 +174,15 @@ Open:
   rear frame start. If two do, the next frame's first lines run at unity
   until the source is in time again: lines 0 to 2 at line periods of 992 to
   1031 cycles (specification section 9). No bench part runs this input.
-* The extra DRC rules have not run to the end on any release 1.6 layout. The
-  derivative's run (`signoff/duc_drc.toml --only drc` on a copy of its
-  layout, one core) was ended by the machine's out-of-memory killer after
-  2 hours 48 minutes beside the sign-off runs (klayout exited with -9), and
-  the grade's was stopped when its first layout was superseded; the second
-  grade layout's was stopped to spare memory for the sign-off runs.
 * The KLayout extra DRC rules are left out of every full run, as a release
   leaves them out above 10,000 cells. Run on their own
-  (`signoff/duc_drc.toml`, record `runs/extra_drc.rst`), the full deck passed
-  with no marker on the release 1.3 grade (6,419 s on one core) and on the
-  release 1.1 grade, and on the five-tap derivative's layout with no marker in
-  6,876 s, the latch-up group included. On the base its extra part has never
+  (`signoff/duc_drc.toml --only drc` on a copy of the layout, one core,
+  record `runs/extra_drc.rst`), the full deck passed with no marker, the
+  latch-up group included, on release 1.6's grade (second layout, 4,414 s)
+  and derivative (4,714 s), both from the clean `make signoff` of c06a040
+  (section 8 of that record), as on the release 1.3 and 1.1 grades and the
+  release 1.4 derivative. They were not run on release 1.6's base, late
+  change and revision. On the base its extra part has never
   ended: split by rule group, 15 of 16 groups ended with no marker, and the
   latch-up group did not end in 3 hours, so rule LU.c1 has never run on the
   base (section 5 of that record; the base's many narrow fill cells are the
@@ -267,7 +264,7 @@ mean clock arrival at the port registers beside it. Timing is extracted, with
 | Starting utilization | 52% | 52.30% of the floorplan (`make check-utilization`); 55.09% final | the base's floorplan | 52.21%; 55.09% final | 52.30%; 55.10% final | 51.98% of the floorplan; 54.50% final |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | routing check passes | routing check passes | routing check passes | routing check passes | routing check passes |
 | Static IR drop | <= 3% per rail | 0.041% VDD, 0.038% VSS (assumed TopMetal2 feed) | 0.041% VDD, 0.038% VSS | 0.055% VDD, 0.041% VSS | 0.041% VDD, 0.038% VSS | 0.086% VDD, 0.051% VSS (feed over its width) |
-| DRC, LVS | clean | 0 markers (main and well rules), LVS clean | 0 markers, LVS clean | 0 markers, LVS clean, with decap cells | 0 markers, LVS clean | 0 markers (main and well rules), LVS clean, with decap cells |
+| DRC, LVS | clean | 0 markers (main and well rules), LVS clean | 0 markers, LVS clean | 0 markers, extra rules included (`runs/extra_drc.rst`, section 8), LVS clean, with decap cells | 0 markers, LVS clean | 0 markers, extra rules included (same), LVS clean, with decap cells |
 | Power on the workload | grade <= 39.25 mW | 38.50 mW | 38.18 mW | 38.68 mW (first layout of 3273ac0 39.42 mW, over the goal) | 38.19 mW | 38.52 mW (no goal) |
 
 ## Building and testing
