@@ -79,8 +79,9 @@ equal those of the recording runs. Earlier release runs of the same layouts
 (the four others at cd270a4, the grade's second layout by `make signoff-148`
 at ec94f78) had passed as well (`runs/bank_release.rst`, section 5).
 Continuous integration (`make ci`, through `.ci/run`) passed (exit 0) from a
-clean clone of c06a040 with an empty home folder, in 758 s beside two
-single-core DRC runs; later commits change documents only.
+clean clone of f48790e with an empty home folder, in 781 s, and of c06a040,
+the clean `make signoff`'s commit, in 758 s; later commits change this
+README only.
 
 **Release 1.5** (build commit 7d84b0e, record `runs/frame_boundaries.rst`)
 repaired seven faults of the coefficient path at frame boundaries. Its five
